@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were
+given only the requirements and the plan. A second reading of the plan and the
+requirements added the cases S1 to S4. Each fault below is fixed in the specification,
+and each needs the test or run in the last column. The bench runs are those of
+``rar_tb``, selected by ``+test=NAME``. Where the column says "planned", the test is not
+yet written or has not yet passed. The state of each run is in the runs table.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - ``spi_cs_n`` rising 25 ns after the last rising edge cleared the held request
+       before the core had taken it, and the toggle's return made a phantom write to
+       address 0.
+     - The request toggle, address and data are loaded on the last rising edge and
+       cleared by ``rst_n`` alone. ``spi_cs_n`` clears only the bit counter and shift
+       register.
+     - ``spi``: earliest ``spi_cs_n`` rise after every write, then read-back of every
+       written register.
+   * - R2
+     - high
+     - The core saw a read request 17 to 33 ns after the edge that had to launch the
+       first data bit, so the MSB of every read was stale.
+     - Every read has a dummy byte after the address.
+     - ``spi``: reads of each register class with all bits, the MSB included.
+   * - R3
+     - high
+     - A 100 LSB tone drove a 13-bit I sum past 4,095, so it wrapped and the unique word
+       was missed on the strongest hypothesis.
+     - The rotator saturates at +-127 and the sums are 14 bits. Fifteen hard symbols
+       are stored, the 16th being the current one.
+     - ``fullscale``: I and Q at +-127 with a detected unique word.
+   * - R4
+     - high
+     - After power-up or a core reset the state SRAMs and banks held unknown data, which
+       spread into the metrics, the list and the centres.
+     - An initialization pass zeros every state word, both banks and both message
+       buffers in 512 cycles before the first block is accepted.
+     - ``resets`` and gate-level starts from random SRAM contents, each followed by a
+       correct first dwell.
+   * - R5
+     - medium
+     - Clearing the finished bank during the walk made SPI reads of it return zeros, and
+       a read during the walk waited far past the dummy byte.
+     - The walk does not clear. The bank is cleared in one pass just before it becomes
+       active again, and SPI reads have priority over the walk.
+     - ``metric_read``: rows read over SPI in the following dwell, compared with the
+       model.
+   * - R6
+     - medium
+     - Slot 0's word was prefetched before the dwell-end clear, and gating the lane
+       clock at cycle 16,384 froze slot 63's write-back.
+     - Slot 0 is read at block start, and the lane clock gate closes only after the
+       pipeline has drained.
+     - ``centre``: lane centre change at a dwell end, checked against the model.
+   * - R7
+     - medium
+     - A sample-capture reset returned the block flag to 0, which the core took as a
+       block that was never completed.
+     - Only ``rst_n`` clears the block flag and buffer select. After a core reset the
+       edge detector takes the synchronized flag as its reference.
+     - ``resets``: each domain reset alone in mid-block, no phantom block or overrun,
+       first complete block processed.
+   * - R8
+     - medium
+     - In ``bist`` the sample buffers' reads through port A were timed against
+       ``adc_clk``, because the Liberty relates ``A_DOUT`` to ``A_CLK`` alone.
+     - BIST writes the sample buffers through port A and reads them through port B.
+     - ``bist`` run, and ``signoff`` timing and crossings in mode ``bist`` (planned).
+   * - R9
+     - medium
+     - The unit estimates picked seven lanes, which the six-lane floorplan does not
+       hold.
+     - Cells are counted as synthesized logic cells, buffers and ties aside, and the
+       floorplan follows the chosen lane count.
+     - First-synthesis count in the runs table, and the floorplan check at that count.
+   * - R10
+     - low
+     - About 650 SRAM input nets missed hold at the slow corner by up to 0.75 ns, with no
+       delay cells budgeted.
+     - A budget of 1,000 hold cells, and SRAM clock pins tapped about 0.3 ns early.
+     - Hold slack at the slow and fast corners in ``signoff``, and the hold cell count
+       in the runs table (planned).
+   * - S1
+     - high
+     - A core reset written over SPI left the SPI toggle at 1 while the core's
+       reference returned to 0, so the same reset was executed again on release.
+     - After a core reset the request detector takes the synchronized toggle as its
+       reference. The core reset is a self-clearing pulse whose timer only ``rst_n``
+       clears.
+     - ``resets``: core reset as the first (odd) command, followed by a register write
+       that must take effect.
+   * - S2
+     - high
+     - The locked slot pointed at another hypothesis once the lane centres were
+       rewritten, and a centre change cleared a message in progress.
+     - Candidates carry absolute frequency and timing. The lock centres lane 0 on them,
+       the locked slot is slot 36, and lane 0 keeps its centre and states until the
+       message ends or the lock times out.
+     - ``workload``: lock, detection and a combined message checked against the model.
+   * - S3
+     - high
+     - Message buffers were reused without clearing, so a third alert was added to the
+       first one, and no event ended a set of repeats.
+     - A set ends on the host's swap command, and the first message of a set writes
+       instead of adding.
+     - ``workload`` with a swap between sets (planned).
+   * - S4
+     - medium
+     - Five full-scale repeats wrapped the 16-bit soft sums and inverted the symbol.
+     - The soft sums saturate at -32,768 and +32,767, in the RTL and the model.
+     - ``fullscale`` with at least five repeats (planned).

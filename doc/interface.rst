@@ -1,0 +1,103 @@
+Ingleton-RAR interface
+======================
+
+Ports
+-----
+
+========================= ===== ======== ====== ============================================
+port                      dir   clock    side   function
+========================= ===== ======== ====== ============================================
+``core_clk``              in    own      north  core clock, 120 MHz
+``rst_n``                 in    async    north  chip reset, active low
+``adc_clk``               in    own      west   forwarded sample clock, 1.5 MHz
+``adc_i[7:0]``            in    adc_clk  west   I sample, two's complement
+``adc_q[7:0]``            in    adc_clk  west   Q sample, two's complement
+``fe_ctrl[6:0]``          out   adc_clk  east   ``FE_CTRL`` register, synchronized
+``fe_status[1:0]``        out   adc_clk  east   bit 0 locked, bit 1 initialization done
+``spi_sck``               in    own      south  SPI clock, 20 MHz, mode 0
+``spi_cs_n``              in    spi_sck  south  SPI select, active low
+``spi_mosi``              in    spi_sck  south  SPI data in
+``spi_miso``              out   spi_sck  south  SPI data out
+``irq``                   out   core_clk south  interrupt, active high level
+``test_mode[1:0]``        in    static   south  mode select
+``scan_en``               in    static   south  scan shift enable
+``scan_in[1:0]``          in    core_clk south  scan chain inputs
+``scan_out[1:0]``         out   core_clk south  scan chain outputs
+========================= ===== ======== ====== ============================================
+
+Port timing in ``func`` and ``bist``: ``adc_i`` and ``adc_q`` have 270 ns input delay
+from the rising ``adc_clk``, ``fe_*`` 300 ns output delay to it, ``spi_mosi`` and
+``spi_cs_n`` 20 ns from the falling ``spi_sck`` and ``spi_miso`` 25 ns to the rising
+``spi_sck`` one bit later. Every minimum delay is 0 ns.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read 0. Reads of unmapped addresses return 0,
+and writes to them or to read-only fields are ignored.
+
+======= ================== ==== ============================================ ===========
+address name               type fields                                       reset
+======= ================== ==== ============================================ ===========
+0x0000  ``ID``             RO   31:0 0x52415201                              0x52415201
+0x0001  ``RESET``          W    0 core (self-clearing), 1 capture (level)    0
+0x0002  ``STATUS``         RO   0 init busy, 1 locked, 2 overrun, 3 active   0
+                                bank, 4 message summing, 15:8 dwell count
+0x0003  ``IRQ_STATUS``     W1C  0 dwell done, 1 unique word, 2 message       0
+                                complete, 3 overrun, 4 BIST done
+0x0004  ``IRQ_MASK``       RW   4:0, 1 enables the interrupt                 0
+0x0005  ``CONTROL``        W    0 swap message buffers (self-clearing)       0
+0x0006  ``DWELL_BLOCKS``   RW   7:0, 0 is taken as 1                         4
+0x0007  ``FSTEP``          RW   15:0 fine frequency step                     0x0400
+0x0008  ``TSTEP``          RW   5:0 timing step in samples, below 60         7
+0x0009  ``FRAME_SYMBOLS``  RW   11:0, at least 8                             2048
+0x000A  ``BIN_SYMBOLS``    RW   10:0                                         64
+0x000B  ``UW``             RW   31:0 unique word, symbol k in 2k+1:2k        0
+0x000C  ``UW_THRESHOLD``   RW   5:0                                          28
+0x000D  ``CENTRE_THRESHOLD`` RW 31:0                                         0xFFFFFFFF
+0x000E  ``LOCK_THRESHOLD`` RW   31:0                                         0xFFFFFFFF
+0x000F  ``MSG_SYMBOLS``    RW   8:0, 1 to 256                                256
+0x0010  ``FE_CTRL``        RW   6:0                                          0
+0x0011  ``LOCK_DWELLS``    RW   7:0                                          8
+0x0012  ``LOCK``           RO   15:0 frequency, 21:16 timing, 31 locked      0
+0x0013  ``MESSAGE``        RO   7:0 repeats in active set, 15:8 repeats in   0
+                                readout set, 24:16 symbols summed
+0x0014  ``BIST``           RO   11:0 fail per SRAM, 31 done                  0
+0x0020  ``SEARCH_CENTRE``  RW   two words per lane L at 0x0020 + 2L:         0
+                                15:0 frequency, 21:16 timing; and at
+                                0x0021 + 2L: 11:0 window start
+0x0030  ``ACTIVE_CENTRE``  RO   same layout, the centres in use              0
+0x0040  ``CANDIDATE``      RO   two words per entry k at 0x0040 + 2k:        0
+                                31:0 metric; and at 0x0041 + 2k: 15:0
+                                frequency, 21:16 timing, 22 bin, 25:23 lane,
+                                31:26 slot
+0x1000  ``METRIC``         RO   finished bank, address 0x1000 + 2 row + bin  unknown
+0x2000  ``MESSAGE_BUFFER`` RO   readout buffer, address 0x2000 + symbol:     unknown
+                                31:16 I sum, 15:0 Q sum
+======= ================== ==== ============================================ ===========
+
+SRAM bit order in ``BIST`` fail bits: 0 and 1 sample buffers, 2 to 7 lane state 0 to
+5, 8 and 9 metric banks 0 and 1, 10 and 11 message buffers 0 and 1.
+
+Shared resources
+----------------
+
+=============================== ==================================================
+requests that meet              outcome
+=============================== ==================================================
+sample write and read on one    cannot happen outside an overrun; in an overrun the
+buffer                          block is skipped and ``overrun`` is set
+two lane results, one bank      round robin between lanes; each waits in its
+port                            two-entry queue; a grant never takes a write cycle
+walk and SPI read, finished     the SPI read goes first and the walk stalls one
+bank                            cycle
+bank clear and SPI read         the SPI read goes first; a row read after its clear
+                                returns 0
+message swap and readout        a read returns the buffer that is the readout buffer
+                                in the cycle it executes
+swap during a message           the swap waits until the message completes
+SPI access during core reset    writes are lost, reads return 0
+SPI access during BIST          registers work; ``METRIC`` and ``MESSAGE_BUFFER``
+                                return 0
+two SPI frames                  executed in order, one per frame
+=============================== ==================================================

@@ -1,0 +1,285 @@
+Ingleton-RAR specification
+==========================
+
+Ingleton-RAR is a ring-alert receiver for the simplex downlink of a low-earth-orbit
+constellation. An external front end delivers 8-bit I/Q samples at 1.5 Msps on a
+forwarded sample clock. The core searches 64 frequency and timing hypotheses in each of
+``LANES`` frequency lanes (6 in this implementation), accumulates unique-word correlation
+metrics over frames, keeps the best eight candidates, and combines the soft symbols of
+repeated alert messages. A host configures the part and reads results over SPI.
+
+The chip is one flat sign-off level, ``ingleton_rar``, whose top module holds the pad
+ring and the core ``rar_core``. Ports and registers are listed in the interface
+description (Ingleton-RAR interface).
+
+Clocks and blocks
+-----------------
+
+=========== ============== ============ ===================================================
+clock       period         source       contents
+=========== ============== ============ ===================================================
+``core_clk`` 8.333 ns       pad          lanes, combiners, scheduler, registers, BIST
+``adc_clk``  666.667 ns     pad          sample capture, sample buffer write port, ``fe_*``
+``spi_sck``  50 ns          pad          SPI shift register and frame control
+=========== ============== ============ ===================================================
+
+The three clocks are asynchronous to each other. One sample lasts 80 ``core_clk``
+cycles, so a block of 256 samples lasts 20,480 cycles. Each lane processes one sample
+of one hypothesis per cycle and needs 64 x 256 = 16,384 cycles for a block. The
+remaining 4,096 cycles hold the pipeline drain, the metric bank clear and idle time.
+
+Sample capture
+--------------
+
+The sample writer registers ``adc_i`` and ``adc_q`` on every rising ``adc_clk`` edge
+and writes the word ``{adc_i, adc_q}`` (I in bits 15:8) to address ``sample`` of the
+sample buffer selected by ``buffer_select``. After sample 255 it toggles
+``block_flag`` and ``buffer_select`` together, so the two are always equal. Only
+``rst_n`` clears them. The completed buffer is therefore always ``!block_flag``.
+
+``block_flag`` reaches ``core_clk`` through a two-stage synchronizer. Every change of
+the synchronized flag is one delivered block and increments the 8-bit
+``block_index``. The sample reader accepts the block when it is idle and the
+initialization pass has ended. A block that arrives while the reader is still busy is
+skipped and sets the sticky ``overrun`` status and its interrupt. ``block_index``
+counts skipped blocks as well, so sample time stays absolute.
+
+The absolute sample number of sample ``s`` of block ``b`` is ``n = 256 b + s``. The
+reader keeps two block bases that advance on every delivered block:
+
+- ``base60``, which is ``n mod 60`` at sample 0, advances by 16 modulo 60;
+- ``base_symbol``, the frame symbol at sample 0, advances by 4, plus 1 when
+  ``base60 + 16`` reaches 60, modulo ``FRAME_SYMBOLS``.
+
+Both restart at 0 on a core reset.
+
+Sample reader
+-------------
+
+For an accepted block the reader reads the completed buffer through port B 64 times in
+a row, once for each slot ``h`` = 0 to 63, at one address per cycle. Each sample is
+broadcast to every lane with its slot, its index ``s``, its phase in the symbol grid
+``position = (base60 + s) mod 60``, its frame symbol
+``frame_symbol = (base_symbol + floor((base60 + s) / 60)) mod FRAME_SYMBOLS`` and the low
+eight bits of ``block_index``. All lanes work in lockstep on the same sample.
+
+Hypotheses
+----------
+
+Slot ``h`` of lane ``L`` is one hypothesis. With the lane's active centre
+``(F_L, T_L, W_L)``:
+
+- frequency ``f = F_L + (h[5:3] - 4) * FSTEP``, a signed 16-bit phase increment per
+  sample in units of 1/65,536 cycle, with wrap-around;
+- timing ``tau = (T_L + (h[2:0] - 4) * TSTEP) mod 60``, in samples;
+- frame window start ``W_L``, in symbols.
+
+Slot 36 (``h[5:3] = 4``, ``h[2:0] = 4``) lies exactly on the centre.
+
+Lane processing
+---------------
+
+Rotator
+~~~~~~~
+
+The phase of sample ``n`` is ``phase = (f * n) mod 65,536``, so no phase is stored per
+hypothesis. At sample 0 of a slot it is ``((f[7:0] * block_index[7:0]) mod 256) << 8``,
+and every following sample adds ``f``. The top six phase bits ``k`` select
+``c = round(127 cos(2 pi k / 64))`` and ``d = round(127 sin(2 pi k / 64))``. The
+sample ``x = I + jQ`` is rotated by ``-phase``::
+
+    rotated_i = saturate((I * c + Q * d) >>> 7)
+    rotated_q = saturate((Q * c - I * d) >>> 7)
+
+where ``>>>`` is an arithmetic shift and ``saturate`` limits to -127 to +127.
+
+Integrate and dump
+~~~~~~~~~~~~~~~~~~
+
+Each slot keeps 14-bit signed sums of ``rotated_i`` and ``rotated_q``. A symbol of the
+slot ends on the sample whose ``(position - tau) mod 60`` is 59. That sample is
+included, the sums form the symbol ``(sum_i, sum_q)`` and the sums restart at 0.
+60 x 127 = 7,620 fits 14 bits, so the sums never wrap.
+
+Differential detection
+~~~~~~~~~~~~~~~~~~~~~~
+
+The quadrant ``q`` of a symbol is 0 for ``sum_i >= 0, sum_q >= 0``, 1 for ``sum_i < 0,
+sum_q >= 0``, 2 for ``sum_i < 0, sum_q < 0`` and 3 for ``sum_i >= 0, sum_q < 0``. The
+hard symbol is ``(q - previous_quadrant) mod 4``. The soft symbol is the symbol turned
+by ``-90`` degrees ``previous_quadrant`` times, where one turn maps ``(i, q)`` to
+``(q, -i)``. Then ``previous_quadrant`` takes ``q``.
+
+Unique-word correlator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The state holds the last 15 hard symbols, the newest in bits 1:0. With the current
+hard symbol they form 16 symbols ``d[0]`` (oldest) to ``d[15]`` (current), which are
+compared with the unique word ``u[k] = UW[2k+1:2k]``. Each term ``(d[k] - u[k]) mod 4``
+adds +1 to ``re`` (0), +1 to ``im`` (1), -1 to ``re`` (2) or -1 to ``im`` (3). The
+magnitude is ``2 max(|re|, |im|) + min(|re|, |im|)``, from 0 to 32, and a perfect match
+gives 32. A correlation result is produced when the symbol count was 15 before the
+symbol. The count then saturates at 15. After a state clear the first hard symbol is
+taken against quadrant 0.
+
+Slot state word
+~~~~~~~~~~~~~~~
+
+Each lane keeps one 64-bit word per slot in its 64x64 state SRAM, at address ``h``.
+
+====== ================== ==============================================
+bits   field              reset
+====== ================== ==============================================
+13:0   ``sum_i``          0
+27:14  ``sum_q``          0
+29:28  ``previous_quadrant`` 0
+59:30  ``history``        0 (15 hard symbols, newest in 31:30)
+63:60  ``count``          0 (symbols seen, saturating at 15)
+====== ================== ==============================================
+
+The word for slot ``h+1`` is read while slot ``h`` runs, and the word for slot ``h`` is
+written back when it ends. The word for slot 0 is read at the start of each block. A
+lane whose centre changed at a dwell start reads every word of its first block as zero.
+The lane clock gate closes only after the last write-back and the last result have left
+the pipeline.
+
+Frame window
+~~~~~~~~~~~~
+
+For a correlation result with frame symbol ``fs`` (that of the symbol's last sample),
+``offset = (fs - W_L) mod FRAME_SYMBOLS``. The result is in the window when ``offset <
+2 BIN_SYMBOLS``, in bin 0 below ``BIN_SYMBOLS`` and in bin 1 above. Only results in the
+window go to the metric combiner.
+
+Metric combiner
+---------------
+
+Two 512x64 metric banks alternate by dwell, a dwell being ``DWELL_BLOCKS`` accepted
+blocks. The lanes accumulate into the active bank. Row ``{lane[2:0], slot[5:0]}``
+holds bin 0 in bits 31:0 and bin 1 in bits 63:32, and each result adds its magnitude to
+its bin, saturating at 2^32 - 1. The write-back takes this fixed sequence with no
+contention:
+
+===== ==========================================================
+cycle action
+===== ==========================================================
+0     the lane's result register is loaded
+1     the arbiter grants it, and address and read enable reach the bank
+2     the row is read into a register beside the bank
+3     the 32-bit sum is formed and saturated
+4     the sum is written under the mask of its bin
+===== ==========================================================
+
+Each lane has a two-entry queue, and the arbiter is round robin over the lanes. A grant
+is never given in a cycle in which an earlier grant writes, so the single port serves
+both. One slot's results are at least 60 cycles apart and different slots own
+different entries, so two requests for one entry are never in flight together.
+
+Search scheduler
+----------------
+
+When a dwell ends the banks swap. The scheduler then walks every used row
+(``LANES`` x 64) of the finished bank, without clearing it, and presents bin 0 and
+bin 1 of each row as two candidates on consecutive cycles. An SPI read of the finished
+bank has priority over the walk, which stalls for that cycle.
+
+The candidate list holds eight entries sorted by metric, best first, and is emptied at
+the start of each walk. A candidate is compared with all eight kept metrics in
+parallel, and the list shifts down below the first entry that it beats. A candidate
+equal to a kept entry goes below it, so equal metrics keep the walk order. An entry
+with metric 0 is empty. Each entry holds the metric, lane, slot and bin, and the
+candidate's absolute frequency ``f``, timing ``tau`` and window
+``(W_L + bin * BIN_SYMBOLS) mod FRAME_SYMBOLS``, taken from the centres that were active
+in the walked dwell.
+
+When the walk ends the scheduler prepares the centres for the next dwell start. Lane
+``L`` takes entry ``L`` when its metric is at least ``CENTRE_THRESHOLD``, and
+otherwise its programmed search centre. The best entry becomes the lock when its
+metric is at least ``LOCK_THRESHOLD`` and no lock is held. While a lock is held, lane
+0 is centred on it and its centre and states are kept unchanged. A lane whose centre
+changes has its states cleared for its first block. The finished bank is cleared in one
+pass of 512 writes in the idle cycles of the last block of the next dwell, just before
+it becomes active again.
+
+Lock and soft combining
+-----------------------
+
+The locked slot is slot 36 of lane 0 during a lock. A unique-word detection is a
+correlation result of that slot with magnitude at least ``UW_THRESHOLD``. After a
+detection the soft combiner takes the following ``MSG_SYMBOLS`` soft symbols of the
+slot and adds symbol ``k`` (``k`` = 0 first) into row ``k`` of the active message
+buffer, I in bits 31:16 and Q in bits 15:0, each sum saturating at -32,768 and +32,767.
+The first message of a set writes instead of adding. When the last symbol is written
+the message is complete, the set's repeat count increments and the lock ends. A lock
+also ends after ``LOCK_DWELLS`` dwells without a detection.
+
+A set of repeats ends on a host swap command. The active and readout buffers then swap,
+and the next message starts a new set. A swap requested while a message is being
+summed waits until that message completes. The readout buffer keeps the last completed
+set for SPI readout.
+
+SPI
+---
+
+The SPI slave works in mode 0. A frame starts with ``spi_cs_n`` falling, and bits are
+sent most significant first.
+
+======= ======== ====== ==================================
+command bits 7:0 frame  following bits
+======= ======== ====== ==================================
+write   0x01     56     16-bit address, 32-bit data
+read    0x02     64     16-bit address, 8 dummy bits, 32-bit data on ``spi_miso``
+======= ======== ====== ==================================
+
+Other commands are ignored. The SPI request toggle and the held address and data are
+loaded on the rising edge that completes the address (read) or the data (write). They
+are cleared by ``rst_n`` alone, so the end of a frame can never clear or repeat a
+request. While ``spi_cs_n`` is high only the bit counter and shift register are held in
+reset. The request crosses to ``core_clk`` through a two-stage synchronizer, and the
+core executes it once. For a read the core places the word in a read register within
+the dummy byte (400 ns), and the SPI side loads it into the shift register on the last
+dummy bit's rising edge. ``spi_miso`` is launched on the rising edge one bit ahead of
+the host's sampling edge.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in
+``core_clk`` and in ``adc_clk``. It clears everything.
+
+Writing 1 to ``RESET.core`` resets the core domain alone for 16 cycles. The bit
+reads back 0, and its timer is cleared by ``rst_n`` alone. The core domain holds the
+reader, lanes, combiners, scheduler and the register file apart from ``RESET``. After
+the reset the request detector takes the synchronized SPI toggle as its reference, so
+the command that caused the reset is not executed again. SPI writes during the core
+reset are lost, and reads return 0.
+
+After every core reset an initialization pass writes zeros to every lane state word,
+both metric banks and both message buffers in 512 cycles. No block is accepted before
+it ends. The block-ready edge detector then takes the synchronized block flag as its
+reference, so the first block processed is the next complete one.
+
+``RESET.capture`` holds the sample writer in reset while it is 1. The writer restarts
+the current buffer at sample 0 on release and changes neither ``block_flag`` nor
+``buffer_select``.
+
+Modes
+-----
+
+==== ================= =========== =======================================================
+mode ``test_mode``     ``scan_en`` operation
+==== ================= =========== =======================================================
+func 00 or 11          0           the receiver
+scan 01                1 in shift  every flip-flop on ``core_clk`` at 25 MHz, two chains
+bist 10                0           March C- on all twelve SRAMs at 120 MHz
+==== ================= =========== =======================================================
+
+``test_mode`` may change only while ``rst_n`` is asserted. In ``scan`` the test clock
+muxes replace ``adc_clk`` and ``spi_sck`` by ``core_clk``, the clock gates are forced
+open by ``scan_en`` and the reset synchronizers are bypassed by ``rst_n``.
+
+In ``bist`` the receiver is held in reset and the memory BIST controller starts when
+``rst_n`` is released. It runs March C- on all twelve SRAMs in parallel through their
+BIST ports, with every BIST clock on ``core_clk`` behind a clock gate that is open only
+in ``bist``. The sample buffers are written through port A and read through port B.
+Completion raises ``irq``, and ``BIST`` holds the done flag and one fail bit per SRAM.
