@@ -1,0 +1,122 @@
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+set core_period [expr {$mode eq "scan" ? 40.0 : 8.333}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# sample and spi clocks
+# in scan the test clock muxes hand both domains to core_clk, so these clocks are not created there
+if {$mode ne "scan"} {
+    create_clock -name adc_clk -period 666.667 [get_ports adc_clk]
+    create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# mode selection
+# test_mode[0] and scan_en pick the scan path and the test clock muxes, so they are held in every mode.
+# in func test_mode[1] stays free, because with bit 0 low it only enables bist and is bounded below.
+switch $mode {
+    scan {
+        set_case_analysis 1 [get_ports {test_mode[0]}]
+        set_case_analysis 0 [get_ports {test_mode[1]}]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    bist {
+        set_case_analysis 0 [get_ports {test_mode[0]}]
+        set_case_analysis 1 [get_ports {test_mode[1]}]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    default {
+        set_case_analysis 0 [get_ports {test_mode[0]}]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+set core_inputs [get_ports {scan_in[*]}]
+set core_outputs [get_ports {scan_out[*] irq}]
+
+if {$mode eq "scan"} {
+    # scan shift
+    # the tester drives every data input and strobes every output on the test clock
+    set tester [at_mean_arrival core_clk]
+    set shift_inputs [get_ports {scan_in[*] adc_i[*] adc_q[*] spi_cs_n spi_mosi}]
+    set shift_outputs [get_ports {scan_out[*] irq fe_ctrl[*] fe_status[*] spi_miso}]
+    set_input_delay {*}$tester -max 16.0 $shift_inputs
+    set_input_delay {*}$tester -min 0.0 $shift_inputs
+    set_output_delay {*}$tester -max 16.0 $shift_outputs
+    set_output_delay {*}$tester -min 0.0 $shift_outputs
+} else {
+    # adc bus
+    set adc [at_mean_arrival adc_clk]
+    set_input_delay {*}$adc -max 270.0 [get_ports {adc_i[*] adc_q[*]}]
+    set_input_delay {*}$adc -min 0.0 [get_ports {adc_i[*] adc_q[*]}]
+
+    # front-end control and status
+    set_output_delay {*}$adc -max 300.0 [get_ports {fe_ctrl[*] fe_status[*]}]
+    set_output_delay {*}$adc -min 0.0 [get_ports {fe_ctrl[*] fe_status[*]}]
+
+    # spi, mode 0
+    # the host launches mosi and cs_n on the falling edge, and miso leaves a full period before the rising edge that samples it
+    set spi [at_mean_arrival spi_sck]
+    set_input_delay {*}$spi -clock_fall -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+    set_input_delay {*}$spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+    set_output_delay {*}$spi -max 25.0 [get_ports spi_miso]
+    set_output_delay {*}$spi -min 0.0 [get_ports spi_miso]
+
+    # scan ports
+    set tester [at_mean_arrival core_clk]
+    set_input_delay {*}$tester -max [expr {0.4 * $core_period}] [get_ports {scan_in[*]}]
+    set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$tester -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+    set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+
+    # interrupt
+    # irq is a level that the host polls, so its delay is bounded to one core period instead of a clocked budget
+    set_max_delay -ignore_clock_latency $core_period -to [get_ports irq]
+    # the host never samples irq on an edge, so no hold relation exists
+    set_false_path -hold -to [get_ports irq]
+
+    # static bist select
+    # test_mode[1] may only change while rst_n is asserted, so one core period bounds its settling
+    set_max_delay $core_period -from [get_ports {test_mode[1]}]
+    # a static input has no hold relation to any clock
+    set_false_path -hold -from [get_ports {test_mode[1]}]
+
+    # clock domain crossings
+    # every crossing passes a two-stage synchronizer or a handshake that holds its data, so each is bounded to the faster period
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks adc_clk] -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks adc_clk]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks spi_sck] -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks spi_sck]
+    # the synchronizers and the held handshake data make hold between unrelated clocks meaningless
+    set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
+    set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
+}
+
+# chip reset
+# rst_n is asserted asynchronously and released through the reset synchronizers, so one core period bounds its spread
+set_max_delay $core_period -from [get_ports rst_n]
+# release is synchronized, so the raw pad has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,77 @@
+{
+  "top": "ingleton_rar",
+  "files": [
+    "rtl/rar_clock_gate.v",
+    "rtl/rar_clock_mux.v",
+    "rtl/rar_dqpsk_detect.v",
+    "rtl/rar_integrate_dump.v",
+    "rtl/rar_metric_combiner.v",
+    "rtl/rar_reset_sync.v",
+    "rtl/rar_rotator.v",
+    "rtl/rar_sample_reader.v",
+    "rtl/rar_sample_writer.v",
+    "rtl/rar_scheduler.v",
+    "rtl/rar_sync.v",
+    "rtl/rar_uw_correlator.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 666.667,
+      "target_ns": 666.667
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rar_tb",
+    "files": [
+      "tb/rar_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rar_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ingleton_rar.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hypotheses_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

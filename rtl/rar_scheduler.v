@@ -1,0 +1,338 @@
+module rar_scheduler #(
+    parameter LANES = 6
+) (
+    input  wire                clk,
+    input  wire                reset_n,
+    input  wire                init_busy,
+    input  wire                block_start,
+    input  wire                block_drained,
+    input  wire [7:0]          dwell_blocks,
+    input  wire [15:0]         fstep,
+    input  wire [5:0]          tstep,
+    input  wire [11:0]         frame_symbols,
+    input  wire [10:0]         bin_symbols,
+    input  wire [31:0]         centre_threshold,
+    input  wire [31:0]         lock_threshold,
+    input  wire [7:0]          lock_dwells,
+    input  wire [LANES*34-1:0] search_centres,
+    input  wire                uw_detect,
+    input  wire                message_complete,
+    input  wire                metric_read,
+    input  wire [9:0]          metric_address,
+    output wire                metric_done,
+    output wire [31:0]         metric_data,
+    output wire                bank_enable,
+    output wire                bank_write,
+    output wire [8:0]          bank_address,
+    output wire [63:0]         bank_wdata,
+    output wire [63:0]         bank_mask,
+    input  wire [63:0]         bank_rdata,
+    output reg                 active_bank,
+    output reg  [LANES*34-1:0] active_centres,
+    output reg  [LANES-1:0]    lane_clear,
+    output reg                 locked,
+    output wire [21:0]         lock_centre,
+    output wire [8*64-1:0]     candidates,
+    output reg                 dwell_done_pulse,
+    output reg  [7:0]          dwell_count
+);
+
+    localparam [9:0] LAST_CANDIDATE = LANES * 128 - 1;
+
+    reg                 dwell_running;
+    reg  [7:0]          block_count;
+    reg  [LANES*34-1:0] walked_centres;
+    reg  [LANES-1:0]    take_entry;
+    reg                 lock_offer;
+    reg  [7:0]          idle_dwells;
+    reg                 detect_seen;
+
+    reg                 walk_running;
+    reg                 walk_issuing;
+    reg  [9:0]          walk_index;
+    reg                 clear_pending;
+    reg                 clear_running;
+    reg  [8:0]          clear_row;
+    reg                 spi_busy;
+    reg                 spi_pending;
+    reg  [9:0]          spi_address;
+
+    reg                 issued_walk;
+    reg                 issued_spi;
+    reg                 issued_zero;
+    reg  [9:0]          issued_index;
+    reg                 fetched_walk;
+    reg                 fetched_spi;
+    reg                 fetched_zero;
+    reg                 fetched_bin;
+    reg  [43:0]         fetched_info;
+    reg                 candidate_valid;
+    reg  [31:0]         candidate_metric;
+    reg  [43:0]         candidate_info;
+    reg  [8*76-1:0]     list;
+
+    // dwell boundaries
+    wire [7:0] dwell_length = (dwell_blocks == 8'd0) ? 8'd1 : dwell_blocks;
+    wire       dwell_full = block_count >= dwell_length;
+    wire       new_dwell = ~dwell_running | dwell_full;
+    wire       dwell_start = block_start & new_dwell;
+    wire       swap = dwell_start & dwell_running;
+
+    // bank port, highest priority first
+    wire spi_issue = spi_pending & ~swap;
+    wire spi_to_bank = spi_issue & ~init_busy;
+    wire walk_issue = walk_issuing & ~spi_issue & ~init_busy;
+    wire clear_issue = clear_running & ~spi_issue & ~walk_issuing & ~init_busy;
+
+    assign bank_enable = init_busy | spi_to_bank | walk_issue | clear_issue;
+    assign bank_write = init_busy | clear_issue;
+    assign bank_address = spi_to_bank ? spi_address[9:1] : walk_issue ? walk_index[9:1] : clear_row;
+    assign bank_wdata = 64'd0;
+    assign bank_mask = {64{1'b1}};
+
+    wire [31:0] fetched_metric = fetched_bin ? bank_rdata[63:32] : bank_rdata[31:0];
+
+    assign metric_done = fetched_spi;
+    assign metric_data = fetched_zero ? 32'd0 : fetched_metric;
+
+    // candidate centre from the walked dwell
+    wire [8:0]         issued_row = issued_index[9:1];
+    wire               issued_bin = issued_index[0];
+    wire [2:0]         issued_lane = issued_row[8:6];
+    wire [5:0]         issued_slot = issued_row[5:0];
+    wire [33:0]        walked_centre = walked_centres[issued_lane*34 +: 34];
+    wire signed [2:0]  frequency_steps = {~issued_slot[5], issued_slot[4:3]};
+    wire signed [2:0]  timing_steps = {~issued_slot[2], issued_slot[1:0]};
+    wire [15:0]        frequency_offset = {{13{frequency_steps[2]}}, frequency_steps} * fstep;
+    wire signed [9:0]  timing_offset = timing_steps * $signed({1'b0, tstep});
+    wire [15:0]        candidate_frequency = walked_centre[15:0] + frequency_offset;
+
+    // timing offset is at least -236, so 240 keeps the sum positive before the modulo 60 steps
+    wire [9:0]  timing_biased = {4'd0, walked_centre[21:16]} + timing_offset + 10'd240;
+    wire [9:0]  timing_240 = (timing_biased >= 10'd240) ? timing_biased - 10'd240 : timing_biased;
+    wire [9:0]  timing_120 = (timing_240 >= 10'd120) ? timing_240 - 10'd120 : timing_240;
+    wire [5:0]  timing_60 = (timing_120 >= 10'd60) ? timing_120[5:0] - 6'd60 : timing_120[5:0];
+
+    wire [12:0] window_sum = {1'b0, walked_centre[33:22]} + {2'd0, bin_symbols};
+    wire [12:0] window_wrapped = window_sum - {1'b0, frame_symbols};
+    wire [11:0] window_bin1 = window_wrapped[12] ? window_sum[11:0] : window_wrapped[11:0];
+    wire [11:0] candidate_window = issued_bin ? window_bin1 : walked_centre[33:22];
+
+    // parallel insertion, a tie goes below
+    reg [8*76-1:0] list_inserted;
+    reg [7:0]      beats;
+    integer        k;
+
+    always @* begin
+        for (k = 0; k < 8; k = k + 1)
+            beats[k] = candidate_metric > list[k*76 +: 32];
+        list_inserted = list;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (beats[k]) begin
+                if (k == 0)
+                    list_inserted[k*76 +: 76] = {candidate_info, candidate_metric};
+                else if (!beats[k-1])
+                    list_inserted[k*76 +: 76] = {candidate_info, candidate_metric};
+                else
+                    list_inserted[k*76 +: 76] = list[(k-1)*76 +: 76];
+            end
+        end
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : readout
+            assign candidates[entry*64 +: 64] = list[entry*76 +: 64];
+        end
+    endgenerate
+
+    // next centres, applied at a dwell start
+    wire lock_expired = (detect_seen | uw_detect) ? 1'b0 : ({1'b0, idle_dwells} + 9'd1 >= {1'b0, lock_dwells});
+    wire lock_kept = locked & ~lock_expired & ~message_complete;
+    wire lock_taken = ~locked & lock_offer;
+
+    reg [LANES*34-1:0] next_centres;
+    reg [LANES-1:0]    centre_changed;
+    reg [LANES-1:0]    entry_qualified;
+    integer            lane;
+
+    always @* begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (take_entry[lane] || (lane == 0 && lock_taken))
+                next_centres[lane*34 +: 34] = {list[lane*76 + 64 +: 12], list[lane*76 + 48 +: 6], list[lane*76 + 32 +: 16]};
+            else
+                next_centres[lane*34 +: 34] = search_centres[lane*34 +: 34];
+            if (lane == 0 && lock_kept)
+                next_centres[lane*34 +: 34] = active_centres[lane*34 +: 34];
+            centre_changed[lane] = next_centres[lane*34 +: 34] != active_centres[lane*34 +: 34];
+            entry_qualified[lane] = (list[lane*76 +: 32] != 32'd0) && (list[lane*76 +: 32] >= centre_threshold);
+        end
+    end
+
+    assign lock_centre = locked ? active_centres[21:0] : 22'd0;
+
+    // dwell control and centres
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            dwell_running <= 1'b0;
+            block_count <= 8'd0;
+            active_bank <= 1'b0;
+            dwell_count <= 8'd0;
+            walked_centres <= {LANES*34{1'b0}};
+            active_centres <= {LANES*34{1'b0}};
+            lane_clear <= {LANES{1'b0}};
+        end else if (block_start) begin
+            dwell_running <= 1'b1;
+            block_count <= new_dwell ? 8'd1 : block_count + 8'd1;
+            lane_clear <= new_dwell ? centre_changed : {LANES{1'b0}};
+            if (new_dwell)
+                active_centres <= next_centres;
+            if (swap) begin
+                active_bank <= ~active_bank;
+                dwell_count <= dwell_count + 8'd1;
+                walked_centres <= active_centres;
+            end
+        end
+    end
+
+    // lock
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            locked <= 1'b0;
+            idle_dwells <= 8'd0;
+            detect_seen <= 1'b0;
+        end else begin
+            if (dwell_start) begin
+                locked <= lock_kept | lock_taken;
+                idle_dwells <= (lock_taken | detect_seen | uw_detect) ? 8'd0 : idle_dwells + 8'd1;
+                detect_seen <= 1'b0;
+            end else begin
+                if (message_complete)
+                    locked <= 1'b0;
+                if (uw_detect)
+                    detect_seen <= 1'b1;
+            end
+        end
+    end
+
+    // walk
+    wire walk_finished = walk_running & ~walk_issuing & ~issued_walk & ~fetched_walk & ~candidate_valid;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            walk_running <= 1'b0;
+            walk_issuing <= 1'b0;
+            walk_index <= 10'd0;
+            take_entry <= {LANES{1'b0}};
+            lock_offer <= 1'b0;
+            dwell_done_pulse <= 1'b0;
+        end else begin
+            dwell_done_pulse <= walk_finished;
+            if (swap) begin
+                walk_running <= 1'b1;
+                walk_issuing <= 1'b1;
+                walk_index <= 10'd0;
+            end else if (walk_issue) begin
+                walk_index <= walk_index + 10'd1;
+                if (walk_index == LAST_CANDIDATE)
+                    walk_issuing <= 1'b0;
+            end else if (walk_finished) begin
+                walk_running <= 1'b0;
+            end
+            if (dwell_start) begin
+                take_entry <= {LANES{1'b0}};
+                lock_offer <= 1'b0;
+            end else if (walk_finished) begin
+                take_entry <= entry_qualified;
+                lock_offer <= (list[31:0] != 32'd0) && (list[31:0] >= lock_threshold);
+            end
+        end
+    end
+
+    // read pipeline
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            issued_walk <= 1'b0;
+            issued_spi <= 1'b0;
+            issued_zero <= 1'b0;
+            issued_index <= 10'd0;
+            fetched_walk <= 1'b0;
+            fetched_spi <= 1'b0;
+            fetched_zero <= 1'b0;
+            fetched_bin <= 1'b0;
+            fetched_info <= 44'd0;
+            candidate_valid <= 1'b0;
+            candidate_metric <= 32'd0;
+            candidate_info <= 44'd0;
+        end else begin
+            issued_walk <= walk_issue;
+            issued_spi <= spi_issue;
+            issued_zero <= init_busy;
+            issued_index <= spi_issue ? spi_address : walk_index;
+            fetched_walk <= issued_walk;
+            // the bank multiplexer turns at a swap, so an spi read still inside the macro is dropped and issued again
+            fetched_spi <= issued_spi & ~swap;
+            fetched_zero <= issued_zero;
+            fetched_bin <= issued_bin;
+            fetched_info <= {candidate_window, issued_slot, issued_lane, issued_bin, timing_60, candidate_frequency};
+            candidate_valid <= fetched_walk;
+            candidate_metric <= fetched_metric;
+            candidate_info <= fetched_info;
+        end
+    end
+
+    // candidate list
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            list <= {8*76{1'b0}};
+        else if (swap)
+            list <= {8*76{1'b0}};
+        else if (candidate_valid)
+            list <= list_inserted;
+    end
+
+    // spi metric reads
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            spi_busy <= 1'b0;
+            spi_pending <= 1'b0;
+            spi_address <= 10'd0;
+        end else begin
+            if (metric_read & ~spi_busy) begin
+                spi_busy <= 1'b1;
+                spi_pending <= 1'b1;
+                spi_address <= metric_address;
+            end else if (issued_spi & swap) begin
+                spi_pending <= 1'b1;
+            end else if (spi_issue) begin
+                spi_pending <= 1'b0;
+            end
+            if (fetched_spi)
+                spi_busy <= 1'b0;
+        end
+    end
+
+    // bank clear and initialization
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            clear_pending <= 1'b0;
+            clear_running <= 1'b0;
+            clear_row <= 9'd0;
+        end else if (init_busy) begin
+            clear_row <= clear_row + 9'd1;
+        end else begin
+            if (block_drained & dwell_running & dwell_full)
+                clear_pending <= 1'b1;
+            if (clear_pending & ~walk_running & ~clear_running) begin
+                clear_pending <= 1'b0;
+                clear_running <= 1'b1;
+                clear_row <= 9'd0;
+            end else if (clear_issue) begin
+                clear_row <= clear_row + 9'd1;
+                if (clear_row == 9'd511)
+                    clear_running <= 1'b0;
+            end
+        end
+    end
+
+endmodule
