@@ -4,13 +4,19 @@
     "rtl/rar_clock_gate.v",
     "rtl/rar_clock_mux.v",
     "rtl/rar_dqpsk_detect.v",
+    "rtl/rar_fe_ctrl.v",
     "rtl/rar_integrate_dump.v",
+    "rtl/rar_lane.v",
     "rtl/rar_metric_combiner.v",
+    "rtl/rar_regfile.v",
+    "rtl/rar_reset_ctrl.v",
     "rtl/rar_reset_sync.v",
     "rtl/rar_rotator.v",
     "rtl/rar_sample_reader.v",
     "rtl/rar_sample_writer.v",
     "rtl/rar_scheduler.v",
+    "rtl/rar_soft_combiner.v",
+    "rtl/rar_spi_slave.v",
     "rtl/rar_sync.v",
     "rtl/rar_uw_correlator.v"
   ],
