@@ -217,14 +217,26 @@ foreach name $power_pads {
 puts "pad joins: [dict get $added VDD] vdd gaps closed, [dict get $added VSS] vss jumpers, $pad_straps vdd pad straps"
 
 # rails at the ring
-# The followpin rails run out to the ring so that no row is left unfed, but a via stack from the ring
-# into a 0.44 um rail then carries mesh current past the first strap, far above the EM limit.
-# Those stacks on the east and west ring sides are removed, so the rails are fed from the straps only.
+# The followpin rails run out to the ring so that no row is left unfed. A rail with a via stack both at
+# the ring and under a strap joins the two through 0.44 um of Metal1 and carries part of the current that
+# the ring exchanges with the first strap, so the ring stacks on the east and west sides are removed from
+# every rail that also has a strap stack. Rails cut short by a macro before the first strap of their net
+# keep their ring stack, which is their only feed.
 set removed 0
-set long_rail [dbu 200.0]
+set metal1 [$tech findLayer Metal1]
 foreach net {VDD VSS} {
     set sides [list [ring_side $net west] [ring_side $net east]]
-    set rails [supply_boxes $net [$tech findLayer Metal1]]
+    set strap_feeds [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[$box getBlockVia] getBottomLayer] ne $metal1} continue
+            lassign [$box getViaXY] x y
+            if {![overlaps [list $x $y $x $y] $sides 0]} {
+                dict lappend strap_feeds $y $x
+            }
+        }
+    }
+    set rails [supply_boxes $net $metal1]
     set doomed {}
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
@@ -232,13 +244,12 @@ foreach net {VDD VSS} {
             set via [$box getBlockVia]
             if {$via eq "NULL" || [[$via getTopLayer] getRoutingLevel] > [$top1 getRoutingLevel]} continue
             lassign [$box getViaXY] x y
-            foreach side $sides {
-                lassign $side x0 y0 x1 y1
-                if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-                # a rail cut short by a macro keeps its stack, which is its only feed
-                foreach rail $rails {
-                    lassign $rail r0 s0 r1 s1
-                    if {$x >= $r0 && $x <= $r1 && $y >= $s0 && $y <= $s1 && $r1 - $r0 > $long_rail} {
+            if {![overlaps [list $x $y $x $y] $sides 0] || ![dict exists $strap_feeds $y]} continue
+            foreach rail $rails {
+                lassign $rail r0 s0 r1 s1
+                if {$x < $r0 || $x > $r1 || $y < $s0 || $y > $s1} continue
+                foreach feed [dict get $strap_feeds $y] {
+                    if {$feed >= $r0 && $feed <= $r1} {
                         lappend doomed $box
                         break
                     }

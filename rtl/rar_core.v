@@ -641,6 +641,7 @@ module rar_core #(
     ) u_regfile (
         .clk                   (core_clk),
         .reset_n               (core_reset_n),
+        .chip_reset_n          (chip_reset_n),
         .request_toggle        (request_toggle),
         .request_write         (request_write),
         .request_address       (request_address),

@@ -3,6 +3,7 @@ module rar_regfile #(
 ) (
     input  wire                clk,
     input  wire                reset_n,
+    input  wire                chip_reset_n,
 
     input  wire                request_toggle,
     input  wire                request_write,
@@ -193,13 +194,15 @@ module rar_regfile #(
         end
     end
 
-    // front-end update toggle, also sent once after reset so the adc side
-    // takes the reset value of FE_CTRL
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n)
+    // front-end update toggle, also sent once after each reset so the adc side
+    // takes the reset value of FE_CTRL. only rst_n clears it: cleared by a core
+    // reset, it could return to its old level within one adc_clk period, and the
+    // adc side would keep the old value
+    always @(posedge clk or negedge chip_reset_n) begin
+        if (!chip_reset_n)
             fe_update_toggle <= 1'b0;
         else if (settle_count == 2'd2)
-            fe_update_toggle <= 1'b1;
+            fe_update_toggle <= ~fe_update_toggle;
         else if (write & (request_address == ADDRESS_FE_CTRL))
             fe_update_toggle <= ~fe_update_toggle;
     end

@@ -121,3 +121,39 @@ Open points
 * The figures above are from placed databases with a clock tree power spread by
   area. No routed database with the new grid has been built or signed off, and DRC
   of the jumpers over the pad cells' TopMetal1 obstruction is unchecked.
+
+Analysis load and ring stacks
+-----------------------------
+
+Most of the 112 Metal1 misses come from the load of the placed analysis, not from the grid.
+``analyze_power_grid`` adds the power that OpenSTA computes for every cell with a Liberty model to the
+instance power that is set for it. The placed analysis read the typical standard-cell Liberty, so every
+cell carried both its workload power and the OpenSTA estimate. The solver reported 75.7 mW, but 160.5 mA
+entered each net at the bond pads instead of 63.1 mA. With the instance power set to 0.1 mW it still
+gave 0.75% drop on VDD and 0.181 mA in the worst VDD rail (0.217 mA at full load). Without the Liberty
+it gives 5 uV at 0.1 mW and exactly 63.1 mA at the workload power. The grid passes with the load counted
+once.
+
+The worst VSS rails (x 333 to 341 um, y 1,040 to 1,300 um) lie beside the west VSS pad. They stop at
+x 360 um at the sample buffer keep-out, so they kept their ring stacks as short rails, but they also
+cross the first VSS strap (x 353.9 um) and its stack. Each of them joined the ring to that strap, and
+at 1.25 times the load it carried up to 0.30 mA between the two stacks (67.4%), or 0.11 mA (25.8%)
+with the load counted once.
+``flow/pdn.tcl`` now removes the ring stack from every rail that also has a strap stack of its net,
+and keeps it only where the rail has no other feed (3,165 via boxes removed instead of 2,340).
+``check_power_grid`` passes on both nets, and placement is unchanged.
+
+====== ======= ======== ======== ====== ======== ======== ====== ======= ========= ======= ========= ======
+grid   load    VDD drop VSS drop Metal1 Via1-4   Metal2-4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2 misses
+====== ======= ======== ======== ====== ======== ======== ====== ======= ========= ======= ========= ======
+before once    0.33%    0.36%    25.8%  1.3%     1.4%     3.6%   3.5%    8.2%      6.2%    4.4%      0
+after  once    0.33%    0.38%    18.8%  1.2%     1.4%     3.6%   3.4%    8.7%      6.2%    4.4%      0
+before twice   1.07%    0.90%    67.4%  4.6%     2.9%     8.8%   7.9%    21.9%     14.2%   11.8%     112
+after  twice   1.07%    0.95%    61.7%  4.6%     2.9%     8.8%   8.0%    23.1%     14.3%   11.8%     45
+====== ======= ======== ======== ====== ======== ======== ====== ======= ========= ======= ========= ======
+
+The EM figures are the worst use on the grid over both nets, against 42% of the LEF limit. With the
+load counted twice, 35 VDD misses remain beside the first VDD strap stacks (x 376 to 389 um, rows of
+the lane rotators) and 10 VSS misses beside interior strap stacks, at most 61.7%. Every row of the
+Analysis table above carries the same double load. Whether the sign-off power and IR run also adds
+OpenSTA power to the workload power has not been checked.

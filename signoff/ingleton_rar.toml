@@ -42,6 +42,69 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.request_toggle"]
+reason = "the SPI request toggle crosses to core_clk through a two-stage synchronizer, and the core executes each request once"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data", "u_core.u_spi_slave.request_write"]
+reason = "the held address, data and write flag are loaded with the request toggle and are read in core_clk only on a change of the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regfile.read_data"]
+to = ["u_core.u_spi_slave.shift", "u_core.u_spi_slave.spi_miso"]
+reason = "the core places the word in the read register within the dummy byte (400 ns) and the SPI side loads it on the last dummy bit's rising edge, a load timed by the bit count rather than by a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.fe_update_toggle"]
+reason = "the front-end update toggle crosses to adc_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.fe_ctrl_core"]
+to = ["u_core.u_fe_ctrl.fe_ctrl"]
+reason = "fe_ctrl takes FE_CTRL from core_clk only on a change of the synchronized update toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_writer.block_flag"]
+reason = "block_flag reaches core_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset_ctrl.capture_reset_n"]
+reason = "the RESET.capture level reaches the sample writer through a two-stage synchronizer in adc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_scheduler.locked", "u_core.init_count[9]"]
+to = ["u_core.u_fe_ctrl.u_status_sync.stage1"]
+reason = "the locked and initialization-done levels reach fe_status through a two-stage synchronizer in adc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset_sync.*", "u_core.u_adc_reset_sync.*"]
+modes = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in core_clk and in adc_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data", "u_core.u_spi_slave.request_write"]
+reason = "the request toggle and its held address and data are cleared by rst_n alone, and spi_sck runs only during a transfer, so no reset synchronizer can serve them"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_core.scan_out"]
+reason = "the scan_out stage is strobed only in shift, where the test clock muxes put every chain flop on core_clk, so what reaches it from another clock outside shift is never observed"
+
 [power]
 workload = "test=workload"
 from_ns = "peak_start_ns"

@@ -608,6 +608,22 @@ module rar_tb;
     check_no_overrun("after core reset");
   endtask
 
+  // each pass ends with two FE_CTRL writes, so every reset follows an even number of them
+  task automatic fe_reset_pass(input real delay);
+    string where;
+    where = $sformatf("core reset %0.0f ns past adc_clk", delay);
+    @(posedge adc_clk);
+    #(delay);
+    spi_write(REG_RESET, 32'h00000001);
+    check_read(REG_FE_CTRL, 32'h0, {"FE_CTRL after ", where});
+    check_fe_ctrl(7'h00, {"after ", where});
+
+    spi_write(REG_FE_CTRL, 32'h0000002A);
+    check_fe_ctrl(7'h2A, {"first write after ", where});
+    spi_write(REG_FE_CTRL, 32'h00000055);
+    check_fe_ctrl(7'h55, {"second write after ", where});
+  endtask
+
   task automatic test_reset_core();
     start_watchdog(8.0 * BLOCK_SAMPLES * ADC_PERIOD);
     adc_source = SOURCE_RANDOM;
@@ -622,6 +638,13 @@ module rar_tb;
     core_reset_pass(4, 1'b1);
     if (irq !== 1'b0)
       fail("irq high after core resets");
+
+    // fe_ctrl across core resets at eight points of the adc_clk period
+    spi_write(REG_FE_CTRL, 32'h0000002A);
+    spi_write(REG_FE_CTRL, 32'h00000055);
+    check_fe_ctrl(7'h55, "before the front-end resets");
+    for (int phase = 0; phase < 8; phase++)
+      fe_reset_pass(phase * ADC_PERIOD / 8.0);
     finish_run();
   endtask
 
