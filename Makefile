@@ -20,5 +20,17 @@ signoff: views
 model-vectors:
 	python3 model/rar_model.py --out tests/cases
 
+# content stamps
+# stages depend on the stamps of their sources, which change only with the content, so a fresh checkout
+# of the same files reuses the stages in build/. a stamp made for the first time is dated 1970 for that reason.
+STAMPS := build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha1,$(1))
+
+.PHONY: FORCE
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< > $@.new
+	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 -include flow/flow.mk
 -include flow/route.mk

@@ -230,6 +230,11 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {sg13g2_buf_4 sg1
     -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
 stage_time tree $start
 
+# long clock wires
+# the adc_clk and bist trees span the die from a few sinks each, and the builder left leaf wires of up to
+# 1,100 um on one buffer, so clock nets are split every 250 um
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 250
 detailed_placement
 set ::clock_tree_built 1
 read_constraints

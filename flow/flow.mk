@@ -10,40 +10,40 @@ STAGE_LOG = build/flow/logs
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
-$(SYNTH_RESULTS)/1_synth.odb: $(RTL_SOURCES) flow/config.mk constraints/ingleton_rar.sdc
+$(SYNTH_RESULTS)/1_synth.odb: $(call stamp,$(RTL_SOURCES) flow/config.mk constraints/ingleton_rar.sdc)
 	TMPDIR=/tmp $(ORFS_MAKE) synth
 	cp $(SYNTH_RESULTS)/1_2_yosys.v build/flow/1_synth.v
 
 floorplan: build/flow/floorplan.odb
 
-build/flow/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/common.tcl flow/floorplan.tcl flow/config.mk
+build/flow/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(call stamp,flow/common.tcl flow/floorplan.tcl flow/config.mk)
 	mkdir -p $(STAGE_LOG)
 	$(OPENROAD) flow/floorplan.tcl > $(STAGE_LOG)/floorplan.log 2>&1 || (tail -40 $(STAGE_LOG)/floorplan.log; exit 1)
 
 # scan_replace crashes once the power grid is built, so it runs ahead of the macros
-build/flow/scan.odb: build/flow/floorplan.odb flow/common.tcl flow/scan.tcl
+build/flow/scan.odb: build/flow/floorplan.odb $(call stamp,flow/common.tcl flow/scan.tcl)
 	$(OPENROAD) flow/scan.tcl > $(STAGE_LOG)/scan.log 2>&1 || (tail -40 $(STAGE_LOG)/scan.log; exit 1)
 
-build/flow/macros.odb: build/flow/scan.odb flow/macros.tcl
+build/flow/macros.odb: build/flow/scan.odb $(call stamp,flow/macros.tcl)
 	mkdir -p $(STAGE_LOG)
 	$(OPENROAD) flow/macros.tcl > $(STAGE_LOG)/macros.log 2>&1 || (tail -40 $(STAGE_LOG)/macros.log; exit 1)
 
-build/flow/pdn.odb: build/flow/macros.odb flow/pdn.tcl
+build/flow/pdn.odb: build/flow/macros.odb $(call stamp,flow/pdn.tcl)
 	$(OPENROAD) flow/pdn.tcl > $(STAGE_LOG)/pdn.log 2>&1 || (tail -40 $(STAGE_LOG)/pdn.log; exit 1)
 
 place: build/flow/place.odb
 
-build/flow/place.odb: build/flow/pdn.odb flow/place.tcl constraints/ingleton_rar.sdc
+build/flow/place.odb: build/flow/pdn.odb $(call stamp,flow/place.tcl constraints/ingleton_rar.sdc)
 	$(OPENROAD) flow/place.tcl > $(STAGE_LOG)/place.log 2>&1 || (tail -40 $(STAGE_LOG)/place.log; exit 1)
 
 stitch: build/flow/stitch.odb
 
-build/flow/stitch.odb: build/flow/place.odb flow/common.tcl flow/stitch.tcl constraints/ingleton_rar.sdc
+build/flow/stitch.odb: build/flow/place.odb $(call stamp,flow/common.tcl flow/stitch.tcl constraints/ingleton_rar.sdc)
 	$(OPENROAD) flow/stitch.tcl > $(STAGE_LOG)/stitch.log 2>&1 || (tail -40 $(STAGE_LOG)/stitch.log; exit 1)
 
 cts: build/flow/cts.odb
 
-build/flow/cts.odb: build/flow/stitch.odb flow/common.tcl flow/cts.tcl constraints/ingleton_rar.sdc
+build/flow/cts.odb: build/flow/stitch.odb $(call stamp,flow/common.tcl flow/cts.tcl constraints/ingleton_rar.sdc)
 	$(OPENROAD) flow/cts.tcl > $(STAGE_LOG)/cts.log 2>&1 || (tail -40 $(STAGE_LOG)/cts.log; exit 1)
 
 # placed timing, one session a mode at the slow corner
@@ -52,19 +52,19 @@ TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),build/flow/reports/timing_$(mode
 
 timing: $(TIMING_REPORTS)
 
-build/flow/reports/timing_%.rpt: build/flow/place.odb flow/report_timing.tcl constraints/ingleton_rar.sdc
+build/flow/reports/timing_%.rpt: build/flow/place.odb $(call stamp,flow/report_timing.tcl constraints/ingleton_rar.sdc)
 	SIGNOFF_MODE=$* $(OPENROAD) flow/report_timing.tcl > $(STAGE_LOG)/timing_$*.log 2>&1 || (tail -40 $(STAGE_LOG)/timing_$*.log; exit 1)
 
 picture: runs/place.png
 
 excerpt: runs/place.rpt.txt
 
-runs/place.rpt.txt: $(TIMING_REPORTS) scripts/check_floorplan.tcl
+runs/place.rpt.txt: $(TIMING_REPORTS) $(call stamp,scripts/check_floorplan.tcl)
 	{ $(OPENROAD) scripts/check_floorplan.tcl | grep 'utilization\|scan_replaced\|floorplan check'; \
 	  grep -h 'Design area\|corner:' $(STAGE_LOG)/place.log; \
 	  for mode in $(TIMING_MODES); do echo; cat build/flow/reports/timing_$$mode.rpt; done; } > $@
 
-runs/place.png: build/flow/place.odb flow/picture.tcl
+runs/place.png: build/flow/place.odb $(call stamp,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(STAGE_LOG)/picture.log 2>&1 || (tail -40 $(STAGE_LOG)/picture.log; exit 1)
 
 # sdc, unconstrained endpoints and unmatched names are judged by the early sign-off run

@@ -5,28 +5,35 @@ VIEW_CORNERS = slow typ fast
 VIEW_MODES = func scan bist
 ROUTE_LOG = $(FLOW_BUILD_DIR)/logs
 OPENROAD_STAGE = FLOW_BUILD=$(FLOW_BUILD_DIR) openroad -no_init -threads 4 -exit
+# routing and the eco take eight threads, which fixes their results too
+OPENROAD_ROUTE = FLOW_BUILD=$(FLOW_BUILD_DIR) openroad -no_init -threads 8 -exit
 OPENROAD_VIEW = $(OPENROAD_STAGE) flow/views.tcl
 STREAM_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD_DIR)) NUM_CORES=4
 
 .DEFAULT_GOAL := views
-.PHONY: route final gds lef liberty netlist spef sdc views signoff-full
+.PHONY: route eco final gds lef liberty netlist spef sdc views signoff-full
 
 route: $(FLOW_BUILD_DIR)/route.odb
 
-$(FLOW_BUILD_DIR)/route.odb: $(FLOW_BUILD_DIR)/cts.odb flow/route.tcl flow/common.tcl constraints/ingleton_rar.sdc
+$(FLOW_BUILD_DIR)/route.odb: $(FLOW_BUILD_DIR)/cts.odb $(call stamp,flow/route.tcl flow/common.tcl constraints/ingleton_rar.sdc)
 	mkdir -p $(ROUTE_LOG) $(FLOW_BUILD_DIR)/reports
-	$(OPENROAD_STAGE) flow/route.tcl > $(ROUTE_LOG)/route.log 2>&1 || (tail -40 $(ROUTE_LOG)/route.log; exit 1)
+	$(OPENROAD_ROUTE) flow/route.tcl > $(ROUTE_LOG)/route.log 2>&1 || (tail -40 $(ROUTE_LOG)/route.log; exit 1)
+
+# repairs on the extracted parasitics of the routed database, with only the touched nets routed again
+eco: $(FLOW_BUILD_DIR)/eco.odb
+
+$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/route.odb $(call stamp,flow/eco.tcl flow/route.tcl flow/common.tcl constraints/ingleton_rar.sdc)
+	$(OPENROAD_ROUTE) flow/eco.tcl > $(ROUTE_LOG)/eco.log 2>&1 || (tail -40 $(ROUTE_LOG)/eco.log; exit 1)
 
 final: $(FLOW_BUILD_DIR)/6_final.odb
 
-$(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/route.odb flow/finish.tcl
+$(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD_STAGE) flow/finish.tcl > $(ROUTE_LOG)/finish.log 2>&1 || (tail -40 $(ROUTE_LOG)/finish.log; exit 1)
 
 # stream with the kit's cells, pads, bond pads and srams, then pins, seal ring, front-end fill and metal fill
 gds: $(FLOW_BUILD_DIR)/6_final.gds
 
-$(FLOW_BUILD_DIR)/6_final.gds: $(FLOW_RESULTS)/6_final.def scripts/gds_pins.py scripts/gds_fill.py scripts/gds_metal_fill.py \
-                                scripts/gds_finish.sh
+$(FLOW_BUILD_DIR)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(call stamp,scripts/gds_pins.py scripts/gds_fill.py scripts/gds_metal_fill.py scripts/gds_finish.sh)
 	mkdir -p $(FLOW_BUILD_DIR)/logs/ihp-sg13g2/ingleton_rar/base
 	$(STREAM_MAKE) do-gds > $(ROUTE_LOG)/stream.log 2>&1 || (tail -40 $(ROUTE_LOG)/stream.log; exit 1)
 	scripts/gds_finish.sh $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $@ > $(ROUTE_LOG)/gds.log 2>&1 \
@@ -36,22 +43,22 @@ netlist: $(FLOW_BUILD_DIR)/6_final.v
 
 lef: $(VIEWS)/ingleton_rar.lef
 
-$(VIEWS)/ingleton_rar.lef: $(FLOW_BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEWS)/ingleton_rar.lef: $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/views.tcl)
 	VIEW=lef $(OPENROAD_VIEW) > $(ROUTE_LOG)/view_lef.log 2>&1 || (tail -40 $(ROUTE_LOG)/view_lef.log; exit 1)
 
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ingleton_rar_$(corner).lib)
 
-$(VIEWS)/ingleton_rar_%.lib: $(FLOW_BUILD_DIR)/6_final.odb flow/views.tcl constraints/ingleton_rar.sdc
+$(VIEWS)/ingleton_rar_%.lib: $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/views.tcl constraints/ingleton_rar.sdc)
 	VIEW=lib VIEW_CORNER=$* $(OPENROAD_VIEW) > $(ROUTE_LOG)/view_lib_$*.log 2>&1 || (tail -40 $(ROUTE_LOG)/view_lib_$*.log; exit 1)
 
 spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ingleton_rar_$(corner).spef)
 
-$(VIEWS)/ingleton_rar_%.spef: $(FLOW_BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEWS)/ingleton_rar_%.spef: $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/views.tcl)
 	VIEW=spef VIEW_CORNER=$* $(OPENROAD_VIEW) > $(ROUTE_LOG)/view_spef_$*.log 2>&1 || (tail -40 $(ROUTE_LOG)/view_spef_$*.log; exit 1)
 
 sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/ingleton_rar_$(mode).sdc)
 
-$(VIEWS)/ingleton_rar_%.sdc: $(FLOW_BUILD_DIR)/6_final.odb flow/views.tcl constraints/ingleton_rar.sdc
+$(VIEWS)/ingleton_rar_%.sdc: $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/views.tcl constraints/ingleton_rar.sdc)
 	VIEW=sdc VIEW_MODE=$* $(OPENROAD_VIEW) > $(ROUTE_LOG)/view_sdc_$*.log 2>&1 || (tail -40 $(ROUTE_LOG)/view_sdc_$*.log; exit 1)
 
 views: gds lef liberty netlist spef sdc

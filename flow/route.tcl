@@ -2,21 +2,26 @@ source flow/common.tcl
 set start [clock seconds]
 
 # timing of one mode on the routed database, the session that the stage starts for each mode
+# the eco stage reports its database the same way
 if {[info exists ::env(ROUTE_REPORT_MODE)]} {
     set mode $::env(ROUTE_REPORT_MODE)
-    read_db $build_dir/route.odb
+    set stage route
+    if {[info exists ::env(ROUTE_REPORT_STAGE)]} {
+        set stage $::env(ROUTE_REPORT_STAGE)
+    }
+    read_db $build_dir/$stage.odb
     read_corners
     set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
     foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/route_$corner.spef
+        read_spef -corner $corner $build_dir/${stage}_$corner.spef
     }
 
-    set report [open $build_dir/reports/route_timing_$mode.rpt w]
+    set report [open $build_dir/reports/${stage}_timing_$mode.rpt w]
     foreach corner {slow fast} {
-        set line [format "detailed route %s %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $mode $corner \
+        set line [format "%s %s %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $stage $mode $corner \
             [sta::worst_slack -max -corner $corner] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
             [sta::worst_slack -min -corner $corner] \
@@ -26,7 +31,7 @@ if {[info exists ::env(ROUTE_REPORT_MODE)]} {
     }
     close $report
 
-    sta::redirect_file_begin $build_dir/reports/route_timing_${mode}_paths.rpt
+    sta::redirect_file_begin $build_dir/reports/${stage}_timing_${mode}_paths.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout}
     report_check_types -max_slew -max_capacitance -max_fanout -violators

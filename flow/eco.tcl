@@ -1,0 +1,119 @@
+source flow/common.tcl
+set start [clock seconds]
+
+read_db $build_dir/route.odb
+read_corners
+set ::SIGNOFF_MODE flow
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route_$corner.spef
+}
+set block [ord::get_db_block]
+
+proc report_stage {label} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+            [sta::worst_slack -min -corner $corner]]
+    }
+}
+report_stage "routed"
+
+# pins of every net before the repairs
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set before [net_pins]
+
+# repairs on extracted parasitics
+# the routed wires stay; only nets whose pins change or move are routed again below
+remove_fillers
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+set_global_routing_layer_adjustment Metal1 0.9
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -hold -hold_margin 0.03
+puts "eco cells: [expr {[llength [$block getInsts]] - $cells_before}]"
+detailed_placement
+check_placement
+
+set after [net_pins]
+set touched 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "nets routed again: $touched"
+global_route -end_incremental -allow_congestion
+global_connect
+stage_time repair $start
+
+# detailed route of the touched nets, antennas and fill
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
+    puts "antenna nets after eco route: $antennas, repair round $round"
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+}
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+set markers 0
+set report [open $build_dir/reports/eco_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $report
+puts "router markers: $markers"
+puts "antenna nets: $antennas"
+write_db $build_dir/eco.odb
+stage_time detailed_route $start
+
+# parasitics and timing, as in the route stage
+foreach corner {slow fast} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set factor [dict get {slow 1.12 fast 0.88} $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $build_dir/eco_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+report_stage "eco"
+report_design_area
+stage_time eco $start
+
+# timing per mode
+foreach mode {func scan bist} {
+    exec env ROUTE_REPORT_MODE=$mode ROUTE_REPORT_STAGE=eco openroad -no_init -threads 4 -exit flow/route.tcl >@ stdout 2>@ stderr
+}
