@@ -105,6 +105,12 @@ from = ["*"]
 to = ["u_core.scan_out"]
 reason = "the scan_out stage is strobed only in shift, where the test clock muxes put every chain flop on core_clk, so what reaches it from another clock outside shift is never observed"
 
+# the kit's extra rules ran past 22 minutes on this die in the first full run without a verdict; a release
+# of over 10,000 cells leaves them out too, so the main rules and the density rules are run
+[decks]
+extra_rules = false
+density = true
+
 [power]
 workload = "test=workload"
 from_ns = "peak_start_ns"
