@@ -230,11 +230,55 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {sg13g2_buf_4 sg1
     -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
 stage_time tree $start
 
-# long clock wires
-# the adc_clk and bist trees span the die from a few sinks each, and the builder left leaf wires of up to
-# 1,100 um on one buffer, so clock nets are split every 250 um
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 250
+# long leaf wires
+# the adc_clk, spi_sck and bist trees hold a few sinks spread over the die, and the builder leaves leaf wires
+# of up to 1,100 um on one buffer, whose sinks then see edges of 300 to 500 ps. in these trees each group of
+# sinks more than 250 um from its driver gets a buffer of its own at the group's centre. the core_clk trees
+# are balanced by the builder and left as built.
+set tree_nets {}
+set pending {}
+foreach name {u_core.adc_clk_muxed u_core.spi_clk_muxed u_core.bist_clk} {
+    lappend pending [$block findNet $name]
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || $net in $tree_nets} continue
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+}
+puts "adc_clk, spi_sck and bist tree nets: [llength $tree_nets]"
+
+set split 0
+foreach net $tree_nets {
+    set driver ""
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_location $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 250.0} continue
+        set key [expr {int($x / 150.0)}],[expr {int($y / 150.0)}]
+        dict lappend groups $key $iterm
+    }
+    dict for {key pins} $groups {
+        set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        insert_buffer -net [$net getName] -load_pins $names -buffer_cell sg13g2_buf_8 \
+            -location [centroid $pins] -buffer_name clock_split_$split -net_name clock_split_${split}_net
+        incr split
+    }
+}
+puts "clock groups split off: $split"
 detailed_placement
 set ::clock_tree_built 1
 read_constraints
