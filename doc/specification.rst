@@ -271,7 +271,9 @@ reads back 0, and its timer is cleared by ``rst_n`` alone. The core domain holds
 reader, lanes, combiners, scheduler and the register file apart from ``RESET``. After
 the reset the request detector takes the synchronized SPI toggle as its reference, so
 the command that caused the reset is not executed again. SPI writes during the core
-reset are lost, and reads return 0.
+reset are lost, and reads return 0. ``FE_CTRL`` returns to 0, and ``fe_ctrl`` follows it
+within five ``adc_clk`` periods of the reset's end, because the front-end update toggle is
+cleared by ``rst_n`` alone and changes once after every reset.
 
 After every core reset an initialization pass writes zeros to every lane state word,
 both metric banks and both message buffers in 512 cycles. No block is accepted before
