@@ -44,9 +44,10 @@ set before [net_pins]
 remove_fillers
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 set_global_routing_layer_adjustment Metal1 0.9
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.0
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_design
