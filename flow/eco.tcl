@@ -51,8 +51,8 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
 puts "eco cells: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_placement
 check_placement
