@@ -46,8 +46,8 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 set_global_routing_layer_adjustment Metal1 0.9
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.3
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_design
