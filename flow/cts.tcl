@@ -139,8 +139,9 @@ foreach {column row} {0 0 1 0 0 1 1 1} {
 }
 
 # early taps
-# sram clock pins hang on the quadrant nets through two buffers a quadrant, which clocks them about 0.3 ns ahead
-# of the registers. the clock gates take the trunk a third of the way, because the trees behind them are deeper than the branch trees
+# sram clock pins hang on the quadrant nets through two buffers a quadrant, ahead of the registers, and the leaf
+# balance sets their lead. the clock gates take the first trunk segment, because the lane trees behind them
+# reach across the die and are the deepest
 set early [dict create]
 set gates {}
 set plain_sinks {}
@@ -178,7 +179,7 @@ dict for {quadrant pins} $early {
     lappend early_nets $early_net
     puts "quadrant $quadrant: [llength $pins] sram clock pins"
 }
-set gate_tap [expr {$segments / 3}]
+set gate_tap 0
 set gate_net [add_buffer clock_gates sg13g2_buf_16 {*}[centroid $gates] [lindex $trunk_nets [expr {$gate_tap + 1}]]]
 foreach iterm $gates {
     $iterm connect $gate_net
@@ -203,19 +204,129 @@ foreach net [concat $trunk_nets $quadrant_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# leaves
-# every net below a tap, a clock gate or a clock mux is listed, because the builder leaves unlisted nets alone
-set leaf_nets {}
+# sram columns
+set sram_boxes {}
+foreach inst [find_srams] {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set sram_columns {}
+foreach box [lsort -real -index 0 $sram_boxes] {
+    lassign $box left bottom right top
+    if {[llength $sram_columns] > 0 && $left <= [lindex $sram_columns end 1]} {
+        lset sram_columns end 1 [expr {max($right, [lindex $sram_columns end 1])}]
+    } else {
+        lappend sram_columns [list $left $right]
+    }
+}
+
+# the column nearest a sink, and the number of srams below it in that column
+proc sram_zone {x y} {
+    set nearest 0
+    set nearest_gap inf
+    set index 0
+    foreach column $::sram_columns {
+        lassign $column left right
+        set gap [expr {max(0.0, $left - $x, $x - $right)}]
+        if {$gap < $nearest_gap} {
+            set nearest $index
+            set nearest_gap $gap
+        }
+        incr index
+    }
+    lassign [lindex $::sram_columns $nearest] left right
+    set band 0
+    foreach box $::sram_boxes {
+        lassign $box box_left bottom box_right top
+        if {$box_left >= $left && $box_right <= $right && $top <= $y} {
+            incr band
+        }
+    }
+    return $nearest,$band
+}
+
+# leaf groups
+# the builder clusters sinks by distance alone, and a leaf buffer on one side of an sram then drives sinks on
+# the other side through 400 to 700 um of wire, 0.2 to 0.35 ns late. every tap and lane gate drives one buffer
+# for each group of its sinks between the same srams, and the builder makes the leaves below those. the test
+# clock muxes stay on the tap, so the adc_clk and spi_sck flops are not clocked later with the groups in scan.
+proc split_by_zone {name net} {
+    set zones [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            dict lappend zones [sram_zone {*}[pin_location $iterm]] $iterm
+        }
+    }
+    set groups [dict values $zones]
+    # the smallest group joins the nearest other while the driver has more than eight
+    while {[llength $groups] > 8} {
+        set groups [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+        lassign [centroid [lindex $groups 0]] x y
+        set nearest 1
+        set nearest_distance inf
+        for {set index 1} {$index < [llength $groups]} {incr index} {
+            lassign [centroid [lindex $groups $index]] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
+        }
+        lset groups $nearest [concat [lindex $groups $nearest] [lindex $groups 0]]
+        set groups [lrange $groups 1 end]
+    }
+    set zone_nets {}
+    set index 0
+    foreach pins $groups {
+        foreach iterm $pins {
+            $iterm disconnect
+        }
+        set zone_net [add_buffer ${name}_$index sg13g2_buf_8 {*}[centroid $pins] $net]
+        foreach iterm $pins {
+            $iterm connect $zone_net
+        }
+        lappend zone_nets $zone_net
+        incr index
+    }
+    return $zone_nets
+}
+
+set group_nets {}
 dict for {row columns} $branches {
     dict for {column net} $columns {
-        lappend leaf_nets [$net getName]
+        lappend group_nets {*}[split_by_zone [$net getName] $net]
     }
 }
+
+# lane gates
+set gated_nets {}
+set lane 0
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        sg13g2_slgcp_1 { lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName] }
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    # the bist gate opens only in bist mode, and its tree is left whole
+    if {![string match *lane_gate* [$inst getName]]} {
+        lappend gated_nets [$gated getName]
+        continue
     }
+    set loads [lsearch -all -inline -not [$gated getITerms] [$inst findITerm GCLK]]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set lane_net [add_buffer clock_lane_$lane sg13g2_buf_16 {*}[pin_location [$inst findITerm GCLK]] $gated]
+    foreach iterm $loads {
+        $iterm connect $lane_net
+    }
+    lappend group_nets {*}[split_by_zone clock_lane_$lane $lane_net]
+    incr lane
 }
+foreach net $group_nets {
+    puts [format "%-20s fanout %d" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
+}
+
+# leaves
+# every group, the bist gate and every clock mux is listed, because the builder leaves unlisted nets alone
+set leaf_nets [concat [lmap net $group_nets {$net getName}] $gated_nets]
 foreach port {adc_clk spi_sck} {
     foreach iterm [[pad_net $port] getITerms] {
         if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_mux2_2]} {
@@ -234,7 +345,7 @@ stage_time tree $start
 # the adc_clk, spi_sck and bist trees hold a few sinks spread over the die, and the builder leaves leaf wires
 # of up to 1,100 um on one buffer, whose sinks then see edges of 300 to 500 ps. in these trees each group of
 # sinks more than 250 um from its driver gets a buffer of its own at the group's centre. the core_clk trees
-# are balanced by the builder and left as built.
+# are evened out by the leaf balance.
 set tree_nets {}
 set pending {}
 foreach name {u_core.adc_clk_muxed u_core.spi_clk_muxed u_core.bist_clk} {
@@ -283,6 +394,80 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# leaf balance
+# the trees below small groups end up to 0.9 ns ahead of those below large ones. each group gets
+# one buffer for every 0.1 ns that its latest register is ahead of the latest overall, and the sram clock pins
+# are held about 0.3 ns ahead of the registers' mean in the same way.
+proc sink_arrivals {net} {
+    set arrivals {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+                if {$arrival ne "" && $arrival > 0} {
+                    lappend arrivals $arrival
+                }
+            } elseif {[string match sg13g2_buf* [$master getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc delay_net {net count} {
+    for {set step 0} {$step < $count} {incr step} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            } else {
+                set location [pin_location $iterm]
+            }
+        }
+        set name clock_balance_$::balance_buffers
+        insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_8 -location $location \
+            -buffer_name $name -net_name ${name}_net
+        incr ::balance_buffers
+    }
+}
+
+set balance_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set latest 0.0
+    set all_arrivals {}
+    set group_latest [dict create]
+    foreach net $group_nets {
+        set arrivals [sink_arrivals $net]
+        if {[llength $arrivals] == 0} continue
+        dict set group_latest $net [tcl::mathfunc::max {*}$arrivals]
+        set latest [expr {max($latest, [dict get $group_latest $net])}]
+        lappend all_arrivals {*}$arrivals
+    }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$all_arrivals] / [llength $all_arrivals]}]
+    set added $balance_buffers
+    dict for {net arrival} $group_latest {
+        delay_net $net [expr {int(($latest - $arrival) / 0.1)}]
+    }
+    foreach net $early_nets {
+        if {$net eq $gate_net} continue
+        delay_net $net [expr {int(($mean - 0.3 - [tcl::mathfunc::max {*}[sink_arrivals $net]]) / 0.1 + 0.5)}]
+    }
+    puts [format "balance round %d: registers latest %.3f ns, mean %.3f, %d buffers added" $round $latest $mean \
+        [expr {$balance_buffers - $added}]]
+    if {$balance_buffers == $added} break
+    estimate_parasitics -placement
+}
+puts "balance buffers: $balance_buffers"
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
 
