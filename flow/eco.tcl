@@ -50,6 +50,37 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.3
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+
+# long wires on failing paths
+# global routing detours some nets round the sram strips, and a small gate then drives a few hundred fF.
+# repair_timing resizes such drivers but could not buffer them here (RSZ-0075), so each driver of more than
+# 80 fF on a failing setup path gets a buf_8 beside it that takes the whole wire.
+set report $build_dir/reports/eco_failing_paths.rpt
+sta::redirect_file_begin $report
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0 -fields {cap fanout} -corner slow
+sta::redirect_file_end
+set drivers [dict create]
+set file [open $report]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> cap inst pin cell]} {
+        if {$cap > 0.08 && ![string match sg13g2_buf_8 $cell] && ![string match sg13g2_buf_16 $cell]} {
+            dict set drivers $inst/$pin $cap
+        }
+    }
+}
+close $file
+set wire_buffers 0
+dict for {driver cap} $drivers {
+    set pin [get_pins $driver]
+    set net [get_nets -of_objects $pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_wire_$wire_buffers
+    incr wire_buffers
+}
+puts "failing-path drivers over 80 fF given a buffer: $wire_buffers"
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
@@ -72,12 +103,19 @@ global_route -end_incremental -allow_congestion
 global_connect
 stage_time repair $start
 
-# detailed route of the touched nets, antennas and fill
+# antennas, detailed route of the touched nets and fill
+# the diodes go in before the route, because after it the incremental global route can be too congested for
+# repair_antennas (GRT-0232); a later round that hits that stops and leaves its count to the check
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
     puts "antenna nets after eco route: $antennas, repair round $round"
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
+        puts "antenna repair stopped: $message"
+        break
+    }
     global_connect
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
