@@ -103,13 +103,10 @@ global_route -end_incremental -allow_congestion
 global_connect
 stage_time repair $start
 
-# antennas, detailed route of the touched nets and fill
-# the diodes go in before the route, because after it the incremental global route can be too congested for
-# repair_antennas (GRT-0232); a later round that hits that stops and leaves its count to the check
-if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30} message]} {
-    puts "antenna repair stopped: $message"
-}
-global_connect
+# detailed route of the touched nets, antennas and fill
+# after the route the incremental global route can be too congested for repair_antennas (GRT-0232), and
+# diodes placed before it broke the existing wires (138,000 router markers), so a round that is refused
+# stops and leaves its count to the check
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
