@@ -103,22 +103,12 @@ global_route -end_incremental -allow_congestion
 global_connect
 stage_time repair $start
 
-# detailed route of the touched nets, antennas and fill
-# after the route the incremental global route can be too congested for repair_antennas (GRT-0232), and
-# diodes placed before it broke the existing wires (138,000 router markers), so a round that is refused
-# stops and leaves its count to the check
+# detailed route of the touched nets and fill
+# antennas are only counted here. after the route the incremental global route was too congested for
+# repair_antennas (GRT-0232), which leaves its diodes placed and unrouted, and diodes placed before the route
+# broke the existing wires (138,000 router markers)
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
-for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
-    puts "antenna nets after eco route: $antennas, repair round $round"
-    if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
-        puts "antenna repair stopped: $message"
-        break
-    }
-    global_connect
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
-}
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
