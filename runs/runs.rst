@@ -16,6 +16,9 @@ cts-1      8bb8610 clock tree  +0.054    0.000    +0.117     -        -     673 
 cts-2      145dc8b clock tree  +0.025    0.000    +0.121     -        -     stitched chains
 route-1    f538b38 signoff     -6.671    -450.5   -0.816     0        open  1,408,059 um2, 56%
 route-2    963db84 routing     -4.350    -114.9   -0.200     0        -     1,435,673 um2, 57%
+cts-3      93059b1 clock tree  +0.189    0.000    +0.094     -        -     skew 0.399 ns
+route-3    93059b1 routing     -2.854    -94.2    -0.156     0        -     1,439,878 um2, 57%
+eco-3      703c153 eco         -0.292    -2.5     -0.043     0        -     1,444,356 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -23,7 +26,9 @@ Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
 first full sign-off run, whose DRC extra rules never finished, so the DRC column says
 open), ``route_closure.rst`` (route-2, with repair after global routing, timed by the
 route stage's own sessions and not by signoff) and ``grid.rst`` (the supply pads, the
-grid change and the electromigration check). route-1's hold figure is scan mode's in
+grid change and the electromigration check), ``route3.rst`` (cts-3 and route-3: the
+global-route derating, the clock leaves, the lane bands that were not taken, and the eco
+stage). route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit
 after it holds. place-1 has no scan replacement. The placed hold figures come

@@ -45,7 +45,9 @@ which the grid and the pad connections have been changed in `flow/pdn.tcl` and
 `flow/route.tcl` but not yet routed, and the DRC verdict.
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
-a report, a review finding or a failing test.
+a report, a review finding or a failing test. One has been made since: the front-end update
+toggle is cleared by `rst_n` alone (commit 71776c4), because after a core reset `fe_ctrl`
+kept its old value in six of eight `adc_clk` phases, which the `reset_core` bench run shows.
 
 ## Layout of the repository
 
@@ -75,7 +77,7 @@ in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, then synthesis, floorplan, grid and placement, `signoff run --early` on the placed database and the floorplan check |
 | `make model-vectors` | regenerates `tests/cases/` from the reference model |
-| `make place`, `make cts` | the flow through placement or the clock tree into `build/flow/` |
+| `make place`, `make cts`, `make route`, `make eco` | the flow through placement, the clock tree, routing or the post-route eco into `build/flow/`; a stage is rebuilt when the content of its sources changes |
 | `make timing` | placed timing per mode at the slow corner |
 | `make check-clock` | insertion delay, skew and the trunk rule on the clock tree |
 | `make reset-xcheck` | the four-state reset check in Icarus |
