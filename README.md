@@ -12,37 +12,43 @@ SPI. The chip is one flat level, `ingleton_rar`, with ten SRAMs and a 64-pad rin
 ## Targets and results
 
 Figures come from the runs named in the last column, each on the commit that the
-runs table (`runs/runs.rst`) gives for it; the newest is route-2 on the flow of commit
-963db84 with the route stage of the commit after it.
+runs table (`runs/runs.rst`) gives for it. The newest database is eco-3, the post-route eco
+of route-3, built from a clean checkout of commit 703c153 and judged by `signoff run`
+(`--only` every check but the bench, mutants, coverage, DRC and LVS, which ran apart).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | logic cells | about 32,000 (at most 64,000) | 35,092 at four lanes | synth-4 |
 | throughput | 384 hypotheses per block | 256 (four lanes) | bench `workload` |
 | block span | 20,480 cycles | 16,398 cycles | bench `workload` |
-| core clock, placed | WNS no worse than -0.42 ns | +0.046 ns in func and bist | place-2 |
-| core clock, routed | 120 MHz at the slow corner | setup WNS -4.350 ns, hold -0.200 ns (not met) | route-2 |
+| core clock, placed | WNS no worse than -0.42 ns | +0.317 ns in func and bist | route-3's placement |
+| core clock, routed | 120 MHz at the slow corner | setup WNS -0.292 ns (12 endpoints), hold -0.075 ns (not met) | eco-3 |
 | die aspect | at most 1.2 | 1.09 (2,369 x 2,181 um, 5.17 mm2) | place-2 |
 | core utilization | 53% after scan replacement | 53.9% | place-2 |
-| insertion delay | under 3.5 ns | 2.744 ns | cts-2 |
-| clock skew | under 0.6 ns | 0.593 ns | cts-2 |
-| hold cells | 1,000 budgeted | 924, and 349 more for scan mode | cts-2 |
+| insertion delay | under 3.5 ns | 2.895 ns | cts-3 |
+| clock skew | under 0.6 ns | 0.399 ns | cts-3 |
+| hold cells | 1,000 budgeted | 1,037, and 265 more for scan mode | cts-3 |
 | scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | route-2 |
-| peak-load power | from the workload run | 75.7 mW | route-1, renamed copy |
-| IR drop | 1.6% | 2.89% VDD, 2.81% VSS (not met) | route-1, renamed copy |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 83% on Metal1 rails (not met) | route-1, `make supply-em` |
-| antennas | none | none in the route stage's check | route-2 |
-| LVS | clean | 28 of 28 items | route-1 |
-| DRC | clean | no verdict: the extra rules never finished | route-1 |
+| peak-load power | from the workload run | 49.1 mW | eco-3 |
+| IR drop | 1.6% | 0.247% (2.96 mV) | eco-3 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 28.3% at worst (Metal1 rails), `make supply-em` passes | eco-3 |
+| antennas | none | 19 nets (not met) | eco-3 |
+| routing | no open or short | 8 clock trunk nets open, one VDD to VSS short (not met) | eco-3 |
+| LVS | clean | see `runs/route3.rst` | eco-3 |
+| DRC | clean | see `runs/route3.rst` | eco-3 |
 | bench | every run passes | 12 of 12 | `make ci` |
+| gate-level bench | passes on both netlists | 24 of 24 items | eco-3 |
+| equivalence and RTL match | proved | pass | eco-3 |
+| clock-domain crossings | every one listed | 15 of 15 items | eco-3 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make ci` |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | `make ci` |
 | reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | route-2 |
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure.
-The largest are setup after routing, the IR drop and supply electromigration, for
-which the grid and the pad connections have been changed in `flow/pdn.tcl` and
-`flow/route.tcl` but not yet routed, and the DRC verdict.
+The largest are the eight clock trunk nets that the eco stage left open, the short between
+the west VSS pad strap and the VDD pad strap, the 19 antenna nets and the last 0.29 ns of
+setup. The DRC check leaves out the kit's extra rules, as a release of over 10,000 cells
+does, because they ran for over 22 minutes without a verdict in the first full run.
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
 a report, a review finding or a failing test. One has been made since: the front-end update
