@@ -116,3 +116,58 @@ The worst path after the eco still runs through a long wire: the new ``buf_8`` d
 220 fF into a ``buf_1`` that drives 320 fF (1.36 ns). A second round of the same repair
 on the eco's own extraction is the next step, and the antenna nets need a repair that
 global routing does not refuse.
+
+Sign-off on eco-3
+-----------------
+
+eco-3 was judged by ``signoff run --only`` with every check but the bench, mutants and
+coverage (which ``make ci`` runs on the same RTL), and by a second run of drc, lvs and
+routing on its GDS::
+
+    figures: ... power_mw=49.147 period_ns=8.333 setup_slack_ns=-0.2916 hold_slack_ns=-0.074773
+    PASS  power        5 of 5 items passed, 487 s
+    FAIL  routing      3 of 8 items passed, 299 s
+            fail opens: 8 of 46346 signal nets open: clock_htree_1 (clock_htree_1_buffer/X ...
+            fail shorts: 1 shorts: VDD to VSS on TopMetal2 at 326.320 1034.200 um
+    OPEN  drc          3 of 6 items passed, 1063 s
+    FAIL  lvs          26 of 28 items passed, 1046 s
+
+=========== ======== ===================================================================
+check       result   figure
+=========== ======== ===================================================================
+design      PASS     14 of 14
+size        PASS     2 of 2
+structure   PASS     6 of 6
+crossings   PASS     15 of 15
+placement   PASS     3 of 3
+corners     PASS     15 of 15
+grid        PASS     11 of 11
+exceptions  PASS     3 of 3
+constrained PASS     26 of 26
+sdc         PASS     31 of 31
+macros      PASS     19 of 19
+equiv       PASS     6 of 6
+rtl         PASS     6 of 6
+gatesim     PASS     24 of 24
+power       PASS     49.147 mW over the workload's peak window
+ir          PASS     0.247% (2.96 mV) against 1.6%
+slack       OPEN     setup -0.292 ns (12 endpoints), hold -0.075 ns (one endpoint)
+clocks      OPEN     26 of 27; clock pin slew 162.69 ps against 150 in bist, one pin
+electrical  OPEN     4 of 28; 42 slew and 38 capacitance pins, 8 clock buffers over fanout 8
+goals       OPEN     256 hypotheses per block against 384
+antenna     FAIL     19 nets, worst ratio 388.62 against 200
+parasitics  FAIL     8 nets, the open clock trunk and h-tree nets
+routing     FAIL     8 open clock nets, 28 minimum-area markers on them, one VDD to VSS short
+drc         OPEN     23 TopMetal1 and TopVia2 markers at the pad connections
+lvs         FAIL     the same 8 opens and the supply short
+=========== ======== ===================================================================
+
+``make supply-em`` on the currents of that IR run passes, at 28.34% on VSS Metal1 rails
+and 17.24% on VDD, against 42%.
+
+The eight open nets are the double-width clock trunk and h-tree nets. route-3 had them
+whole (1,820 um of ``clock_htree_0``), and after the eco 1,621 um remained: the router
+ripped up parts of them around the new routes and did not finish them. The short sits
+where the west VSS pad's strap on TopMetal2 meets the VDD pad strap that the grid stage
+adds. The DRC markers are on the TopMetal1 jumpers and TopVia2 patches of the same pad
+connections. None of these could be rebuilt before this record.
