@@ -7,7 +7,7 @@ banks, keeps the best eight candidates, locks on the best one and combines the s
 symbols of repeated alert messages. A host configures it and reads the results over
 SPI. The chip is one flat level, `ingleton_rar`, with ten SRAMs and a 64-pad ring.
 
-![placed layout](runs/place.png)
+![routed layout of eco-3](runs/route.png)
 
 ## Targets and results
 
