@@ -90,9 +90,11 @@ check_placement
 
 set after [net_pins]
 set touched 0
+# the clock trunk and h-tree nets are routed again whole too, because the router left parts of their
+# double-width wires ripped up around the new routes, and eight of them open
 dict for {name terms} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
     set net [$block findNet $name]
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms && [$net getNonDefaultRule] eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
