@@ -175,3 +175,30 @@ connections. None of these could be rebuilt before this record.
 ``route.png`` shows eco-3 as routed. It is drawn by ``flow/picture.tcl`` with
 ``PICTURE_DB`` set to the eco database and ``PICTURE=runs/route.png``. The TopMetal1 wires
 (light blue) are the north-south crossings of the SRAM strips.
+
+eco-4
+-----
+
+The eco stage now destroys and routes the double-width clock trunk and h-tree nets whole
+with the nets it touches. eco-4 ran it on the same routed database::
+
+    eco slow: setup wns -0.320 ns, tns -3.142 ns, hold wns 0.041 ns
+    router markers: 0
+    antenna nets: 19
+
+``signoff run --only routing,parasitics,slack,antenna,clocks,electrical`` on eco-4:
+
+=========== ======== ===================================================================
+check       result   figure
+=========== ======== ===================================================================
+routing     FAIL     5 of 6; no open, the VDD to VSS short on TopMetal2 remains
+parasitics  PASS     3 of 3
+slack       FAIL     setup -0.320 ns (12 endpoints); hold -0.196 ns in scan at fast
+clocks      FAIL     25 of 27; scan port skew 1.306 ns against 1.2, bist clock slew 162.69 ps
+electrical  OPEN     4 of 28, as eco-3
+antenna     FAIL     19 nets, as eco-3
+=========== ======== ===================================================================
+
+The port skew appears now that the trunk is whole: in scan, ``fe_ctrl[6]`` is clocked at
+3.894 ns against a port-register mean of 2.588 ns. The other checks were not run again on
+eco-4; their figures above are eco-3's, whose cells are the same.

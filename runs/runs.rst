@@ -18,7 +18,8 @@ route-1    f538b38 signoff     -6.671    -450.5   -0.816     0        open  1,40
 route-2    963db84 routing     -4.350    -114.9   -0.200     0        -     1,435,673 um2, 57%
 cts-3      93059b1 clock tree  +0.189    0.000    +0.094     -        -     skew 0.399 ns
 route-3    93059b1 routing     -2.854    -94.2    -0.156     0        -     1,439,878 um2, 57%
-eco-3      703c153 eco         -0.292    -2.5     -0.043     0        -     1,444,356 um2, 57%
+eco-3      703c153 eco         -0.292    -2.5     -0.075     0        23    1,444,356 um2, 57%
+eco-4      690c785 eco         -0.320    -3.1     -0.196     0        open  1,444,356 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -28,7 +29,8 @@ open), ``route_closure.rst`` (route-2, with repair after global routing, timed b
 route stage's own sessions and not by signoff) and ``grid.rst`` (the supply pads, the
 grid change and the electromigration check), ``route3.rst`` (cts-3 and route-3: the
 global-route derating, the clock leaves, the lane bands that were not taken, and the eco
-stage). route-1's hold figure is scan mode's in
+stage, and eco-4, whose eco routes the clock trunk nets whole). eco-3's and eco-4's hold
+figures are sign-off's, over every mode and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit
 after it holds. place-1 has no scan replacement. The placed hold figures come

@@ -12,9 +12,10 @@ SPI. The chip is one flat level, `ingleton_rar`, with ten SRAMs and a 64-pad rin
 ## Targets and results
 
 Figures come from the runs named in the last column, each on the commit that the
-runs table (`runs/runs.rst`) gives for it. The newest database is eco-3, the post-route eco
-of route-3, built from a clean checkout of commit 703c153 and judged by `signoff run`
-(`--only` every check but the bench, mutants, coverage, DRC and LVS, which ran apart).
+runs table (`runs/runs.rst`) gives for it. The newest database is eco-4, the post-route eco
+of route-3 on commit 690c785. eco-3 (commit 703c153) was judged by every check but the
+bench, mutants and coverage; eco-4, which routes the clock trunk whole, by the routing,
+timing, antenna and parasitics checks only (`runs/route3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,7 +23,7 @@ of route-3, built from a clean checkout of commit 703c153 and judged by `signoff
 | throughput | 384 hypotheses per block | 256 (four lanes) | bench `workload` |
 | block span | 20,480 cycles | 16,398 cycles | bench `workload` |
 | core clock, placed | WNS no worse than -0.42 ns | +0.317 ns in func and bist | route-3's placement |
-| core clock, routed | 120 MHz at the slow corner | setup WNS -0.292 ns (12 endpoints), hold -0.075 ns (not met) | eco-3 |
+| core clock, routed | 120 MHz at the slow corner | setup WNS -0.320 ns (12 endpoints), hold -0.196 ns in scan (not met) | eco-4 |
 | die aspect | at most 1.2 | 1.09 (2,369 x 2,181 um, 5.17 mm2) | place-2 |
 | core utilization | 53% after scan replacement | 53.9% | place-2 |
 | insertion delay | under 3.5 ns | 2.895 ns | cts-3 |
@@ -32,10 +33,10 @@ of route-3, built from a clean checkout of commit 703c153 and judged by `signoff
 | peak-load power | from the workload run | 49.1 mW | eco-3 |
 | IR drop | 1.6% | 0.247% (2.96 mV) | eco-3 |
 | electromigration | 42% of the LEF DC limit at 1.25 times the load | 28.3% at worst (Metal1 rails), `make supply-em` passes | eco-3 |
-| antennas | none | 19 nets (not met) | eco-3 |
-| routing | no open or short | 8 clock trunk nets open, one VDD to VSS short (not met) | eco-3 |
-| LVS | clean | see `runs/route3.rst` | eco-3 |
-| DRC | clean | see `runs/route3.rst` | eco-3 |
+| antennas | none | 19 nets (not met) | eco-4 |
+| routing | no open or short | no open; one VDD to VSS short on TopMetal2 (not met) | eco-4 |
+| LVS | clean | 26 of 28: the eco's 8 open clock nets (routed on eco-4) and the supply short | eco-3 |
+| DRC | clean, main and density rules | 23 TopMetal1 and TopVia2 markers at the pad connections | eco-3 |
 | bench | every run passes | 12 of 12 | `make ci` |
 | gate-level bench | passes on both netlists | 24 of 24 items | eco-3 |
 | equivalence and RTL match | proved | pass | eco-3 |
@@ -45,9 +46,9 @@ of route-3, built from a clean checkout of commit 703c153 and judged by `signoff
 | reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | route-2 |
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure.
-The largest are the eight clock trunk nets that the eco stage left open, the short between
-the west VSS pad strap and the VDD pad strap, the 19 antenna nets and the last 0.29 ns of
-setup. The DRC check leaves out the kit's extra rules, as a release of over 10,000 cells
+The largest are the short between the west VSS pad strap and the VDD pad strap, the DRC
+markers on the pad connections, the 19 antenna nets, the last 0.32 ns of setup and the
+scan hold of 0.2 ns. The DRC check leaves out the kit's extra rules, as a release of over 10,000 cells
 does, because they ran for over 22 minutes without a verdict in the first full run.
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
