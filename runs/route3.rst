@@ -200,5 +200,6 @@ antenna     FAIL     19 nets, as eco-3
 =========== ======== ===================================================================
 
 The port skew appears now that the trunk is whole: in scan, ``fe_ctrl[6]`` is clocked at
-3.894 ns against a port-register mean of 2.588 ns. The other checks were not run again on
-eco-4; their figures above are eco-3's, whose cells are the same.
+3.894 ns against a port-register mean of 2.588 ns. A second run of drc and lvs on eco-4's GDS gave the same 23 DRC markers, and LVS 27 of
+28 with only the supply short. The other checks were not run again on eco-4; their
+figures above are eco-3's, whose cells are the same.

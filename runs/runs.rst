@@ -19,7 +19,7 @@ route-2    963db84 routing     -4.350    -114.9   -0.200     0        -     1,43
 cts-3      93059b1 clock tree  +0.189    0.000    +0.094     -        -     skew 0.399 ns
 route-3    93059b1 routing     -2.854    -94.2    -0.156     0        -     1,439,878 um2, 57%
 eco-3      703c153 eco         -0.292    -2.5     -0.075     0        23    1,444,356 um2, 57%
-eco-4      690c785 eco         -0.320    -3.1     -0.196     0        open  1,444,356 um2, 57%
+eco-4      690c785 eco         -0.320    -3.1     -0.196     0        23    1,444,356 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``

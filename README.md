@@ -15,7 +15,7 @@ Figures come from the runs named in the last column, each on the commit that the
 runs table (`runs/runs.rst`) gives for it. The newest database is eco-4, the post-route eco
 of route-3 on commit 690c785. eco-3 (commit 703c153) was judged by every check but the
 bench, mutants and coverage; eco-4, which routes the clock trunk whole, by the routing,
-timing, antenna and parasitics checks only (`runs/route3.rst`).
+timing, antenna, parasitics, DRC and LVS checks (`runs/route3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,8 +35,8 @@ timing, antenna and parasitics checks only (`runs/route3.rst`).
 | electromigration | 42% of the LEF DC limit at 1.25 times the load | 28.3% at worst (Metal1 rails), `make supply-em` passes | eco-3 |
 | antennas | none | 19 nets (not met) | eco-4 |
 | routing | no open or short | no open; one VDD to VSS short on TopMetal2 (not met) | eco-4 |
-| LVS | clean | 26 of 28: the eco's 8 open clock nets (routed on eco-4) and the supply short | eco-3 |
-| DRC | clean, main and density rules | 23 TopMetal1 and TopVia2 markers at the pad connections | eco-3 |
+| LVS | clean | 27 of 28: the supply short | eco-4 |
+| DRC | clean, main and density rules | 23 TopMetal1 and TopVia2 markers at the pad connections | eco-4 |
 | bench | every run passes | 12 of 12 | `make ci` |
 | gate-level bench | passes on both netlists | 24 of 24 items | eco-3 |
 | equivalence and RTL match | proved | pass | eco-3 |
