@@ -203,3 +203,49 @@ The port skew appears now that the trunk is whole: in scan, ``fe_ctrl[6]`` is cl
 3.894 ns against a port-register mean of 2.588 ns. A second run of drc and lvs on eco-4's GDS gave the same 23 DRC markers, and LVS 27 of
 28 with only the supply short. The other checks were not run again on eco-4; their
 figures above are eco-3's, whose cells are the same.
+
+Whole sign-off run on eco-4
+---------------------------
+
+Every check then ran once on eco-4 and its GDS, in the modes ``func``, ``scan`` and
+``bist``, from a clean clone of commit e7fb66d::
+
+    signoff run signoff/ingleton_rar.toml --out build/signoff/full_eco4 --record
+
+The verdict was ``SIGNOFF OPEN``: 20 checks passed, and every check that failed is on the
+pending list. The run took 19 minutes and wrote its 17 figures to ``runs/signoff.csv``.
+
+=========== ======== ===================================================================
+check       result   figure
+=========== ======== ===================================================================
+design      PASS     14 of 14
+size        PASS     2 of 2
+structure   PASS     6 of 6
+bench       PASS     17 of 17
+coverage    PASS     3 of 3
+mutants     PASS     2 of 2, with 6 survivors
+placement   PASS     3 of 3
+crossings   PASS     15 of 15
+parasitics  PASS     3 of 3
+grid        PASS     11 of 11
+corners     PASS     15 of 15
+constrained PASS     26 of 26
+sdc         PASS     31 of 31
+exceptions  PASS     3 of 3
+macros      PASS     19 of 19
+gatesim     PASS     24 of 24
+power       PASS     49.339 mW
+equiv       PASS     6 of 6
+rtl         PASS     6 of 6
+ir          PASS     2 of 2
+antenna     OPEN     19 nets
+electrical  OPEN     4 of 28
+slack       OPEN     53 of 60; setup -0.320 ns, hold -0.196 ns in scan
+clocks      OPEN     25 of 27
+routing     OPEN     5 of 6; the supply short
+drc         OPEN     3 of 6; the 23 markers
+lvs         OPEN     27 of 28
+goals       OPEN     256 hypotheses a block against 384
+=========== ======== ===================================================================
+
+The lock, levels, faults, frozen and rebuilt checks had nothing to judge in this clone.
