@@ -347,11 +347,18 @@ trunk, 0.7 ns for the H-tree and 0.6 ns for the leaves, which leaves 0.8 ns of t
 3.5 ns limit. Skew must stay under 0.6 ns over every ``core_clk`` register and SRAM
 clock pin. The SRAM clock pins are tapped about 0.3 ns early, which shortens the read
 paths and eases the SRAM input hold times (0.85 ns on addresses and 1.0 ns on data at
-the slow corner). ``adc_clk`` and ``spi_sck`` have small trees near their pads.
+the slow corner). ``adc_clk`` and ``spi_sck`` have small trees near their pads. In
+scan the test clock muxes take ``core_clk`` from the last trunk net or the nearest
+H-tree quadrant net rather than from a branch buffer, so that the port registers behind
+them are clocked close to the others.
 
 The core ring is on TopMetal1 and TopMetal2 and joins the six VDD and six VSS core pads.
 TopMetal1 straps run north-south and TopMetal2 straps east-west, Metal1 rails follow the
-rows, and Metal5 straps cross the SRAMs' Metal4 supply pins. At 1.25 times the peak-load
+rows, and Metal5 straps cross the SRAMs' Metal4 supply pins. On the north and south
+rows both ring sides are TopMetal2, so each VSS pad connection passes under the outer
+(VDD) ring on TopMetal1, as a VSS strap carried on into the pad row or as a jumper kept
+clear of every other TopMetal1 shape. Each VDD pad has a TopMetal2 strap to the ring
+over the part of its pin that no VSS shape on TopMetal2 crosses. At 1.25 times the peak-load
 power the static drop must stay under 2% of the supply on each rail, which is 1.6% at
 the power itself, and the current density in every supply segment and via under 42% of
 the LEF DC limit (70% of the limit derated to 60%).

@@ -111,6 +111,7 @@ proc overlaps {box others gap} {
 
 set joins [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
 set added [dict create VDD 0 VSS 0]
+set unjoined 0
 foreach side {south north} {
     set outer [ring_side VDD $side]
     set inner [ring_side VSS $side]
@@ -134,17 +135,53 @@ foreach side {south north} {
                 dict incr added VDD
                 continue
             }
-            set middle [expr {($x0 + $x1) / 2}]
-            set jumper_x0 [expr {$middle - $jumper_width / 2}]
-            set jumper_x1 [expr {$jumper_x0 + $jumper_width}]
+            # A vss strap that lies over the pad strap is carried on into the pad. Otherwise the jumper
+            # is moved along the row, up to 20 um, until it is clear of every TopMetal1 shape, because a
+            # jumper beside a strap leaves a notch under the TopMetal1 space rule and its via cuts beside
+            # the strap's own. The pads' vss bus on TopMetal1 runs the full length of the row.
             if {$side eq "south"} {
-                set jumper [list $jumper_x0 $y0 $jumper_x1 [lindex $inner 3]]
+                set reach [list $y0 [lindex $inner 3]]
             } else {
-                set jumper [list $jumper_x0 [lindex $inner 1] $jumper_x1 $y1]
+                set reach [list [lindex $inner 1] $y1]
             }
-            if {[overlaps $jumper $power_top1 $spacing]} continue
+            set carried 0
+            foreach other [supply_boxes VSS $top1] {
+                lassign $other a0 b0 a1 b1
+                if {$b1 - $b0 < [$core dy] / 2 || $a0 < [$core xMin] || $a1 > [$core xMax]} continue
+                if {$a1 <= $x0 || $a0 >= $x1} continue
+                set extension [list $a0 [lindex $reach 0] $a1 [lindex $reach 1]]
+                if {[overlaps $extension $power_top1 $spacing]} continue
+                odb::dbSBox_create [dict get $joins VSS] $top1 {*}$extension STRIPE
+                set carried 1
+                break
+            }
+            if {$carried} {
+                dict incr added VSS
+                continue
+            }
+            set taken [concat $power_top1 [supply_boxes VSS $top1]]
+            set middle [expr {($x0 + $x1) / 2}]
+            set step [dbu 0.5]
+            set jumper ""
+            for {set shift 0} {$shift <= [dbu 20]} {incr shift $step} {
+                foreach centre [list [expr {$middle - $shift}] [expr {$middle + $shift}]] {
+                    set jumper_x0 [expr {$centre - $jumper_width / 2}]
+                    set jumper_x1 [expr {$jumper_x0 + $jumper_width}]
+                    set candidate [list $jumper_x0 [lindex $reach 0] $jumper_x1 [lindex $reach 1]]
+                    if {![overlaps $candidate $taken $spacing]} {
+                        set jumper $candidate
+                        break
+                    }
+                }
+                if {$jumper ne ""} break
+            }
+            if {$jumper eq ""} {
+                incr unjoined
+                continue
+            }
+            set centre [expr {([lindex $jumper 0] + [lindex $jumper 2]) / 2}]
             odb::dbSBox_create [dict get $joins VSS] $top1 {*}$jumper STRIPE
-            odb::dbSBox_create [dict get $joins VSS] $ring_via $middle [expr {([lindex $inner 1] + [lindex $inner 3]) / 2}] STRIPE
+            odb::dbSBox_create [dict get $joins VSS] $ring_via $centre [expr {([lindex $inner 1] + [lindex $inner 3]) / 2}] STRIPE
             dict incr added VSS
         }
     }
@@ -171,38 +208,47 @@ foreach name $power_pads {
     } else {
         set along [list [expr {[$box yMin] + [dbu 7.5]}] [expr {[$box yMax] - [dbu 7.5]}]]
     }
-    # the widest free stretch of the pin beside the pad's own vss strap
-    set best {}
-    foreach cut {low high} {
-        lassign $along a0 a1
-        foreach other $ground_top2 {
-            lassign $other ox0 oy0 ox1 oy1
-            if {$side in {south north}} {
-                if {$ox1 <= [$box xMin] || $ox0 >= [$box xMax] || $oy1 <= [$box yMin] || $oy0 >= [$box yMax]} continue
-                set o0 $ox0
-                set o1 $ox1
-            } else {
-                if {$oy1 <= [$box yMin] || $oy0 >= [$box yMax] || $ox1 <= [$box xMin] || $ox0 >= [$box xMax]} continue
-                set o0 $oy0
-                set o1 $oy1
-            }
-            if {$cut eq "low"} {
-                set a1 [expr {min($a1, $o0 - $spacing)}]
-            } else {
-                set a0 [expr {max($a0, $o1 + $spacing)}]
-            }
-        }
-        if {$best eq "" || $a1 - $a0 > [lindex $best 1] - [lindex $best 0]} {
-            set best [list $a0 $a1]
-        }
-    }
-    lassign $best a0 a1
     set pin_start [dbu 141.5]
     switch $side {
-        south { set strap [list $a0 [expr {[$box yMin] + $pin_start}] $a1 [lindex $ring 3]] }
-        north { set strap [list $a0 [lindex $ring 1] $a1 [expr {[$box yMax] - $pin_start}]] }
-        west { set strap [list [expr {[$box xMin] + $pin_start}] $a0 [lindex $ring 2] $a1] }
-        east { set strap [list [lindex $ring 0] $a0 [expr {[$box xMax] - $pin_start}] $a1] }
+        south { set across [list [expr {[$box yMin] + $pin_start}] [lindex $ring 3]] }
+        north { set across [list [lindex $ring 1] [expr {[$box yMax] - $pin_start}]] }
+        west { set across [list [expr {[$box xMin] + $pin_start}] [lindex $ring 2]] }
+        east { set across [list [lindex $ring 0] [expr {[$box xMax] - $pin_start}]] }
+    }
+
+    # the widest stretch of the pin that no vss shape on TopMetal2 crosses, the pad's own vss strap and
+    # the core straps that run out over the ring included
+    lassign $across c0 c1
+    set blocked {}
+    foreach other $ground_top2 {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$side in {south north}} {
+            lassign [list $ox0 $ox1 $oy0 $oy1] o0 o1 p0 p1
+        } else {
+            lassign [list $oy0 $oy1 $ox0 $ox1] o0 o1 p0 p1
+        }
+        if {$p1 + $spacing <= $c0 || $p0 - $spacing >= $c1} continue
+        lappend blocked [list [expr {$o0 - $spacing}] [expr {$o1 + $spacing}]]
+    }
+    lassign $along a0 a1
+    set best [list $a0 $a0]
+    set from $a0
+    foreach cut [concat [lsort -integer -index 0 $blocked] [list [list $a1 $a1]]] {
+        lassign $cut b0 b1
+        set to [expr {min($b0, $a1)}]
+        if {$to - $from > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $from $to]
+        }
+        set from [expr {max($from, $b1)}]
+    }
+    lassign $best a0 a1
+    if {$a1 - $a0 < [dbu 10]} {
+        error "vdd pad $name has no free stretch of 10 um for its strap"
+    }
+    if {$side in {south north}} {
+        set strap [list $a0 $c0 $a1 $c1]
+    } else {
+        set strap [list $c0 $a0 $c1 $a1]
     }
     odb::dbSBox_create [dict get $joins VDD] $top2 {*}$strap STRIPE
     # the east and west ring sides are TopMetal1, so the strap lands on them through via arrays
@@ -214,7 +260,7 @@ foreach name $power_pads {
     }
     incr pad_straps
 }
-puts "pad joins: [dict get $added VDD] vdd gaps closed, [dict get $added VSS] vss jumpers, $pad_straps vdd pad straps"
+puts "pad joins: [dict get $added VDD] vdd gaps closed, [dict get $added VSS] vss jumpers or carried straps, $unjoined vss pad straps left unjoined, $pad_straps vdd pad straps"
 
 # rails at the ring
 # The followpin rails run out to the ring so that no row is left unfed. A rail with a via stack both at
