@@ -2,8 +2,8 @@ source flow/common.tcl
 set start [clock seconds]
 
 # scan-mode hold, the second session
-# in scan the test clock muxes hand core_clk to the adc_clk and spi_sck flops about 1 ns late, so core flops
-# feeding them and the scan_in pads miss hold there. this session reloads the tree under the scan sdc.
+# in scan the test clock muxes hand core_clk to the adc_clk and spi_sck flops late, so core flops feeding them
+# and the scan_in pads miss hold there. this session reloads the tree under the scan sdc.
 if {[info exists ::env(CTS_SCAN_HOLD)]} {
     read_db $build_dir/cts.odb
     read_corners
@@ -187,8 +187,41 @@ foreach iterm $gates {
 lappend early_nets $gate_net
 puts "clock gates: [llength $gates] from clock_trunk_$gate_tap"
 
-# registers to the nearest branch
+# test clock muxes
+# the placer puts each mux near the middle of its scan-mode loads, and a branch tap reached it through up to
+# 1,100 um of wire, so its tree had core_clk 1.3 ns after the port registers' mean in scan. each mux takes the
+# nearest of the last trunk net and the quadrant nets instead.
+set mux_feeds {}
+foreach net [concat [list [lindex $trunk_nets end]] $quadrant_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend mux_feeds [list $net {*}[pin_location $iterm]]
+        }
+    }
+}
+set registers {}
 foreach iterm $plain_sinks {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_mux2_2"} {
+        lappend registers $iterm
+        continue
+    }
+    lassign [pin_location $iterm] x y
+    set nearest ""
+    set nearest_distance inf
+    foreach feed $mux_feeds {
+        lassign $feed net feed_x feed_y
+        set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    $iterm connect $nearest
+    puts [format "test clock mux %s from %s, %.0f um" [[$iterm getInst] getName] [$nearest getName] $nearest_distance]
+}
+
+# registers to the nearest branch
+foreach iterm $registers {
     lassign [pin_location $iterm] x y
     set column [expr {min(3, max(0, int(($x - $x_min) / ($width / 4.0))))}]
     set row [expr {min(3, max(0, int(($y - $y_min) / ($height / 4.0))))}]
@@ -382,14 +415,50 @@ foreach net $tree_nets {
         set key [expr {int($x / 150.0)}],[expr {int($y / 150.0)}]
         dict lappend groups $key $iterm
     }
+    # the buffer goes halfway to its group, because at the group's centre the whole wire stayed on the driver
+    # and slowed the edges at its near sinks
     dict for {key pins} $groups {
         set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        lassign [centroid $pins] x y
+        set location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
         insert_buffer -net [$net getName] -load_pins $names -buffer_cell sg13g2_buf_8 \
-            -location [centroid $pins] -buffer_name clock_split_$split -net_name clock_split_${split}_net
+            -location $location -buffer_name clock_split_$split -net_name clock_split_${split}_net
         incr split
     }
 }
 puts "clock groups split off: $split"
+
+# fanout
+# the builder leaves some small trees with one level, whose buffer drives 16 or 32 sinks against the kit's
+# limit of 8. the sinks of such a buffer are halved along their longer extent until each part has eight at
+# most, and each part gets a buffer at its centre.
+proc halves {pins} {
+    if {[llength $pins] <= 8} {
+        return [list $pins]
+    }
+    set xs [lmap iterm $pins {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [pin_location $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [pin_location $iterm] $axis]}]]
+    set middle [expr {[llength $order] / 2}]
+    return [concat [halves [lmap pair [lrange $order 0 [expr {$middle - 1}]] {lindex $pair 0}]] \
+                   [halves [lmap pair [lrange $order $middle end] {lindex $pair 0}]]]
+}
+
+set fanout_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+    if {[llength $loads] <= 8} continue
+    foreach pins [halves $loads] {
+        set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        insert_buffer -net [$net getName] -load_pins $names -buffer_cell sg13g2_buf_8 \
+            -location [centroid $pins] -buffer_name clock_fanout_$fanout_buffers -net_name clock_fanout_${fanout_buffers}_net
+        incr fanout_buffers
+    }
+}
+puts "clock fanout buffers: $fanout_buffers"
 detailed_placement
 set ::clock_tree_built 1
 read_constraints
