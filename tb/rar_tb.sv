@@ -624,8 +624,41 @@ module rar_tb;
     check_fe_ctrl(7'h55, {"second write after ", where});
   endtask
 
+  // rst_n pulse in mid-traffic
+  // The offset counts core_clk cycles from sample 0 of the pulse block and places the pulse while every lane
+  // holds a symbol end of slot 0 two stages into its tag pipeline. The constant samples at frequency 0 give
+  // that slot count 15 and zero history, so a result that outlived the reset would add 32 to a slot 0 row.
+  localparam int PULSE_BLOCK = 11;
+  localparam int PULSE_CYCLES = 111;
+
+  task automatic chip_reset_pulse_pass();
+    adc_source = SOURCE_CONSTANT;
+    adc_constant = 16'h4040;
+    spi_write(REG_FSTEP, 32'h0);
+    wait_sample(BLOCK_SAMPLES * PULSE_BLOCK);
+    repeat (PULSE_CYCLES) @(posedge core_clk);
+    #(1.0);
+    rst_n = 1'b0;
+    #(3.0);
+    release_edges = 0;
+    presented = 1 - SAMPLE0_EDGE;
+    rst_n = 1'b1;
+
+    // no slot has 16 symbols in block 0, so every metric of the first dwell is 0
+    #(500.0);
+    spi_write(REG_DWELL_BLOCKS, 32'd1);
+    wait_sample(2 * BLOCK_SAMPLES + 32);
+    check_read(REG_STATUS, 32'h00000108, "STATUS after the first dwell past the rst_n pulse");
+    check_read(REG_CANDIDATE, 32'h0, "CANDIDATE 0 metric after the first dwell past the rst_n pulse");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bin = 0; bin < 2; bin++)
+        check_read(REG_METRIC + 16'(2 * SLOTS * lane + bin), 32'h0,
+                   $sformatf("METRIC lane %0d slot 0 bin %0d after the rst_n pulse", lane, bin));
+    adc_source = SOURCE_RANDOM;
+  endtask
+
   task automatic test_reset_core();
-    start_watchdog(8.0 * BLOCK_SAMPLES * ADC_PERIOD);
+    start_watchdog(16.0 * BLOCK_SAMPLES * ADC_PERIOD);
     adc_source = SOURCE_RANDOM;
     start_chip(2'b00);
     spi_write(REG_DWELL_BLOCKS, 32'd2);
@@ -638,6 +671,7 @@ module rar_tb;
     core_reset_pass(4, 1'b1);
     if (irq !== 1'b0)
       fail("irq high after core resets");
+    chip_reset_pulse_pass();
 
     // fe_ctrl across core resets at eight points of the adc_clk period
     spi_write(REG_FE_CTRL, 32'h0000002A);
