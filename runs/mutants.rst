@@ -42,5 +42,5 @@ The ``reset_core`` run gained a check of an ``rst_n`` pulse of 3 ns in mid-traff
 while every lane holds a slot 0 symbol end two stages into its pipeline: the first dwell
 after it must report zero metrics in every lane. It passes on the RTL, and it fails on a
 copy of the RTL in which ``dump_pipe`` keeps its value through reset (metric 0x20 in
-every lane). It does not catch mutant 31. It has not been run on the netlists from random
-starts outside the gatesim check.
+every lane). It does not catch mutant 31. In the whole sign-off run on eco-5 it also
+passed on both netlists in the gatesim check.

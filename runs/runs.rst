@@ -20,6 +20,9 @@ cts-3      93059b1 clock tree  +0.189    0.000    +0.094     -        -     skew
 route-3    93059b1 routing     -2.854    -94.2    -0.156     0        -     1,439,878 um2, 57%
 eco-3      703c153 eco         -0.292    -2.5     -0.075     0        23    1,444,356 um2, 57%
 eco-4      690c785 eco         -0.320    -3.1     -0.196     0        23    1,444,356 um2, 57%
+cts-4      c75ec0c clock tree  +0.189    0.000    +0.094     -        -     skew 0.444 ns
+route-4    c75ec0c routing     -5.004    -141.5   -0.360     0        -     1,439,407 um2, 57%
+eco-5      c979de5 eco         +0.213    0.000    -0.150     0        0     1,444,494 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -29,8 +32,10 @@ open), ``route_closure.rst`` (route-2, with repair after global routing, timed b
 route stage's own sessions and not by signoff) and ``grid.rst`` (the supply pads, the
 grid change and the electromigration check), ``route3.rst`` (cts-3 and route-3: the
 global-route derating, the clock leaves, the lane bands that were not taken, and the eco
-stage, and eco-4, whose eco routes the clock trunk nets whole). eco-3's and eco-4's hold
-figures are sign-off's, over every mode and corner. route-1's hold figure is scan mode's in
+stage, and eco-4, whose eco routes the clock trunk nets whole), ``route4.rst`` (the grid
+fix, cts-4, route-4 and eco-5 with its whole sign-off run) and ``mutants.rst`` (the mutant
+survivors). The hold figures of eco-3, eco-4 and eco-5 are sign-off's, over every mode
+and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit
 after it holds. place-1 has no scan replacement. The placed hold figures come

@@ -7,15 +7,13 @@ banks, keeps the best eight candidates, locks on the best one and combines the s
 symbols of repeated alert messages. A host configures it and reads the results over
 SPI. The chip is one flat level, `ingleton_rar`, with ten SRAMs and a 64-pad ring.
 
-![routed layout of eco-3](runs/route.png)
+![routed layout of eco-5](runs/route.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each on the commit that the
-runs table (`runs/runs.rst`) gives for it. The newest database is eco-4, the post-route eco
-of route-3 on commit 690c785. eco-3 (commit 703c153) was judged by every check but the
-bench, mutants and coverage; eco-4, which routes the clock trunk whole, by the routing,
-timing, antenna, parasitics, DRC and LVS checks (`runs/route3.rst`).
+runs table (`runs/runs.rst`) gives for it. The newest database is eco-5, the post-route eco
+of route-4 on commit c979de5, judged by a whole sign-off run (`runs/route4.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -23,33 +21,35 @@ timing, antenna, parasitics, DRC and LVS checks (`runs/route3.rst`).
 | throughput | 384 hypotheses per block | 256 (four lanes) | bench `workload` |
 | block span | 20,480 cycles | 16,398 cycles | bench `workload` |
 | core clock, placed | WNS no worse than -0.42 ns | +0.317 ns in func and bist | route-3's placement |
-| core clock, routed | 120 MHz at the slow corner | setup WNS -0.320 ns (12 endpoints), hold -0.196 ns in scan (not met) | eco-4 |
+| core clock, routed | 120 MHz at the slow corner | setup WNS +0.213 ns in every mode; hold met in func and scan, -0.150 ns in bist (not met) | eco-5 |
 | die aspect | at most 1.2 | 1.09 (2,369 x 2,181 um, 5.17 mm2) | place-2 |
 | core utilization | 53% after scan replacement | 53.9% | place-2 |
-| insertion delay | under 3.5 ns | 2.895 ns | cts-3 |
-| clock skew | under 0.6 ns | 0.399 ns | cts-3 |
-| hold cells | 1,000 budgeted | 1,037, and 265 more for scan mode | cts-3 |
+| insertion delay | under 3.5 ns | 2.895 ns | cts-4 |
+| clock skew | under 0.6 ns | 0.444 ns | cts-4 |
+| hold cells | 1,000 budgeted | 1,025, and 133 more for scan mode | cts-4 |
 | scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | route-2 |
-| peak-load power | from the workload run | 49.1 mW | eco-3 |
-| IR drop | 1.6% | 0.247% (2.96 mV) | eco-3 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 28.3% at worst (Metal1 rails), `make supply-em` passes | eco-3 |
-| antennas | none | 19 nets (not met) | eco-4 |
-| routing | no open or short | no open; one VDD to VSS short on TopMetal2 (not met) | eco-4 |
-| LVS | clean | 27 of 28: the supply short | eco-4 |
-| DRC | clean, main and density rules | 23 TopMetal1 and TopVia2 markers at the pad connections | eco-4 |
+| peak-load power | from the workload run | 49.4 mW | eco-5 |
+| IR drop | 1.6% | 0.243% (2.92 mV) | eco-5 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 27.6% at worst (Metal1 rails), `make supply-em` passes | eco-5 |
+| antennas | none | one net at ratio 217.52 against 200 (not met) | eco-5 |
+| routing | no open or short | no short; 10 clock trunk and h-tree nets open (not met) | eco-5 |
+| LVS | clean | 27 of 28: the 10 open clock trunk nets | eco-5 |
+| DRC | clean, main and density rules | no marker | eco-5 |
 | bench | every run passes | 12 of 12 | `make ci` |
-| gate-level bench | passes on both netlists | 24 of 24 items | eco-3 |
-| equivalence and RTL match | proved | pass | eco-3 |
-| clock-domain crossings | every one listed | 15 of 15 items | eco-3 |
+| gate-level bench | passes on both netlists | 24 of 24 items | eco-5 |
+| equivalence and RTL match | proved | pass | eco-5 |
+| clock-domain crossings | every one listed | 15 of 15 items | eco-5 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make ci` |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | `make ci` |
 | reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | route-2 |
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure.
-The largest are the short between the west VSS pad strap and the VDD pad strap, the DRC
-markers on the pad connections, the 19 antenna nets, the last 0.32 ns of setup and the
-scan hold of 0.2 ns. The DRC check leaves out the kit's extra rules, as a release of over 10,000 cells
-does, because they ran for over 22 minutes without a verdict in the first full run.
+The largest are the 10 double-width clock trunk and h-tree nets that the eco's antenna
+session left partly routed (routing, parasitics and LVS), the bist-mode hold of 0.15 ns,
+the electrical leftovers on the test-mode select nets, one antenna net and two bist
+clock pins at 156 ps. The DRC check leaves out the kit's extra rules, as a release of over
+10,000 cells does, because they ran for over 22 minutes without a verdict in the first
+full run.
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
 a report, a review finding or a failing test. One has been made since: the front-end update
