@@ -136,4 +136,6 @@ The checks failed here were not on the pending list of the run's commit and are 
 to it now.
 
 ``make supply-em`` on this run's IR currents passes: 22.81% on VDD and 27.60% on VSS at
-worst, both on Metal1 rails, against 42%.
+worst, both on Metal1 rails, against 42%. On eco-5's final netlist the scan shift
+simulation passes through both chains (2,580 flops each, no mismatch), and the four-state
+reset simulation finds no control output unknown in 23,679 cycles.

@@ -27,7 +27,7 @@ of route-4 on commit c979de5, judged by a whole sign-off run (`runs/route4.rst`)
 | insertion delay | under 3.5 ns | 2.895 ns | cts-4 |
 | clock skew | under 0.6 ns | 0.444 ns | cts-4 |
 | hold cells | 1,000 budgeted | 1,025, and 133 more for scan mode | cts-4 |
-| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | route-2 |
+| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | eco-5 |
 | peak-load power | from the workload run | 49.4 mW | eco-5 |
 | IR drop | 1.6% | 0.243% (2.92 mV) | eco-5 |
 | electromigration | 42% of the LEF DC limit at 1.25 times the load | 27.6% at worst (Metal1 rails), `make supply-em` passes | eco-5 |
@@ -41,7 +41,7 @@ of route-4 on commit c979de5, judged by a whole sign-off run (`runs/route4.rst`)
 | clock-domain crossings | every one listed | 15 of 15 items | eco-5 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make ci` |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | `make ci` |
-| reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | route-2 |
+| reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | eco-5 |
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure.
 The largest are the 10 double-width clock trunk and h-tree nets that the eco's antenna
