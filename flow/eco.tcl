@@ -1,18 +1,16 @@
 source flow/common.tcl
 set start [clock seconds]
 
-# sessions: two repair rounds, each on the extraction of the route before it, then the antennas
-set antenna_session [info exists ::env(ECO_ANTENNA)]
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$antenna_session} {
-    read_db $build_dir/eco_routed.odb
-} elseif {$round == 1} {
-    read_db $build_dir/route.odb
-} else {
-    read_db $build_dir/eco_round[expr {$round - 1}].odb
-}
+# sessions
+# two repair rounds, each on the extraction of the route before it, then the antennas, scan-mode hold and a
+# last round for what the diodes and their routes changed. each session reads the database that the one
+# before wrote, and the extraction of the last route.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "round1"}]
+set inputs [dict create round1 route round2 eco_round1 antennas eco_round2 scanhold eco_antennas round3 eco_scanhold]
+set parasitics [dict create round1 route round2 eco_round1 scanhold eco_antennas round3 eco_antennas]
+read_db $build_dir/[dict get $inputs $step].odb
 read_corners
-set ::SIGNOFF_MODE flow
+set ::SIGNOFF_MODE [expr {$step eq "scanhold" ? "scan" : "flow"}]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -59,45 +57,43 @@ proc count_markers {report} {
     return $markers
 }
 
-# antennas, the second session
+# antennas
 # in the repair session the incremental global route ends congested, and repair_antennas there stopped with
 # GRT-0232 and left its diodes unrouted. on the routed database in a session of its own it places them, and
 # the detailed router joins them to their nets.
-if {$antenna_session} {
+if {$step eq "antennas"} {
     set antennas [check_antennas]
     if {$antennas > 0} {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         check_placement
         global_connect
+
+        # the router ripped up parts of the double-width clock trunk nets round the diodes' routes and left ten
+        # of them open (eco-5), so they are routed again whole, as in the repair rounds
+        global_route -start_incremental
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
         detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
         puts "router markers after the antenna repair: [count_markers $build_dir/reports/eco_drc.rpt]"
         set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
     }
     puts "antenna nets: $antennas"
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
-    write_db $build_dir/eco.odb
+    write_db $build_dir/eco_antennas.odb
+    extract eco_antennas
+    report_stage "antennas"
     stage_time antennas $start
-
-    # parasitics and timing, as in the route stage
-    extract eco
-    report_stage "eco"
-    report_design_area
-    stage_time eco $start
-
-    foreach mode {func scan bist} {
-        exec env ROUTE_REPORT_MODE=$mode ROUTE_REPORT_STAGE=eco openroad -no_init -threads 4 -exit flow/route.tcl >@ stdout 2>@ stderr
-    }
+    exec env ECO_STEP=scanhold openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
     exit
 }
 
-
-set parasitics [expr {$round == 1 ? "route" : "eco_round[expr {$round - 1}]"}]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${parasitics}_$corner.spef
+    read_spef -corner $corner $build_dir/[dict get $parasitics $step]_$corner.spef
 }
-report_stage "routed"
+report_stage "$step start"
 
 # pins of every net before the repairs
 proc net_pins {} {
@@ -115,45 +111,162 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# scan-mode hold
+# the scan sdc clocks the test clock muxes' trees by core_clk, which the flow sdc leaves on their own clocks,
+# and a session can't swap the two (OpenSTA keeps an input delay that has a reference pin). hold into those
+# trees is repaired here on its own, with the delay cells that the cts stage's scan session allows, and the
+# last round routes the nets that this session changes.
+if {$step eq "scanhold"} {
+    set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    check_placement
+    set after [net_pins]
+    set file [open $build_dir/eco_scanhold_nets.txt w]
+    dict for {name terms} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+            puts $file $name
+        }
+    }
+    close $file
+    report_stage "scan hold"
+    write_db $build_dir/eco_scanhold.odb
+    exec env ECO_STEP=round3 openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
+    exit
+}
+
 # repairs on extracted parasitics
 # the routed wires stay; only nets whose pins change or move are routed again below
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
-# long wires on failing paths
-# global routing detours some nets round the sram strips, and a small gate then drives a few hundred fF.
-# repair_timing resizes such drivers but could not buffer them here (RSZ-0075), so each driver of more than
-# 80 fF on a failing setup path gets a buf_8 beside it that takes the whole wire. every failing endpoint is read.
-set report $build_dir/reports/eco_failing_paths_round$round.rpt
-sta::redirect_file_begin $report
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -fields {cap fanout} -corner slow
-sta::redirect_file_end
-set drivers [dict create]
-set file [open $report]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> cap inst pin cell]} {
-        if {$cap > 0.08 && ![string match sg13g2_buf_8 $cell] && ![string match sg13g2_buf_16 $cell]} {
-            dict set drivers $inst/$pin $cap
+# the last round repairs hold alone. a net that a round buffers for setup is timed without its wire until
+# the route, and a setup repair in the last round left a reset net of route-4 on a buf_1 at 410 fF (-1.37 ns).
+if {$step ne "round3"} {
+    # failing paths, every endpoint
+    set report $build_dir/reports/eco_failing_paths_$step.rpt
+    sta::redirect_file_begin $report
+    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -fields {cap fanout} -corner slow
+    sta::redirect_file_end
+    set drivers [dict create]
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> cap inst pin cell]} {
+            if {$cap > 0.08 && ![string match sg13g2_buf_8 $cell] && ![string match sg13g2_buf_16 $cell]} {
+                dict set drivers $inst/$pin $cap
+            }
         }
     }
-}
-close $file
-set wire_buffers 0
-dict for {driver cap} $drivers {
-    set pin [get_pins $driver]
-    set net [get_nets -of_objects $pin]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
-    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
-        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_wire_${round}_$wire_buffers
-    incr wire_buffers
-}
-puts "failing-path drivers over 80 fF given a buffer: $wire_buffers"
+    close $file
 
-# the margins cover the change in the touched nets' wires when they are routed again
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    # long wires on failing paths
+    # global routing detours some nets round the sram strips, and a small gate then drives a few hundred fF.
+    # repair_timing resizes such drivers but could not buffer them here (RSZ-0075), so each driver of more than
+    # 80 fF on a failing setup path gets a buf_8 beside it that takes the whole wire.
+    set wire_buffers 0
+    dict for {driver cap} $drivers {
+        set pin [get_pins $driver]
+        set net [get_nets -of_objects $pin]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set box [$inst getBBox]
+        insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
+            -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_wire_${step}_$wire_buffers
+        incr wire_buffers
+    }
+    puts "failing-path drivers over 80 fF given a buffer: $wire_buffers"
+
+    # slow clock edges
+    # a few leaf nets of the adc_clk, spi_sck and bist trees reach their sinks through 300 um or more, and the
+    # edges there were over 150 ps at the typical corner, about 0.2 ns at the slow one. the register clock pins
+    # of each clock net that are slower than 0.17 ns at the slow corner get a buf_8 at their centre. the sram
+    # clock pins are left alone, since a buffer there costs them their early tap and the sram inputs their hold.
+    set slow_pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins $name] slew_max_rise]
+            if {$slew ne "" && $slew > 0.17} {
+                dict lappend slow_pins [$net getName] $iterm
+            }
+        }
+    }
+    set clock_buffers 0
+    dict for {name pins} $slow_pins {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        insert_buffer -net $name -load_pins [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+            -buffer_cell sg13g2_buf_8 -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+            -buffer_name eco_clock_${step}_$clock_buffers
+        incr clock_buffers
+    }
+    puts "clock nets given a buffer at their slow sinks: $clock_buffers"
+
+    # the margins cover the change in the touched nets' wires when they are routed again
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # electrical leftovers
+    # repair_design leaves the test-mode select nets, which case analysis holds constant, at edges of 3.3 ns,
+    # and a few nets just over their capacitance or an sram pin's slew limit. each such net gets a buf_8 beside
+    # its driver, or beside its late loads when the driver is a buf_8 or buf_16 already.
+    set report $build_dir/reports/eco_electrical_$step.rpt
+    sta::redirect_file_begin $report
+    report_check_types -max_slew -max_capacitance -violators
+    sta::redirect_file_end
+    set late_loads [dict create]
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        set inst [$iterm getInst]
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[$iterm isOutputSignal]} {
+            dict set late_loads [$net getName] {}
+        } else {
+            dict lappend late_loads [$net getName] $iterm
+        }
+    }
+    close $file
+    set electrical_buffers 0
+    dict for {name loads} $late_loads {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set driver_cell [[[$driver getInst] getMaster] getName]
+        if {$driver_cell in {sg13g2_buf_8 sg13g2_buf_16}} {
+            if {[llength $loads] == 0} continue
+            set first [[[lindex $loads 0] getInst] getBBox]
+            set names [lsort -unique [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+            insert_buffer -net $name -load_pins $names -buffer_cell sg13g2_buf_8 \
+                -location [list [um [$first xMin]] [um [$first yMin]]] -buffer_name eco_electrical_${step}_$electrical_buffers
+        } else {
+            set box [[$driver getInst] getBBox]
+            insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [um [$box xMin]] [um [$box yMin]]] \
+                -buffer_name eco_electrical_${step}_$electrical_buffers
+        }
+        incr electrical_buffers
+    }
+    puts "nets over a slew or capacitance limit given a buffer: $electrical_buffers"
+
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+}
+
 repair_timing -hold -hold_margin 0.05
 puts "eco cells: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_placement
@@ -171,6 +284,16 @@ dict for {name terms} $after {
     }
     incr touched
 }
+if {$step eq "round3"} {
+    set file [open $build_dir/eco_scanhold_nets.txt]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+    close $file
+}
 puts "nets routed again: $touched"
 global_route -end_incremental -allow_congestion
 global_connect
@@ -182,13 +305,32 @@ puts "router markers: [count_markers $build_dir/reports/eco_drc.rpt]"
 puts "antenna nets after the route: [check_antennas]"
 stage_time detailed_route $start
 
-# the second round repairs what the first round's routes changed
-if {$round == 1} {
-    write_db $build_dir/eco_round1.odb
-    extract eco_round1
-    report_stage "round 1"
-    exec env ECO_ROUND=2 openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
-} else {
-    write_db $build_dir/eco_routed.odb
-    exec env ECO_ANTENNA=1 openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
+# next session
+switch $step {
+    round1 {
+        write_db $build_dir/eco_round1.odb
+        extract eco_round1
+        report_stage "round 1"
+        exec env ECO_STEP=round2 openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
+    }
+    round2 {
+        write_db $build_dir/eco_round2.odb
+        exec env ECO_STEP=antennas openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
+    }
+    round3 {
+        puts "antenna nets: [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]"
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        check_placement
+        write_db $build_dir/eco.odb
+
+        # parasitics and timing, as in the route stage
+        extract eco
+        report_stage "eco"
+        report_design_area
+        stage_time eco $start
+        foreach mode {func scan bist} {
+            exec env ROUTE_REPORT_MODE=$mode ROUTE_REPORT_STAGE=eco openroad -no_init -threads 4 -exit flow/route.tcl >@ stdout 2>@ stderr
+        }
+    }
 }
