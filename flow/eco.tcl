@@ -63,7 +63,7 @@ proc count_markers {report} {
 # the detailed router joins them to their nets.
 if {$step eq "antennas"} {
     set antennas [check_antennas]
-    if {$antennas > 0} {
+    for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         check_placement
         global_connect
@@ -78,8 +78,9 @@ if {$step eq "antennas"} {
         }
         global_route -end_incremental -allow_congestion
         detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-        puts "router markers after the antenna repair: [count_markers $build_dir/reports/eco_drc.rpt]"
+        puts "router markers after antenna pass $pass: [count_markers $build_dir/reports/eco_drc.rpt]"
         set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+        puts "antenna nets after pass $pass: $antennas"
     }
     puts "antenna nets: $antennas"
     write_db $build_dir/eco_antennas.odb
@@ -141,8 +142,9 @@ remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
-# the last round repairs hold alone. a net that a round buffers for setup is timed without its wire until
-# the route, and a setup repair in the last round left a reset net of route-4 on a buf_1 at 410 fF (-1.37 ns).
+# the last round repairs hold and the electrical leftovers alone. a net that a round buffers for setup is
+# timed without its wire until the route, and a setup repair in the last round left a reset net of route-4 on
+# a buf_1 at 410 fF (-1.37 ns).
 if {$step ne "round3"} {
     # failing paths, every endpoint
     set report $build_dir/reports/eco_failing_paths_$step.rpt
@@ -213,57 +215,59 @@ if {$step ne "round3"} {
 
     # the margins cover the change in the touched nets' wires when they are routed again
     repair_design -slew_margin 20 -cap_margin 20
+}
 
-    # electrical leftovers
-    # repair_design leaves the test-mode select nets, which case analysis holds constant, at edges of 3.3 ns,
-    # and a few nets just over their capacitance or an sram pin's slew limit. each such net gets a buf_8 beside
-    # its driver, or beside its late loads when the driver is a buf_8 or buf_16 already.
-    set report $build_dir/reports/eco_electrical_$step.rpt
-    sta::redirect_file_begin $report
-    report_check_types -max_slew -max_capacitance -violators
-    sta::redirect_file_end
-    set late_loads [dict create]
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-        set inst [$iterm getInst]
-        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+# electrical leftovers
+# repair_design leaves the test-mode select nets, which case analysis holds constant, at edges of 3.3 ns,
+# and a few nets just over their capacitance or an sram pin's slew limit. each such net gets a buf_8 beside
+# its driver, or beside its late loads when the driver is a buf_8 or buf_16 already.
+set report $build_dir/reports/eco_electrical_$step.rpt
+sta::redirect_file_begin $report
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+set late_loads [dict create]
+set file [open $report]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[$iterm isOutputSignal]} {
+        dict set late_loads [$net getName] {}
+    } else {
+        dict lappend late_loads [$net getName] $iterm
+    }
+}
+close $file
+set electrical_buffers 0
+dict for {name loads} $late_loads {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict set late_loads [$net getName] {}
-        } else {
-            dict lappend late_loads [$net getName] $iterm
+            set driver $iterm
         }
     }
-    close $file
-    set electrical_buffers 0
-    dict for {name loads} $late_loads {
-        set net [$block findNet $name]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} continue
-        set driver_cell [[[$driver getInst] getMaster] getName]
-        if {$driver_cell in {sg13g2_buf_8 sg13g2_buf_16}} {
-            if {[llength $loads] == 0} continue
-            set first [[[lindex $loads 0] getInst] getBBox]
-            set names [lsort -unique [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-            insert_buffer -net $name -load_pins $names -buffer_cell sg13g2_buf_8 \
-                -location [list [um [$first xMin]] [um [$first yMin]]] -buffer_name eco_electrical_${step}_$electrical_buffers
-        } else {
-            set box [[$driver getInst] getBBox]
-            insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [um [$box xMin]] [um [$box yMin]]] \
-                -buffer_name eco_electrical_${step}_$electrical_buffers
-        }
-        incr electrical_buffers
+    if {$driver eq ""} continue
+    set driver_cell [[[$driver getInst] getMaster] getName]
+    if {$driver_cell in {sg13g2_buf_8 sg13g2_buf_16}} {
+        if {[llength $loads] == 0} continue
+        set first [[[lindex $loads 0] getInst] getBBox]
+        set names [lsort -unique [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+        insert_buffer -net $name -load_pins $names -buffer_cell sg13g2_buf_8 \
+            -location [list [um [$first xMin]] [um [$first yMin]]] -buffer_name eco_electrical_${step}_$electrical_buffers
+    } else {
+        set box [[$driver getInst] getBBox]
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [um [$box xMin]] [um [$box yMin]]] \
+            -buffer_name eco_electrical_${step}_$electrical_buffers
     }
-    puts "nets over a slew or capacitance limit given a buffer: $electrical_buffers"
+    incr electrical_buffers
+}
+puts "nets over a slew or capacitance limit given a buffer: $electrical_buffers"
 
+if {$step ne "round3"} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
 }
 
