@@ -59,7 +59,7 @@ kept its old value in six of eight `adc_clk` phases, which the `reset_core` benc
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface (ports and registers), design review table |
+| `doc/` | specification, interface (ports and registers), integration notes, design review table |
 | `rtl/` | Verilog, one module per file; `ingleton_rar` is the pad-ring top, `rar_core` the core |
 | `tb/` | the self-checking testbench `rar_tb` |
 | `model/` | the bit-accurate reference model, which writes the bench's vectors |
