@@ -1,11 +1,12 @@
-Clean grid, clock tree and eco rounds (cts-4, route-4, eco-5, eco-6)
-====================================================================
+Clean grid, clock tree and eco rounds (cts-4, route-4, eco-5 to eco-7)
+======================================================================
 
 eco-5 is the first database with a clean grid and setup met in every mode. It was built
 from the grid stage up on commit c979de5, with the grid, clock tree and eco changes
 below, and judged by a whole sign-off run. eco-6 reran the eco on the same routed
 database with the changes of commit 6cbdf7d and meets setup and hold in every mode and
-corner, with LVS and routing clean.
+corner, with LVS and routing clean. eco-7 (commit 4634514) also clears the last antenna
+nets and electrical pins, and only the throughput goal is left open.
 
 Grid
 ----
@@ -204,3 +205,47 @@ left under them, and the rows are removed. ``make supply-em`` on this run's IR
 currents passes at 23.83% on VDD and 27.69% on VSS at worst, on Metal1 rails. The scan
 shift simulation passes through both chains on eco-6's final netlist, and the four-state
 reset simulation finds no control output unknown in 23,679 cycles.
+
+eco-7
+-----
+
+eco-6 left two antenna nets, which a second pass of the antenna session would have
+repaired, and two nets over a slew or capacitance limit that the last round's routes had
+made. The antenna session now repairs in up to three passes, and the last round buffers
+the electrical leftovers as the other rounds do. The sessions from the antenna repair on
+ran again on eco-6's round 2 database::
+
+    antenna nets after pass 1: 2
+    antenna nets after pass 2: 0
+    nets over a slew or capacitance limit given a buffer: 2
+    eco slow: setup wns 0.111 ns, tns 0.000 ns, hold wns 0.144 ns
+    eco fast: setup wns 3.087 ns, tns 0.000 ns, hold wns 0.050 ns
+
+``make eco`` from commit 4634514 on a copy of route-4's build repeats rounds 1 and 2 and
+the first antenna pass line for line (the same slacks, 81 and 9 buffered drivers, 21
+and 22 antenna nets after the routes, 2 after the first pass).
+
+``signoff run signoff/ingleton_rar.toml --out build/signoff/full_eco7 --record`` on
+eco-7 passed 26 checks. antenna and electrical failed only on their pending rows, which
+had nothing left under them and are removed, and goals stays open:
+
+=========== ======== ===================================================================
+check       result   figure
+=========== ======== ===================================================================
+slack       PASS     setup +0.111 ns; hold +0.041 ns at worst (bist, fast)
+clocks      PASS     clock-pin slew 90.31 ps, port skew 0.824 ns
+electrical  PASS     28 items
+antenna     PASS     no net over the ratio
+parasitics  PASS     every loaded net
+routing     PASS     no open, no short, no rule marker
+lvs         PASS     28 of 28
+drc         PASS     no marker in the main and density rules
+power       PASS     49.701 mW
+ir          PASS     0.262% (3.150 mV)
+goals       OPEN     256 hypotheses a block against 384
+=========== ======== ===================================================================
+
+``make supply-em`` on this run's IR currents passes at 23.86% on VDD and 27.68% on VSS
+at worst, on Metal1 rails. The scan shift simulation passes through both chains on
+eco-7's final netlist, and the four-state reset simulation finds no control output
+unknown in 23,679 cycles.

@@ -7,13 +7,13 @@ banks, keeps the best eight candidates, locks on the best one and combines the s
 symbols of repeated alert messages. A host configures it and reads the results over
 SPI. The chip is one flat level, `ingleton_rar`, with ten SRAMs and a 64-pad ring.
 
-![routed layout of eco-6](runs/route.png)
+![routed layout of eco-7](runs/route.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each on the commit that the
-runs table (`runs/runs.rst`) gives for it. The newest database is eco-6, the post-route eco
-of route-4 on commit 6cbdf7d, judged by a whole sign-off run (`runs/route4.rst`).
+runs table (`runs/runs.rst`) gives for it. The newest database is eco-7, the post-route eco
+of route-4 on commit 4634514, judged by a whole sign-off run (`runs/route4.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,34 +21,34 @@ of route-4 on commit 6cbdf7d, judged by a whole sign-off run (`runs/route4.rst`)
 | throughput | 384 hypotheses per block | 256 (four lanes) | bench `workload` |
 | block span | 20,480 cycles | 16,398 cycles | bench `workload` |
 | core clock, placed | WNS no worse than -0.42 ns | +0.317 ns in func and bist | route-3's placement |
-| core clock, routed | 120 MHz at the slow corner | setup WNS +0.111 ns, hold +0.041 ns, in every mode and corner | eco-6 |
+| core clock, routed | 120 MHz at the slow corner | setup WNS +0.111 ns, hold +0.041 ns, in every mode and corner | eco-7 |
 | die aspect | at most 1.2 | 1.09 (2,369 x 2,181 um, 5.17 mm2) | place-2 |
 | core utilization | 53% after scan replacement | 53.9% | place-2 |
 | insertion delay | under 3.5 ns | 2.895 ns | cts-4 |
 | clock skew | under 0.6 ns | 0.444 ns | cts-4 |
 | hold cells | 1,000 budgeted | 1,025, and 133 more for scan mode | cts-4 |
-| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | eco-6 |
-| peak-load power | from the workload run | 49.7 mW | eco-6 |
-| IR drop | 1.6% | 0.262% (3.15 mV) | eco-6 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 27.7% at worst (Metal1 rails), `make supply-em` passes | eco-6 |
-| antennas | none | two nets, ratios 259.00 and 234.15 against 200 (not met) | eco-6 |
-| routing | no open or short | none | eco-6 |
-| LVS | clean | 28 of 28 | eco-6 |
-| DRC | clean, main and density rules | no marker | eco-6 |
+| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | eco-7 |
+| peak-load power | from the workload run | 49.7 mW | eco-7 |
+| IR drop | 1.6% | 0.262% (3.15 mV) | eco-7 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 27.7% at worst (Metal1 rails), `make supply-em` passes | eco-7 |
+| antennas | none | none | eco-7 |
+| routing | no open or short | none | eco-7 |
+| LVS | clean | 28 of 28 | eco-7 |
+| DRC | clean, main and density rules | no marker | eco-7 |
 | bench | every run passes | 12 of 12 | `make ci` |
-| gate-level bench | passes on both netlists | 24 of 24 items | eco-6 |
-| equivalence and RTL match | proved | pass | eco-6 |
-| clock-domain crossings | every one listed | 15 of 15 items | eco-6 |
+| gate-level bench | passes on both netlists | 24 of 24 items | eco-7 |
+| equivalence and RTL match | proved | pass | eco-7 |
+| clock-domain crossings | every one listed | 15 of 15 items | eco-7 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make ci` |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | `make ci` |
-| reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | eco-6 |
+| reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | eco-7 |
 
-The design is not signed off. Every miss stands in `signoff/pending` with its figure:
-two antenna nets, one SRAM write-enable pin at 0.832 ns against its 0.595 ns slew limit
-and one buffer at 341.9 fF against 300, and the throughput goal of 384 hypotheses a
-block, which is written for six lanes while the design has four. The DRC check leaves out
-the kit's extra rules, as a release of over 10,000 cells does, because they ran for over
-22 minutes without a verdict in the first full run.
+The design is not signed off. The one miss in `signoff/pending` is the throughput goal
+of 384 hypotheses a block, which is written for six lanes, while the design has four,
+the lane count that comes nearest the specification's 32,000 cells. Every other check of
+the whole sign-off run on eco-7 passes. The DRC check leaves out the kit's extra rules,
+as a release of over 10,000 cells does, because they ran for over 22 minutes without a
+verdict in the first full run.
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
 a report, a review finding or a failing test. One has been made since: the front-end update
