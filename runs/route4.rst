@@ -221,9 +221,9 @@ ran again on eco-6's round 2 database::
     eco slow: setup wns 0.111 ns, tns 0.000 ns, hold wns 0.144 ns
     eco fast: setup wns 3.087 ns, tns 0.000 ns, hold wns 0.050 ns
 
-``make eco`` from commit 4634514 on a copy of route-4's build repeats rounds 1 and 2 and
-the first antenna pass line for line (the same slacks, 81 and 9 buffered drivers, 21
-and 22 antenna nets after the routes, 2 after the first pass).
+``make eco`` from commit 4634514 on a copy of route-4's build ran every session in order
+and wrote an eco database identical byte for byte to eco-7's, with the same report
+lines.
 
 ``signoff run signoff/ingleton_rar.toml --out build/signoff/full_eco7 --record`` on
 eco-7 passed 26 checks. antenna and electrical failed only on their pending rows, which

@@ -22,7 +22,7 @@ of route-4 on commit 4634514, judged by a whole sign-off run (`runs/route4.rst`)
 | block span | 20,480 cycles | 16,398 cycles | bench `workload` |
 | core clock, placed | WNS no worse than -0.42 ns | +0.317 ns in func and bist | route-3's placement |
 | core clock, routed | 120 MHz at the slow corner | setup WNS +0.111 ns, hold +0.041 ns, in every mode and corner | eco-7 |
-| die aspect | at most 1.2 | 1.09 (2,369 x 2,181 um, 5.17 mm2) | place-2 |
+| die aspect | at most 1.2 | 1.085 (2,369.12 x 2,184.44 um, 5,175,200 um2) | eco-7 |
 | core utilization | 53% after scan replacement | 53.9% | place-2 |
 | insertion delay | under 3.5 ns | 2.895 ns | cts-4 |
 | clock skew | under 0.6 ns | 0.444 ns | cts-4 |
