@@ -93,7 +93,8 @@ Findings
        delay cells budgeted.
      - A budget of 1,000 hold cells, and SRAM clock pins tapped about 0.3 ns early.
      - Hold slack at the slow and fast corners in ``signoff``, and the hold cell count
-       in the runs table (planned).
+       in the runs table (planned). The final netlist holds 1,745 hold cells, over the
+       budget.
    * - S1
      - high
      - A core reset written over SPI left the SPI toggle at 1 while the core's

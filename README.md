@@ -14,6 +14,8 @@ SPI. The chip is one flat level, `ingleton_rar`, with ten SRAMs and a 64-pad rin
 Figures come from the runs named in the last column, each on the commit that the
 runs table (`runs/runs.rst`) gives for it. The newest database is eco-7, the post-route eco
 of route-4 on commit 4634514, judged by a whole sign-off run (`runs/route4.rst`).
+release-1, a `make signoff` from an empty build on commit 1d19054, rebuilt it with the
+same figures and the same verdict (`runs/release1.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,7 +28,7 @@ of route-4 on commit 4634514, judged by a whole sign-off run (`runs/route4.rst`)
 | core utilization | 53% after scan replacement | 53.9% | place-2 |
 | insertion delay | under 3.5 ns | 2.895 ns | cts-4 |
 | clock skew | under 0.6 ns | 0.444 ns | cts-4 |
-| hold cells | 1,000 budgeted | 1,025, and 133 more for scan mode | cts-4 |
+| hold cells | 1,000 budgeted (about 16,000 um2) | 1,745 (28,248 um2), over the budget | release-1 |
 | scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | eco-7 |
 | peak-load power | from the workload run | 49.7 mW | eco-7 |
 | IR drop | 1.6% | 0.262% (3.15 mV) | eco-7 |
@@ -48,7 +50,8 @@ of 384 hypotheses a block, which is written for six lanes, while the design has 
 the lane count that comes nearest the specification's 32,000 cells. Every other check of
 the whole sign-off run on eco-7 passes. The DRC check leaves out the kit's extra rules,
 as a release of over 10,000 cells does, because they ran for over 22 minutes without a
-verdict in the first full run.
+verdict in the first full run. The hold cells are 1.75 times the plan's budget of 1,000,
+most of them inserted after routing (`runs/release1.rst`).
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
 a report, a review finding or a failing test. One has been made since: the front-end update
