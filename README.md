@@ -70,7 +70,7 @@ kept its old value in six of eight `adc_clk` phases, which the `reset_core` benc
 | `constraints/` | SDC for the modes `func`, `scan` and `bist` (`SIGNOFF_MODE`) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `scripts/` | the floorplan, clock, reset, scan shift and supply electromigration checks, and the GDS steps |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |
 
 ## Tools
