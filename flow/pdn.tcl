@@ -245,6 +245,14 @@ foreach name $power_pads {
     if {$a1 - $a0 < [dbu 10]} {
         error "vdd pad $name has no free stretch of 10 um for its strap"
     }
+
+    # TopMetal2 wider than 30 um needs slits (Slt.c.TM2), so the strap keeps to 30 um at the middle of
+    # its stretch
+    set widest [dbu 30.0]
+    if {$a1 - $a0 > $widest} {
+        set a0 [expr {($a0 + $a1 - $widest) / 2 / [dbu 0.01] * [dbu 0.01]}]
+        set a1 [expr {$a0 + $widest}]
+    }
     if {$side in {south north}} {
         set strap [list $a0 $c0 $a1 $c1]
     } else {
