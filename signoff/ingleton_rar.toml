@@ -1,7 +1,7 @@
 include = "signoff/ingleton_rar.limits.toml"
 design = "design.json"
 # the full-chip decks and the gate-level workload run long on a 5 mm2 die
-patience = 3
+patience = 10
 
 # the routed database and its GDS; -D layout=FOLDER judges a trial build
 [vars]
@@ -105,10 +105,10 @@ from = ["*"]
 to = ["u_core.scan_out"]
 reason = "the scan_out stage is strobed only in shift, where the test clock muxes put every chain flop on core_clk, so what reaches it from another clock outside shift is never observed"
 
-# the kit's extra rules ran past 22 minutes on this die in the first full run without a verdict; a release
-# of over 10,000 cells leaves them out too, so the main rules and the density rules are run
+# the kit's extra rules take about an hour on this die, and they are kept because they hold the slit
+# rule for wide metal, which the main rules leave out
 [decks]
-extra_rules = false
+extra_rules = true
 density = true
 
 [power]
