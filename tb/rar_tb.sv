@@ -153,12 +153,26 @@ module rar_tb;
   int release_edges = 0;
   int presented = -1000;
 
+  // block completions in core_clk cycles
+  int core_cycles = 0;
+  int completed_blocks = 0;
+  int completion_cycle = 0;
+
+  always @(posedge core_clk)
+    core_cycles++;
+
   // the word driven after edge k is registered on edge k + 1
+  // Block b completes on edge 256 (b + 1) + 5, where sample 255 is written and block_flag toggles.
   initial begin
     forever begin
       @(posedge adc_clk);
-      if (rst_n)
+      if (rst_n) begin
         release_edges++;
+        if (release_edges > SAMPLE0_EDGE && release_edges % BLOCK_SAMPLES == SAMPLE0_EDGE) begin
+          completed_blocks = (release_edges - SAMPLE0_EDGE) / BLOCK_SAMPLES;
+          completion_cycle = core_cycles;
+        end
+      end
       #(ADC_INPUT_DELAY);
       presented = release_edges - SAMPLE0_EDGE + 1;
       case (adc_source)
@@ -365,13 +379,46 @@ module rar_tb;
     end
   endtask
 
+  // unique-word interrupt latency
+  // The first detection of the message run ends on sample 93 of slot 36 in block 13. Sample 0 of slot 0 reaches
+  // the lanes 7 cycles after the adc_clk edge that completes the block, that sample 36 x 256 + 93 cycles later,
+  // and lane 0, the soft combiner and the interrupt register take 13 more. Lane 0 alone feeds the detection, so
+  // a lane that runs out of step with the others moves the interrupt by whole cycles and no metric shows it.
+  localparam int UW_IRQ_BLOCK = 13;
+  localparam int UW_IRQ_CYCLES = 7 + 36 * BLOCK_SAMPLES + 93 + 13;
+
+  bit uw_irq_seen = 1'b0;
+
+  task automatic watch_uw_interrupt();
+    int block;
+    int cycles;
+    do
+      @(negedge core_clk);
+    while (irq !== 1'b1);
+    block = completed_blocks - 1;
+    cycles = core_cycles - completion_cycle;
+    uw_irq_seen = 1'b1;
+    $display("unique-word interrupt %0d cycles after block %0d completed", cycles, block);
+    if (block != UW_IRQ_BLOCK || cycles != UW_IRQ_CYCLES)
+      fail($sformatf("unique-word interrupt %0d cycles after block %0d completed, expected %0d after block %0d",
+                     cycles, block, UW_IRQ_CYCLES, UW_IRQ_BLOCK));
+  endtask
+
   task automatic run_vectors(input string name);
     load_vectors(name);
     start_watchdog(64.0 * BLOCK_SAMPLES * ADC_PERIOD);
     adc_source = SOURCE_VECTORS;
     start_chip(2'b00);
     write_configuration();
+    if (name == "message") begin
+      spi_write(REG_IRQ_MASK, 32'h00000002);
+      fork
+        watch_uw_interrupt();
+      join_none
+    end
     play_actions();
+    if (name == "message" && !uw_irq_seen)
+      fail("no unique-word interrupt in the message run");
     report_figures();
     finish_run();
   endtask
