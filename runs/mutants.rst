@@ -2,20 +2,53 @@ Mutant survivors
 ================
 
 The mutant check of the whole sign-off run on eco-4 caught 26 of 30 in the draw over all
-modules (bar 26) and 18 of 20 in control logic (bar 14). Six mutants survived. The run
-``signoff run signoff/ingleton_rar.toml --only bench,mutants`` after the bench change
-below gave the same scores and the same survivors.
+modules (bar 26) and 18 of 20 in control logic (bar 14), with six survivors. The message run
+has since gained a check of the unique-word interrupt's latency, described below. With it
+the run ``signoff run signoff/ingleton_rar.toml --only design,bench,mutants,coverage``
+caught 27 of 30 over all modules and 18 of 20 in control logic, and coverage passed.
+Mutant 22 is now caught by the ``message`` run, and the five survivors below remain.
 
-=== ======== ================================================================ ===========================================
+=== ======== ================================================================ ==============================================
 no. draw     change                                                           why no bench run fails
-=== ======== ================================================================ ===========================================
-4   all      ``u_sample_reader.sample_frame_symbol`` never reset              not analysed further
-8   all      metric bank 0 collar ``port_a_write`` stuck at 1                 not analysed further
-22  all      lane 0 clock gate's clock inverted at the gate cell              not analysed further
+=== ======== ================================================================ ==============================================
+4   all      ``u_sample_reader.sample_frame_symbol`` never reset              every block acceptance loads it before its use
+8   all      metric bank 0 collar ``port_a_write`` stuck at 1                 a fault-free bank reads back the same words
 31  all      lane 1 ``dump_pipe`` never reset                                 the pipe empties during the reset
 98  control  ``detect_seen`` stuck at 0 in the ``idle_dwells`` update         the lock ends on the same dwell start
 108 control  ``!init_count[6]`` stuck at 1 in lane 0's initialization pass    the repeated writes are all zeros
-=== ======== ================================================================ ===========================================
+=== ======== ================================================================ ==============================================
+
+Mutant 4 removes the reset of ``sample_frame_symbol``, so the register keeps its value
+through a reset. Its only reader is the frame window stage of the lanes, whose result is
+used only with a correlation result. After any reset the first sample reaches the lanes four
+cycles after the sample reader accepts a block, and that acceptance loads ``base_symbol``
+into the register. No sample is tagged with the value held before it, and the
+specification defines no receiver output for the time before the first accepted block.
+
+Mutant 8 holds the BIST write enable of metric bank 0 at 1. The macro takes its BIST pins
+only in ``bist``, and the collar enables it only while the March C- controller runs. Every
+read of the march then also writes the background that it expects, and the kit's model
+returns the written word on such a read. A fault-free bank therefore reads back exactly as
+before and ``BIST`` reports the same pass. The mutant shows only with a defective cell. On a
+copy of the kit's model with bit 0 of address 5 stuck at 0 in both metric banks, the RTL
+gave ``BIST`` 0x800000C0 (fail bits 6 and 7) and the mutant gave 0x80000080 (bit 7
+alone). The bench uses the kit's model and can't place a fault inside the design, so this
+mutant stands until a fault-injecting macro model is part of the bench.
+
+Mutant 22 clocks lane 0 on the falling edge of ``core_clk``. The lane samples its inputs
+half a cycle early and sees the same values, so its state follows the same sequence, but
+its outputs reach the core one cycle sooner. Metrics, state words and register values are
+unchanged. Only the events that lane 0 alone feeds move, which are the unique-word
+detection, the message symbols and the end of a lock. The ``message`` run now unmasks the
+unique-word interrupt and counts ``core_clk`` cycles from the ``adc_clk`` edge that
+completes block 13 to the rise of ``irq``. The count is 9,329, that is 7 cycles to the
+first sample, 36 x 256 + 93 reads to the last sample of the detected symbol in slot 36
+and 13 cycles through lane 0, the soft combiner and the interrupt register. The
+specification gives no such latency, so the figure is the RTL's own and changes with any
+deliberate change to the pipeline. With the mutant the run fails with "unique-word
+interrupt 9328 cycles after block 13 completed, expected 9329 after block 13", both on a
+copy of the RTL with lane 0's gate clock inverted and in the mutant check itself. The
+gatesim check has not been run with this check yet.
 
 Mutant 31 turns ``dump_pipe`` into a plain register that keeps its clock during reset.
 Every receiver reset lasts at least 16 ``core_clk`` edges (the ``rst_n`` synchronizer and
@@ -36,7 +69,9 @@ core's own counter.
 
 For 31, 98 and 108 the traces of ``spi_miso``, ``irq``, ``fe_ctrl``, ``fe_status`` and
 ``scan_out`` were the same with and without the mutant in the runs ``lock``,
-``message``, ``centre``, ``spi``, ``reset_core`` and ``workload``.
+``message``, ``centre``, ``spi``, ``reset_core`` and ``workload``. For 4 they were the
+same in ``workload``, ``message``, ``spi``, ``reset_core`` and ``bist``, and for 8 in
+``bist``, ``spi`` and ``reset_core``.
 
 The ``reset_core`` run gained a check of an ``rst_n`` pulse of 3 ns in mid-traffic, placed
 while every lane holds a slot 0 symbol end two stages into its pipeline: the first dwell
