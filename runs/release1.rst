@@ -46,3 +46,19 @@ inserted 483, 91, 10 and 3 after routing. The plan's budget is 1,000 cells and a
 16,000 um2, so the count is 1.75 times the budget and stands as a miss against the
 plan. Most of the excess came after routing. The route stage ended at -0.360 ns of hold,
 and the eco's first round inserted 483 cells to repair it.
+
+Extra DRC rules
+---------------
+
+The sign-off runs so far left out the kit's extra rules, which had run past 22 minutes
+without a verdict in the first full run. ``signoff run --only drc`` with ``extra_rules =
+true`` and a longer time-out ran them on release-1's GDS to a verdict in 3,601 s::
+
+    FAIL  drc          3 of 4 items passed, 3601 s
+            fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1460.25, 1877.43) in ingleton_rar, (596.25, 1877.43) in ingleton_rar, (898.25, 305.10) in ingleton_rar and 1 more
+
+The four markers are the own straps of the VDD pads on the north and south rows, each
+the widest stretch of the pad's pin that no VSS shape crosses, which there is 30.5 um.
+TopMetal2 wider than 30 um needs slits. The grid stage now holds each strap to 30 um at
+the middle of its stretch (commit 835302d), and the sign-off configuration runs the
+extra rules in every whole run.
