@@ -358,7 +358,8 @@ rows, and Metal5 straps cross the SRAMs' Metal4 supply pins. On the north and so
 rows both ring sides are TopMetal2, so each VSS pad connection passes under the outer
 (VDD) ring on TopMetal1, as a VSS strap carried on into the pad row or as a jumper kept
 clear of every other TopMetal1 shape. Each VDD pad has a TopMetal2 strap to the ring
-over the part of its pin that no VSS shape on TopMetal2 crosses. At 1.25 times the peak-load
+over the part of its pin that no VSS shape on TopMetal2 crosses, at most 30 um wide,
+because wider TopMetal2 needs slits. At 1.25 times the peak-load
 power the static drop must stay under 2% of the supply on each rail, which is 1.6% at
 the power itself, and the current density in every supply segment and via under 42% of
 the LEF DC limit (70% of the limit derated to 60%).
