@@ -62,3 +62,24 @@ the widest stretch of the pad's pin that no VSS shape crosses, which there is 30
 TopMetal2 wider than 30 um needs slits. The grid stage now holds each strap to 30 um at
 the middle of its stretch (commit 835302d), and the sign-off configuration runs the
 extra rules in every whole run.
+
+release-2
+---------
+
+release-2 is ``make signoff`` on commit 261b3a0, with the 30 um pad straps and the extra
+rules in the whole run, on a copy of release-1's build, so that the stages from placement
+on ran again. Placement, the clock tree, the route and the eco gave release-1's figures
+line for line, since the straps lie outside the core on TopMetal2, which carries no
+signal. The whole sign-off run (``build/signoff/full``) passed DRC with the extra rules,
+and the bench's new interrupt latency check passed on both netlists in gatesim::
+
+    PASS  gatesim      24 of 24 items passed, 477 s
+    PASS  lvs          28 of 28 items passed, 1008 s
+    PASS  drc          3 of 3 items passed, 4010 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN ingleton_rar (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.111 ns, hold +0.041 ns (bist, fast), power 49.70 mW and IR drop 0.263% (3.151
+mV) are release-1's. The project's checks passed as in release-1, and supply
+electromigration is 23.86% on VDD and 27.68% on VSS at worst, on Metal1 rails.

@@ -26,6 +26,7 @@ eco-5      c979de5 eco         +0.213    0.000    -0.150     0        0     1,44
 eco-6      6cbdf7d eco         +0.111    0.000    +0.041     0        0     1,445,869 um2, 57%
 eco-7      4634514 eco         +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
 release-1  1d19054 signoff     +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
+release-2  261b3a0 signoff     +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -37,8 +38,8 @@ grid change and the electromigration check), ``route3.rst`` (cts-3 and route-3: 
 global-route derating, the clock leaves, the lane bands that were not taken, and the eco
 stage, and eco-4, whose eco routes the clock trunk nets whole), ``route4.rst`` (the grid
 fix, cts-4, route-4, and eco-5 to eco-7 with their whole sign-off runs) and ``mutants.rst`` (the mutant
-survivors) and ``release1.rst`` (release-1, the clean rebuild of every result, and
-the hold cell count). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
+survivors) and ``release1.rst`` (release-1, the clean rebuild of every result, the hold cell count,
+the extra DRC rules and release-2). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit

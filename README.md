@@ -15,7 +15,8 @@ Figures come from the runs named in the last column, each on the commit that the
 runs table (`runs/runs.rst`) gives for it. The newest database is eco-7, the post-route eco
 of route-4 on commit 4634514, judged by a whole sign-off run (`runs/route4.rst`).
 release-1, a `make signoff` from an empty build on commit 1d19054, rebuilt it with the
-same figures and the same verdict (`runs/release1.rst`).
+same figures and the same verdict. release-2 (commit 261b3a0) holds the VDD pad straps to
+30 um and passes the kit's extra DRC rules too (`runs/release1.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +37,7 @@ same figures and the same verdict (`runs/release1.rst`).
 | antennas | none | none | eco-7 |
 | routing | no open or short | none | eco-7 |
 | LVS | clean | 28 of 28 | eco-7 |
-| DRC | clean, main and density rules | no marker | eco-7 |
+| DRC | clean, main, extra and density rules | no marker | release-2 |
 | bench | every run passes | 12 of 12 | `make ci` |
 | gate-level bench | passes on both netlists | 24 of 24 items | eco-7 |
 | equivalence and RTL match | proved | pass | eco-7 |
@@ -48,9 +49,8 @@ same figures and the same verdict (`runs/release1.rst`).
 The design is not signed off. The one miss in `signoff/pending` is the throughput goal
 of 384 hypotheses a block, which is written for six lanes, while the design has four,
 the lane count that comes nearest the specification's 32,000 cells. Every other check of
-the whole sign-off run on eco-7 passes. The DRC check leaves out the kit's extra rules,
-as a release of over 10,000 cells does, because they ran for over 22 minutes without a
-verdict in the first full run. The hold cells are 1.75 times the plan's budget of 1,000,
+the whole sign-off runs on eco-7 and release-2 passes, the kit's extra DRC rules
+included in release-2. The hold cells are 1.75 times the plan's budget of 1,000,
 most of them inserted after routing (`runs/release1.rst`).
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
