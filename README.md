@@ -43,7 +43,7 @@ same figures and the same verdict. release-2 (commit 261b3a0) holds the VDD pad 
 | equivalence and RTL match | proved | pass | eco-7 |
 | clock-domain crossings | every one listed | 15 of 15 items | eco-7 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make ci` |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | `make ci` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | `make ci` |
 | reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | eco-7 |
 
 The design is not signed off. The one miss in `signoff/pending` is the throughput goal
