@@ -6,13 +6,16 @@ if {[info exists ::SIGNOFF_MODE]} {
     set mode func
 }
 
+# scan shift and scan capture run on the tester clock
+set tester_mode [expr {$mode in {scan capture}}]
+
 # core clock
-set core_period [expr {$mode eq "scan" ? 40.0 : 8.333}]
+set core_period [expr {$tester_mode ? 40.0 : 8.333}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # sample and spi clocks
-# in scan the test clock muxes hand both domains to core_clk, so these clocks are not created there
-if {$mode ne "scan"} {
+# in scan and capture the test clock muxes hand both domains to core_clk, so these clocks are not created there
+if {!$tester_mode} {
     create_clock -name adc_clk -period 666.667 [get_ports adc_clk]
     create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
 }
@@ -39,6 +42,11 @@ switch $mode {
         set_case_analysis 0 [get_ports {test_mode[1]}]
         set_case_analysis 1 [get_ports scan_en]
     }
+    capture {
+        set_case_analysis 1 [get_ports {test_mode[0]}]
+        set_case_analysis 0 [get_ports {test_mode[1]}]
+        set_case_analysis 0 [get_ports scan_en]
+    }
     bist {
         set_case_analysis 0 [get_ports {test_mode[0]}]
         set_case_analysis 1 [get_ports {test_mode[1]}]
@@ -60,8 +68,8 @@ switch $mode {
 # every budget counts from the clock edge at its own pad, the reference that the board and the tester see.
 # a reference pin at the mean register arrival would shift each window by the tree latency (about 1.9 ns),
 # which the pad-edge budgets of the sign-off check do not allow. the latency is paid by hold repair instead.
-if {$mode eq "scan"} {
-    # scan shift
+if {$tester_mode} {
+    # scan shift and capture
     # the tester drives every data input and strobes every output on the test clock
     set tester {-clock core_clk}
     set shift_inputs [get_ports {scan_in[*] adc_i[*] adc_q[*] spi_cs_n spi_mosi}]

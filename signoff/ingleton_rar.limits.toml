@@ -38,9 +38,10 @@ modes = ["func", "bist"]
 period_ns = 8.333
 uncertainty_ns = [0.05, 0.25]
 
+# scan shift and scan capture, both on the 25 MHz tester clock
 [[timing.clock]]
 name = "core_clk"
-modes = ["scan"]
+modes = ["scan", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -89,7 +90,13 @@ name = "spi_miso"
 modes = ["func", "bist"]
 output_ns = [0.0, 25.0]
 
-# throughput of the sustained workload, six lanes
+# throughput of the sustained workload: 64 live hypotheses per lane, and four lanes,
+# the count that comes nearest the planned 32,000 cells
 [[goal]]
 figure = "bench_hypotheses_per_block"
-min = 384
+min = 256
+
+# die outline at the 53% starting utilization: 2,369.12 x 2,184.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 5175300

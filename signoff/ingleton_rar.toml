@@ -33,6 +33,10 @@ name = "scan"
 sdc = ["constraints/ingleton_rar.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/ingleton_rar.sdc"]
+
+[[mode]]
 name = "bist"
 sdc = ["constraints/ingleton_rar.sdc"]
 
@@ -96,6 +100,12 @@ reason = "rst_n is asserted asynchronously and released through a two-stage sync
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+modes = ["capture"]
+reason = "in capture the reset bypass puts rst_n straight on every register's reset pin, and the tester changes rst_n only while core_clk is stopped, so no reset edge meets a clock edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
 to = ["u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data", "u_core.u_spi_slave.request_write"]
 reason = "the request toggle and its held address and data are cleared by rst_n alone, and spi_sck runs only during a transfer, so no reset synchronizer can serve them"
 
@@ -135,10 +145,10 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
 
-# scan shift, tester strobes at 40% of the 40 ns period
+# scan shift and capture, tester strobes at 40% of the 40 ns period
 [[timing.port]]
 name = "*"
-modes = ["scan"]
+modes = ["scan", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
