@@ -1,39 +1,42 @@
 source flow/common.tcl
 set start [clock seconds]
 
-# scan-mode hold, the second session
-# in scan the test clock muxes hand core_clk to the adc_clk and spi_sck flops late, so core flops feeding them
-# and the scan_in pads miss hold there. this session reloads the tree under the scan sdc.
-if {[info exists ::env(CTS_SCAN_HOLD)]} {
+# test-mode hold, one session each for scan and capture
+# in both modes the test clock muxes hand core_clk to the adc_clk and spi_sck flops late, so core flops feeding
+# them and the scan_in pads miss hold there. shift checks the scan inputs, capture the functional d paths
+# between the former domains. each session reloads the tree under its own sdc.
+if {[info exists ::env(CTS_TEST_HOLD)]} {
+    set mode $::env(CTS_TEST_HOLD)
     read_db $build_dir/cts.odb
     read_corners
-    set ::SIGNOFF_MODE scan
+    set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
-    # the spi inputs need about 0.3 ns more in scan, but only 1 ns is spare on their half-cycle paths in func,
+    # the spi inputs need about 0.3 ns more in the test modes, but only 1 ns is spare on their half-cycle paths in func,
     # which this session does not see. the two longer delay cells are barred to keep within that.
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
     set block [ord::get_db_block]
     estimate_parasitics -placement
     foreach corner {slow fast} {
-        puts [format "scan %s corner before: hold wns %.3f ns" $corner [sta::worst_slack -min -corner $corner]]
+        puts [format "%s %s corner before: setup wns %.3f ns, hold wns %.3f ns" $mode $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
     }
     set cells_before [llength [$block getInsts]]
     repair_timing -hold -hold_margin 0.1
-    puts "scan-mode hold cells: [expr {[llength [$block getInsts]] - $cells_before}]"
+    puts "$mode-mode hold cells: [expr {[llength [$block getInsts]] - $cells_before}]"
     detailed_placement
     check_placement -verbose
     global_connect
     estimate_parasitics -placement
     foreach corner {slow fast} {
-        puts [format "scan %s corner: setup wns %.3f ns, hold wns %.3f ns" $corner \
+        puts [format "%s %s corner: setup wns %.3f ns, hold wns %.3f ns" $mode $corner \
             [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
     }
     report_design_area
     write_db $build_dir/cts.odb
-    stage_time scan_hold $start
+    stage_time ${mode}_hold $start
     exit
 }
 
@@ -567,7 +570,9 @@ report_design_area
 write_db $build_dir/cts.odb
 stage_time cts $start
 
-# scan-mode hold
-# one session can't swap the flow sdc for the scan sdc, because OpenSTA can't unset an input delay that has a
-# reference pin, so a second session repairs scan-mode hold on cts.odb and writes it back
-exec env CTS_SCAN_HOLD=1 openroad -no_init -threads 4 -exit flow/cts.tcl >@ stdout 2>@ stderr
+# test-mode hold
+# one session can't swap the flow sdc for a test-mode sdc, because OpenSTA can't unset an input delay that has a
+# reference pin, so further sessions repair scan and capture hold on cts.odb and write it back
+foreach mode {scan capture} {
+    exec env CTS_TEST_HOLD=$mode openroad -no_init -threads 4 -exit flow/cts.tcl >@ stdout 2>@ stderr
+}

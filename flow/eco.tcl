@@ -2,15 +2,18 @@ source flow/common.tcl
 set start [clock seconds]
 
 # sessions
-# two repair rounds, each on the extraction of the route before it, then the antennas, scan-mode hold and a
-# last round for what the diodes and their routes changed. each session reads the database that the one
+# two repair rounds, each on the extraction of the route before it, then the antennas, scan and capture hold
+# and a last round for what the diodes and their routes changed. each session reads the database that the one
 # before wrote, and the extraction of the last route.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "round1"}]
-set inputs [dict create round1 route round2 eco_round1 antennas eco_round2 scanhold eco_antennas round3 eco_scanhold]
-set parasitics [dict create round1 route round2 eco_round1 scanhold eco_antennas round3 eco_antennas]
+set inputs [dict create round1 route round2 eco_round1 antennas eco_round2 scanhold eco_antennas \
+    capturehold eco_scanhold round3 eco_capturehold]
+set parasitics [dict create round1 route round2 eco_round1 scanhold eco_antennas capturehold eco_antennas \
+    round3 eco_antennas]
+set modes [dict create scanhold scan capturehold capture]
 read_db $build_dir/[dict get $inputs $step].odb
 read_corners
-set ::SIGNOFF_MODE [expr {$step eq "scanhold" ? "scan" : "flow"}]
+set ::SIGNOFF_MODE [expr {[dict exists $modes $step] ? [dict get $modes $step] : "flow"}]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -112,27 +115,28 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# scan-mode hold
-# the scan sdc clocks the test clock muxes' trees by core_clk, which the flow sdc leaves on their own clocks,
+# scan and capture hold
+# the test-mode sdc clocks the test clock muxes' trees by core_clk, which the flow sdc leaves on their own clocks,
 # and a session can't swap the two (OpenSTA keeps an input delay that has a reference pin). hold into those
-# trees is repaired here on its own, with the delay cells that the cts stage's scan session allows, and the
-# last round routes the nets that this session changes.
-if {$step eq "scanhold"} {
+# trees is repaired here, one session a mode, with the delay cells that the cts stage's test sessions allow,
+# and the last round routes the nets that these sessions change.
+if {[dict exists $modes $step]} {
     set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     check_placement
     set after [net_pins]
-    set file [open $build_dir/eco_scanhold_nets.txt w]
+    set file [open $build_dir/eco_${step}_nets.txt w]
     dict for {name terms} $after {
         if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
             puts $file $name
         }
     }
     close $file
-    report_stage "scan hold"
-    write_db $build_dir/eco_scanhold.odb
-    exec env ECO_STEP=round3 openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
+    report_stage "[dict get $modes $step] hold"
+    write_db $build_dir/eco_$step.odb
+    set next [expr {$step eq "scanhold" ? "capturehold" : "round3"}]
+    exec env ECO_STEP=$next openroad -no_init -threads [ord::thread_count] -exit flow/eco.tcl >@ stdout 2>@ stderr
     exit
 }
 
@@ -289,14 +293,16 @@ dict for {name terms} $after {
     incr touched
 }
 if {$step eq "round3"} {
-    set file [open $build_dir/eco_scanhold_nets.txt]
-    foreach name [split [string trim [read $file]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+    foreach session {scanhold capturehold} {
+        set file [open $build_dir/eco_${session}_nets.txt]
+        foreach name [split [string trim [read $file]] "\n"] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+        close $file
     }
-    close $file
 }
 puts "nets routed again: $touched"
 global_route -end_incremental -allow_congestion
@@ -333,7 +339,7 @@ switch $step {
         report_stage "eco"
         report_design_area
         stage_time eco $start
-        foreach mode {func scan bist} {
+        foreach mode {func scan capture bist} {
             exec env ROUTE_REPORT_MODE=$mode ROUTE_REPORT_STAGE=eco openroad -no_init -threads 4 -exit flow/route.tcl >@ stdout 2>@ stderr
         }
     }

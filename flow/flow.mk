@@ -47,7 +47,7 @@ build/flow/cts.odb: build/flow/stitch.odb $(call stamp,flow/common.tcl flow/cts.
 	$(OPENROAD) flow/cts.tcl > $(STAGE_LOG)/cts.log 2>&1 || (tail -40 $(STAGE_LOG)/cts.log; exit 1)
 
 # placed timing, one session a mode at the slow corner
-TIMING_MODES = func bist scan
+TIMING_MODES = func bist scan capture
 TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),build/flow/reports/timing_$(mode).rpt)
 
 timing: $(TIMING_REPORTS)

@@ -2,7 +2,7 @@ FLOW_BUILD_DIR = build/flow
 FLOW_RESULTS = $(FLOW_BUILD_DIR)/results/ihp-sg13g2/ingleton_rar/base
 VIEWS = $(FLOW_BUILD_DIR)/views
 VIEW_CORNERS = slow typ fast
-VIEW_MODES = func scan bist
+VIEW_MODES = func scan capture bist
 ROUTE_LOG = $(FLOW_BUILD_DIR)/logs
 OPENROAD_STAGE = FLOW_BUILD=$(FLOW_BUILD_DIR) openroad -no_init -threads 4 -exit
 # routing and the eco take eight threads, which fixes their results too

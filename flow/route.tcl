@@ -183,6 +183,6 @@ stage_time route $start
 
 # timing per mode
 # one session a mode, because the modes create different clocks
-foreach mode {func scan bist} {
+foreach mode {func scan capture bist} {
     exec env ROUTE_REPORT_MODE=$mode openroad -no_init -threads 4 -exit flow/route.tcl >@ stdout 2>@ stderr
 }
