@@ -28,7 +28,32 @@ port                      dir   clock    side   function
 Port timing in ``func`` and ``bist``: ``adc_i`` and ``adc_q`` have 270 ns input delay
 from the rising ``adc_clk``, ``fe_*`` 300 ns output delay to it, ``spi_mosi`` and
 ``spi_cs_n`` 20 ns from the falling ``spi_sck`` and ``spi_miso`` 25 ns to the rising
-``spi_sck`` one bit later. Every minimum delay is 0 ns.
+``spi_sck`` one bit later. Every minimum delay is 0 ns. In ``scan`` and ``capture`` the
+tester drives every data input 16 ns after the rising ``core_clk`` at its pad and
+strobes every output 16 ns before the next one, in a 40 ns period.
+
+Every input is timed as driven by a ``sg13g2_buf_4``, and every output into 5 pF. The
+5 pF is the load of one CMOS receiver with its package lead and a short board trace, the
+load that the terminal boards place on each output. A board that loads an output more
+must be timed again with the Liberty view. Each output pad is chosen by how fast its
+signal toggles:
+
+=============================================== ======== ===============================
+outputs                                         pad      reason
+=============================================== ======== ===============================
+``spi_miso``, ``scan_out[1:0]``                 16 mA    toggle at the bit rate (20 and
+                                                         25 MHz)
+``fe_ctrl[6:0]``, ``fe_status[1:0]``, ``irq``   4 mA     change at most once in an
+                                                         ``adc_clk`` period, or are levels
+=============================================== ======== ===============================
+
+Into 5 pF at the slow corner the 16 mA pad has a delay of 3.5 ns and edges of 2.1 ns,
+under a tenth of a 20 MHz bit. The 4 mA pad has 5.4 ns and 7.2 ns, which the 667 ns
+``adc_clk`` period and a polled level easily absorb, and it draws about a quarter of
+the peak switching current from the I/O supply. Both delay tables reach beyond 5 pF (10 pF and
+15 pF), but the pads' Liberty capacitance limits (0.66 pF and 2.1 pF at the slow corner)
+lie below any board load. The sign-off check therefore accepts the output pads' pins
+over that limit, with this section as the reason, and times them from the tables.
 
 Registers
 ---------

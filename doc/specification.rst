@@ -287,17 +287,26 @@ the current buffer at sample 0 on release and changes neither ``block_flag`` nor
 Modes
 -----
 
-==== ================= =========== =======================================================
-mode ``test_mode``     ``scan_en`` operation
-==== ================= =========== =======================================================
-func 00 or 11          0           the receiver
-scan 01                1 in shift  every flip-flop on ``core_clk`` at 25 MHz, two chains
-bist 10                0           March C- on all ten SRAMs at 120 MHz
-==== ================= =========== =======================================================
+======= ================= =========== ====================================================
+mode    ``test_mode``     ``scan_en`` operation
+======= ================= =========== ====================================================
+func    00 or 11          0           the receiver
+scan    01                1           scan shift, every flip-flop on ``core_clk`` at
+                                      25 MHz, two chains
+capture 01                0           the scan capture cycle at 25 MHz, a timing mode
+bist    10                0           March C- on all ten SRAMs at 120 MHz
+======= ================= =========== ====================================================
 
-``test_mode`` may change only while ``rst_n`` is asserted. In ``scan`` the test clock
-muxes replace ``adc_clk`` and ``spi_sck`` by ``core_clk``, the clock gates are forced
-open by ``scan_en`` and the reset synchronizers are bypassed by ``rst_n``.
+``test_mode`` may change only while ``rst_n`` is asserted. With ``test_mode`` at 01 the
+test clock muxes replace ``adc_clk`` and ``spi_sck`` by ``core_clk`` and the reset
+synchronizers are bypassed by ``rst_n``. In shift ``scan_en`` forces the clock gates
+open. In capture the gates follow their own enables, and every register takes its
+functional D input on one ``core_clk`` edge. The paths between the former ``adc_clk``,
+``spi_sck`` and ``core_clk`` registers are then ordinary synchronous paths, and
+``capture`` times them for setup and hold at 40 ns. A hold miss there would fail every
+stuck-at pattern through the path on the tester, while ``func`` leaves these paths to
+their synchronizers and ``scan`` blocks them with ``scan_en``. The tester's port budgets
+are the same in shift and capture.
 
 In ``bist`` the receiver is held in reset and the memory BIST controller starts when
 ``rst_n`` is released. It runs March C- on all ten SRAMs in parallel through their

@@ -166,4 +166,4 @@ output_ns = [0.0, 0.0]
 
 [[timing.macro_pin]]
 name = ["fe_ctrl_pads*/pad", "fe_status_pads*/pad", "irq_pad/pad", "spi_miso_pad/pad", "scan_out_pads*/pad"]
-reason = "the 5 pF board load lies above the output pads' Liberty limits of 0.5 to 2.6 pF, and inside their delay tables"
+reason = "the 5 pF board load of every output, stated with the pad drive of each output in the Ingleton-RAR interface (Ports), lies above the output pads' Liberty limits of 0.5 to 2.6 pF and inside their delay tables"
