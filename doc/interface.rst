@@ -25,6 +25,9 @@ port                      dir   clock    side   function
 ``scan_out[1:0]``         out   core_clk south  scan chain outputs
 ========================= ===== ======== ====== ============================================
 
+The pad of each port, the supply pads and their positions around the ring are listed in
+the pinout table (Ingleton-RAR pinout).
+
 Port timing in ``func`` and ``bist``: ``adc_i`` and ``adc_q`` have 270 ns input delay
 from the rising ``adc_clk``, ``fe_*`` 300 ns output delay to it, ``spi_mosi`` and
 ``spi_cs_n`` 20 ns from the falling ``spi_sck`` and ``spi_miso`` 25 ns to the rising
