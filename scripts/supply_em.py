@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Run inside OpenROAD, which provides the odb module:
-#   openroad -python -exit scripts/supply_em.py IR_DIR ROUTED_ODB [TECH_LEF]
+#   openroad -python -exit scripts/supply_em.py [--table REPORT] IR_DIR ROUTED_ODB [TECH_LEF]
 import csv
 import math
 import os
@@ -251,9 +251,39 @@ def print_worst(tech, limits, worst):
               f"  ({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f}) {holder}")
 
 
+def write_table(path, ir_dir, tech, limits, results, failed):
+    lines = [
+        "Supply electromigration at the peak load",
+        "",
+        f"currents        {ir_dir}, the sign-off IR run's segments scaled by {LOAD_SCALE}",
+        f"limit           {LIMIT_SHARE * 100:.0f}% of the LEF DC current, share = current / that limit",
+        f"check           {'FAIL' if failed else 'PASS'}",
+    ]
+    header = (f"{'rail':<5} {'layer':<10} {'kind':<5} {'mA':>8} {'size':>11} {'limit mA':>9} {'share %':>8}"
+              f"  worst segment")
+    for title, part in (("supply grid, judged", 0), ("inside cell, sram and pad pins, not judged", 1)):
+        lines += ["", title, "", header]
+        for net, tables in results.items():
+            worst = tables[part]
+            for layer in sorted(worst, key=lambda name: tech.findLayer(name).getNumber()):
+                use, current, size, unit, x0, y0, x1, y1, holder = worst[layer]
+                kind = "via" if unit == "cuts" else "wire"
+                limit = LIMIT_SHARE * limits[layer] * size
+                place = holder.replace("\\", "")
+                lines.append(f"{net:<5} {layer:<10} {kind:<5} {current:8.3f} {size:6.2f} {unit:<4} {limit:9.3f} "
+                             f"{100 * current / limit:8.2f}  ({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f}) {place}")
+    with open(path + ".new", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(path + ".new", path)
+
+
 def main(arguments):
+    table = None
+    if arguments[:1] == ["--table"] and len(arguments) > 1:
+        table = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) not in (2, 3):
-        print("usage: supply_em.py IR_DIR ROUTED_ODB [TECH_LEF]", file=sys.stderr)
+        print("usage: supply_em.py [--table REPORT] IR_DIR ROUTED_ODB [TECH_LEF]", file=sys.stderr)
         return 2
     ir_dir, odb_path = arguments[:2]
     lef_path = arguments[2] if len(arguments) == 3 else os.path.join(
@@ -268,11 +298,13 @@ def main(arguments):
     tech = db.getTech()
 
     failed = False
+    results = {}
     print(f"supply em: currents x {LOAD_SCALE}, limit {LIMIT_SHARE * 100:.0f}% of the LEF DC current")
     for net in NETS:
         wires, pins, vias = load_supply(block, net)
         worst, pin_worst, misses, count = check_net(
             os.path.join(ir_dir, f"{net}.current.csv"), tech, wires, pins, vias, limits)
+        results[net] = (worst, pin_worst)
         print(f"\n{net}: {count} segments and vias, worst on the grid")
         print_worst(tech, limits, worst)
         print(f"{net}: worst inside cell, sram and pad pins, not judged")
@@ -283,6 +315,9 @@ def main(arguments):
             print(f"MISS {net} {layer} {use * 100:.2f}% {current:.3f} mA over {size:.2f} {unit} at "
                   f"({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f}) {holder}")
     print(f"\nsupply em: {'FAIL' if failed else 'PASS'}")
+    if table is not None:
+        write_table(table, ir_dir, tech, limits, results, failed)
+        print(f"supply em: table written to {table}")
     return 1 if failed else 0
 
 
