@@ -39,7 +39,7 @@ global-route derating, the clock leaves, the lane bands that were not taken, and
 stage, and eco-4, whose eco routes the clock trunk nets whole), ``route4.rst`` (the grid
 fix, cts-4, route-4, and eco-5 to eco-7 with their whole sign-off runs) and ``mutants.rst`` (the mutant
 survivors) and ``release1.rst`` (release-1, the clean rebuild of every result, the hold cell count,
-the extra DRC rules and release-2). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
+the extra DRC rules and release-2) and ``handoff.rst`` (release-2's hand-off reports). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit
