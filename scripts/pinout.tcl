@@ -9,9 +9,9 @@ if {[info exists ::env(PINOUT_CASE)]} {
 }
 
 set kinds {
-    sg13g2_IOPadIn      {input       signal}
-    sg13g2_IOPadOut4mA  {{4 mA output} signal}
-    sg13g2_IOPadOut16mA {{16 mA output} signal}
+    sg13g2_IOPadIn      {input       pad}
+    sg13g2_IOPadOut4mA  {{4 mA output} pad}
+    sg13g2_IOPadOut16mA {{16 mA output} pad}
     sg13g2_IOPadVdd     {{core VDD}  vdd}
     sg13g2_IOPadVss     {{core VSS}  vss}
     sg13g2_IOPadIOVdd   {{I/O VDD}   iovdd}
@@ -52,9 +52,6 @@ foreach inst [$block getInsts] {
         }
     }
 
-    if {$terminal eq "signal"} {
-        set terminal pad
-    }
     set iterm [$inst findITerm $terminal]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         miss "$name has no net on its $terminal pin"
@@ -67,7 +64,7 @@ foreach inst [$block getInsts] {
             set port [$bterm getName]
         }
         if {$port eq ""} {
-            miss "$name drives $net, which is no port"
+            miss "the pad pin of $name is on $net, which is no port"
         }
     }
 
