@@ -132,8 +132,9 @@ SUPPLY_EM_DB ?= build/signoff/full/layout/final.odb
 supply-em:
 	$(SUPPLY_EM) $(SUPPLY_EM_IR) $(SUPPLY_EM_DB)
 
-# the check must refuse a via stack at the ring whose current was raised a hundredfold
+# the check must refuse a via whose current was raised a hundredfold, taken from the run's own grid
 supply-em-bad:
-	mkdir -p build
-	! $(SUPPLY_EM) tests/cases/em_overload $(SUPPLY_EM_DB) > build/supply_em_bad.txt 2>&1
+	rm -rf build/em_overload
+	python3 tests/cases/em_overload.py $(SUPPLY_EM_IR) build/em_overload
+	! $(SUPPLY_EM) build/em_overload $(SUPPLY_EM_DB) > build/supply_em_bad.txt 2>&1
 	grep '^MISS VDD Via1' build/supply_em_bad.txt

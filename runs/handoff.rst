@@ -90,9 +90,11 @@ reset release, so the length counts from time zero and includes the start-up bef
 Not checked
 -----------
 
-``make supply-em-bad`` fails on release-2's run for the wrong reason. Its case rows come
+``make supply-em-bad`` failed on release-2's run for the wrong reason. Its case rows came
 from the first routed run, and release-2's grid has no Via1 near (324.07, 343.98), so the
-check stops with ``no Via1 via near (324.065, 343.98)`` before it reaches the overloaded
-stack, and the expected ``MISS VDD Via1`` line never appears. The case needs rows from the
-current grid. The pinout check judges the sides of every port and the core supply pads,
+check stopped with ``no Via1 via near (324.065, 343.98)`` before it reached the overloaded
+stack. The case is now cut from the run's own currents by ``tests/cases/em_overload.py``,
+which raises the VDD Via1 stack of the most current a hundredfold. On release-2 the check
+then refuses it with ``MISS VDD Via1 94.57% 4.161 mA over 11.00 cuts at (694.35,
+1787.94)``, as intended. The pinout check judges the sides of every port and the core supply pads,
 but not the order of the pads along a side.
