@@ -10,8 +10,8 @@ OPENROAD_ROUTE = FLOW_BUILD=$(FLOW_BUILD_DIR) openroad -no_init -threads 8 -exit
 OPENROAD_VIEW = $(OPENROAD_STAGE) flow/views.tcl
 STREAM_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD_DIR)) NUM_CORES=4
 
-.DEFAULT_GOAL := views
-.PHONY: route eco final gds lef liberty netlist spef sdc views signoff-full
+.DEFAULT_GOAL := handoff
+.PHONY: route eco final gds lef liberty netlist spef sdc views handoff
 
 route: $(FLOW_BUILD_DIR)/route.odb
 
@@ -61,7 +61,7 @@ sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/ingleton_rar_$(mode).sdc)
 $(VIEWS)/ingleton_rar_%.sdc: $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/views.tcl constraints/ingleton_rar.sdc)
 	VIEW=sdc VIEW_MODE=$* $(OPENROAD_VIEW) > $(ROUTE_LOG)/view_sdc_$*.log 2>&1 || (tail -40 $(ROUTE_LOG)/view_sdc_$*.log; exit 1)
 
-views: gds lef liberty netlist spef sdc
+views: gds lef liberty netlist spef sdc pinout
 
-signoff-full: views
-	signoff run signoff/ingleton_rar.toml --out build/signoff/full
+# the views and the reports of the whole sign-off run on them
+handoff: views handoff-reports

@@ -12,6 +12,11 @@ synth = "build/flow/1_synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
+# the committed pinout table is the one that the final database gives
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/flow/views/pinout.rst"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
