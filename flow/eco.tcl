@@ -19,12 +19,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set block [ord::get_db_block]
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-set_global_routing_layer_adjustment Metal1 0.9
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.3
+route_layers
 
 proc report_stage {label} {
     foreach corner {slow fast} {
