@@ -34,3 +34,4 @@ $(STAMPS)/%.sha1: % FORCE
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/holds.mk
