@@ -37,3 +37,4 @@ $(STAMPS)/%.sha1: % FORCE
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
+-include flow/holds.mk
