@@ -74,7 +74,7 @@
       "+test=message",
       "+test=lock",
       "+test=writeback",
-      "+test=bist"
+      "+test=bist +sram_fault_after=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -248,6 +248,8 @@ module rar_tb;
   endtask
 
   // chip start
+  real release_time = 0.0;
+
   task automatic start_chip(input logic [1:0] mode);
     test_mode = mode;
     scan_en = 1'b0;
@@ -262,6 +264,7 @@ module rar_tb;
     @(negedge adc_clk);
     #(101.3);
     release_edges = 0;
+    release_time = $realtime;
     rst_n = 1'b1;
     #(500.0);
   endtask
@@ -889,6 +892,11 @@ module rar_tb;
   endtask
 
   // memory BIST
+  // The SRAM models take +sram_fault_after=5 in this run and plant one stuck cell, from the second
+  // march on, in sample buffer 1, lane 2 state, metric bank 0 and message buffer 0.
+  localparam logic [31:0] BIST_CLEAN = 32'h80000000;
+  localparam logic [31:0] BIST_FAULTS = 32'h80000152;
+
   bit bist_watch = 1'b0;
   bit bist_irq_seen = 1'b0;
 
@@ -899,14 +907,27 @@ module rar_tb;
       fail("irq unknown in bist");
   end
 
+  // irq rises one cycle after done
+  task automatic wait_bist_done(output int cycles);
+    wait (irq === 1'b1);
+    cycles = int'(($realtime - release_time) / core_period);
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
+    int clean_writes;
+    int clean_cycles;
+    int fault_cycles;
     start_watchdog(4.0e6);
+    if (!$value$plusargs("sram_fault_after=%d", clean_writes))
+      fail("no SRAM fault is planted without +sram_fault_after");
     adc_source = SOURCE_RANDOM;
     test_mode = 2'b10;
     #(200.0);
     if (irq !== 1'b0)
       fail("irq not low while rst_n is asserted");
+
+    // clean march
     bist_watch = 1'b1;
     start_chip(2'b10);
     if (bist_irq_seen)
@@ -917,13 +938,28 @@ module rar_tb;
     check_read(REG_MESSAGE_BUFFER + 16'h0010, 32'h0, "MESSAGE_BUFFER during BIST");
     if (bist_irq_seen)
       fail("irq rose before BIST reported done");
-    wait (irq === 1'b1);
-    $display("BIST done at %0d ns", $time);
-    check_read(REG_BIST, 32'h80000000, "BIST result");
+    wait_bist_done(clean_cycles);
+    spi_read(REG_BIST, value);
+    $display("BIST result 0x%08h after %0d core_clk cycles", value, clean_cycles);
+    expect_value("BIST result", value, BIST_CLEAN);
     check_field(REG_IRQ_STATUS, 32'h00000010, 32'h00000010, "IRQ_STATUS.BIST done");
     check_read(REG_ID, ID_VALUE, "ID after BIST");
     if (irq !== 1'b1)
       fail("irq fell after BIST completed");
+
+    // march with the planted cells, after an rst_n pulse in bist
+    bist_irq_seen = 1'b0;
+    start_chip(2'b10);
+    if (bist_irq_seen)
+      fail("irq rose within 500 ns of the second BIST start");
+    check_field(REG_BIST, 32'h80000000, 32'h00000000, "BIST done after the rst_n pulse");
+    wait_bist_done(fault_cycles);
+    spi_read(REG_BIST, value);
+    $display("BIST fault result 0x%08h after %0d core_clk cycles", value, fault_cycles);
+    expect_value("BIST result with planted faults", value, BIST_FAULTS);
+    if (fault_cycles != clean_cycles)
+      fail($sformatf("BIST with planted faults took %0d cycles, the clean one %0d", fault_cycles, clean_cycles));
+    check_field(REG_IRQ_STATUS, 32'h00000010, 32'h00000010, "IRQ_STATUS.BIST done with planted faults");
     finish_run();
   endtask
 
