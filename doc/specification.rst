@@ -363,3 +363,40 @@ because wider TopMetal2 needs slits. At 1.25 times the peak-load
 power the static drop must stay under 2% of the supply on each rail, which is 1.6% at
 the power itself, and the current density in every supply segment and via under 42% of
 the LEF DC limit (70% of the limit derated to 60%).
+
+Verification
+------------
+
+The testbench ``rar_tb`` drives the chip at its pins, one run for each ``+test=NAME``,
+and simulates the SRAMs with the kit's behavioural models.
+
+Memory BIST
+~~~~~~~~~~~
+
+The ``bist`` run executes the BIST twice. The first march starts at the release of
+``rst_n`` and must end with ``BIST`` at 0x80000000. After an ``rst_n`` pulse with
+``test_mode`` held at 10, the second march must end with 0x80000152, which is done and
+the fail bits of exactly the four SRAMs below, in the same number of cycles. The run
+prints both results with the ``core_clk`` cycles from the ``rst_n`` release to the rise
+of ``irq``, which follows done by one cycle.
+
+The fault model is one stuck-at cell in one SRAM of each kind. A planter bound to the
+kit's behavioural SRAM core sets its bit to the stuck value on every falling clock edge
+once the word has taken more BIST writes through port A than ``+sram_fault_after``
+allows. The run gives 5, the writes of one March C- pass, so the first march meets a
+good array and the second meets the faults. Without the plusarg the planter is inactive,
+and every other run has fault-free SRAMs. The planter finds its SRAM by a part of its
+own instance path that reads the same in the RTL and in the flat netlists.
+
+================ ============== ======== ==== === ========
+SRAM             kind           fail bit word bit stuck at
+================ ============== ======== ==== === ========
+sample buffer 1  2P 256 x 16    1        167  11  1
+lane 2 state     1P 64 x 64     4        37   50  0
+metric bank 0    1P 512 x 64    6        301  42  1
+message buffer 0 1P 256 x 32    8        200  7   0
+================ ============== ======== ==== === ========
+
+A read that is also a write returns the written word in the kit's model, whatever the
+cell holds. The fault in metric bank 0 therefore also shows a collar that enables a
+write on its reads, because the bank's fail bit is then lost.
