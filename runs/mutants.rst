@@ -6,13 +6,25 @@ modules (bar 26) and 18 of 20 in control logic (bar 14), with six survivors. The
 has since gained a check of the unique-word interrupt's latency, described below. With it
 the run ``signoff run signoff/ingleton_rar.toml --only design,bench,mutants,coverage``
 caught 27 of 30 over all modules and 18 of 20 in control logic, and coverage passed.
-Mutant 22 is now caught by the ``message`` run, and the five survivors below remain.
+Mutant 22 is now caught by the ``message`` run.
+
+The ``bist`` run has since gained a second march with a stuck cell planted in one SRAM of
+each kind (Ingleton-RAR specification, Verification). With it the same run caught 28 of
+30 over all modules and 18 of 20 in control logic, with line coverage 99.3% and branch
+coverage 98.8%. Mutant 8 is now caught by the ``bist`` run, and the four survivors below
+remain.
+
+======== ============ ============ ===========
+draw     before       after        bar
+======== ============ ============ ===========
+all      27 of 30     28 of 30     26
+control  18 of 20     18 of 20     14
+======== ============ ============ ===========
 
 === ======== ================================================================ ==============================================
 no. draw     change                                                           why no bench run fails
 === ======== ================================================================ ==============================================
 4   all      ``u_sample_reader.sample_frame_symbol`` never reset              every block acceptance loads it before its use
-8   all      metric bank 0 collar ``port_a_write`` stuck at 1                 a fault-free bank reads back the same words
 31  all      lane 1 ``dump_pipe`` never reset                                 the pipe empties during the reset
 98  control  ``detect_seen`` stuck at 0 in the ``idle_dwells`` update         the lock ends on the same dwell start
 108 control  ``!init_count[6]`` stuck at 1 in lane 0's initialization pass    the repeated writes are all zeros
@@ -28,12 +40,26 @@ specification defines no receiver output for the time before the first accepted 
 Mutant 8 holds the BIST write enable of metric bank 0 at 1. The macro takes its BIST pins
 only in ``bist``, and the collar enables it only while the March C- controller runs. Every
 read of the march then also writes the background that it expects, and the kit's model
-returns the written word on such a read. A fault-free bank therefore reads back exactly as
-before and ``BIST`` reports the same pass. The mutant shows only with a defective cell. On a
-copy of the kit's model with bit 0 of address 5 stuck at 0 in both metric banks, the RTL
-gave ``BIST`` 0x800000C0 (fail bits 6 and 7) and the mutant gave 0x80000080 (bit 7
-alone). The bench uses the kit's model and can't place a fault inside the design, so this
-mutant stands until a fault-injecting macro model is part of the bench.
+returns the written word on such a read, so a fault-free bank reads back exactly as
+before. The ``bist`` run now repeats the march after an ``rst_n`` pulse with a cell of
+metric bank 0 stuck at 1 (word 301, bit 42), together with one cell in sample buffer 1,
+lane 2 state and message buffer 0. The RTL gives::
+
+    BIST result 0x80000000 after 5127 core_clk cycles
+    BIST fault result 0x80000152 after 5127 core_clk cycles
+
+and the mutant check reports mutant 8 caught by that run, whose log holds::
+
+    BIST fault result 0x80000112 after 5127 core_clk cycles
+    BENCH FAIL BIST result with planted faults: expected 80000152, read 80000112 (at 102795 ns)
+
+Bit 6 is lost because every read of bank 0 returns the word it writes. The check was also
+seen to fail on a bad input. With ``+sram_fault_after=0`` the cells are stuck from the
+first write, the first march meets them, and the run ends with "BENCH FAIL BIST result:
+expected 80000000, read 80000152". Without the plusarg no cell is planted and the run
+fails with "no SRAM fault is planted without +sram_fault_after". Both were run with the
+bench binary of the ``bench`` check. The changed run passes on both netlists of
+release-2 in the gatesim check, from three random starts and from all ones.
 
 Mutant 22 clocks lane 0 on the falling edge of ``core_clk``. The lane samples its inputs
 half a cycle early and sees the same values, so its state follows the same sequence, but
@@ -48,7 +74,7 @@ specification gives no such latency, so the figure is the RTL's own and changes 
 deliberate change to the pipeline. With the mutant the run fails with "unique-word
 interrupt 9328 cycles after block 13 completed, expected 9329 after block 13", both on a
 copy of the RTL with lane 0's gate clock inverted and in the mutant check itself. The
-gatesim check has not been run with this check yet.
+``message`` run with this check passes in the gatesim check on both netlists of release-2.
 
 Mutant 31 turns ``dump_pipe`` into a plain register that keeps its clock during reset.
 Every receiver reset lasts at least 16 ``core_clk`` edges (the ``rst_n`` synchronizer and
@@ -70,8 +96,7 @@ core's own counter.
 For 31, 98 and 108 the traces of ``spi_miso``, ``irq``, ``fe_ctrl``, ``fe_status`` and
 ``scan_out`` were the same with and without the mutant in the runs ``lock``,
 ``message``, ``centre``, ``spi``, ``reset_core`` and ``workload``. For 4 they were the
-same in ``workload``, ``message``, ``spi``, ``reset_core`` and ``bist``, and for 8 in
-``bist``, ``spi`` and ``reset_core``.
+same in ``workload``, ``message``, ``spi``, ``reset_core`` and ``bist``.
 
 The ``reset_core`` run gained a check of an ``rst_n`` pulse of 3 ns in mid-traffic, placed
 while every lane holds a slot 0 symbol end two stages into its pipeline: the first dwell

@@ -39,10 +39,10 @@ same figures and the same verdict. release-2 (commit 261b3a0) holds the VDD pad 
 | LVS | clean | 28 of 28 | eco-7 |
 | DRC | clean, main, extra and density rules | no marker | release-2 |
 | bench | every run passes | 12 of 12 | `make ci` |
-| gate-level bench | passes on both netlists | 24 of 24 items | eco-7 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-2 |
 | equivalence and RTL match | proved | pass | eco-7 |
 | clock-domain crossings | every one listed | 15 of 15 items | eco-7 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make ci` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make ci` |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | `make ci` |
 | reset check | no control output unknown | none in 23,679 cycles, on the RTL and the final netlist | eco-7 |
 
