@@ -8,7 +8,7 @@ package rar_sram_fault_pkg;
   endfunction
 
   // one faulty cell in one SRAM of each kind
-  // The instance is found by a part of its path that reads the same in the RTL and in the
+  // the instance is found by a part of its path that reads the same in the RTL and in the
   // flat netlists, where the escaped instance names keep the RTL hierarchy as text.
   function automatic bit pick(input string path, output int address, output int bit_index, output bit value);
     address = 0;
@@ -38,7 +38,7 @@ package rar_sram_fault_pkg;
 
 endpackage
 
-// The planter holds its bit at every falling clock edge once the word has taken more BIST
+// the planter holds its bit at every falling clock edge once the word has taken more BIST
 // writes than +sram_fault_after allows. Five writes are one March C- pass, so with 5 the
 // first BIST after power-up is clean and every later one meets the fault.
 module rar_sram_fault #(
