@@ -9,10 +9,12 @@ signoff-function:
 
 # every result from the committed files, the full sign-off run and the project's own checks;
 # each runs even when an earlier one fails, and the target fails if any did
-# SIGNOFF_FLAGS=--release makes it the release run
+# SIGNOFF_FLAGS=--release makes it the release run; eight cores keep its figures repeatable
+SIGNOFF_JOBS = 8
+
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-floorplan check-chains check-clock scan-shift-final reset-xcheck reset-xcheck-final supply-em \
 	    handoff-reports; do \
 	    $(MAKE) $$check || status=1; \

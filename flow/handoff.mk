@@ -24,7 +24,7 @@ HANDOFF_REPORT = $(HANDOFF_RUN)/report.json
 
 # the run itself, when the views are newer than its report; make signoff always repeats it
 $(HANDOFF_REPORT): $(FLOW_BUILD_DIR)/6_final.gds $(FLOW_BUILD_DIR)/6_final.odb
-	-signoff run $(SIGNOFF_CONFIG) --out $(HANDOFF_RUN) $(SIGNOFF_FLAGS)
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(HANDOFF_RUN) $(SIGNOFF_FLAGS)
 	test -e $@
 
 .PHONY: handoff-reports ir-report ir-report-bad em-report bist-log bist-log-bad
