@@ -9,7 +9,7 @@ signoff-function:
 
 # every result from the committed files, the full sign-off run and the project's own checks;
 # each runs even when an earlier one fails, and the target fails if any did
-# SIGNOFF_FLAGS=--release makes it the release run; eight cores keep its figures repeatable
+# SIGNOFF_FLAGS=--release makes it the release run
 SIGNOFF_JOBS = 8
 
 signoff: views
