@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were
 given only the requirements and the plan. A second reading of the plan and the
-requirements added the cases S1 to S4. Each fault below is fixed in the specification,
+requirements added the cases S1 to S4, and a reading of the routed design's constraints,
+run records and layout added L1 to L3. Each fault below is fixed in the specification,
 and each needs the test or run in the last column. The bench runs are those of
 ``rar_tb``, selected by ``+test=NAME``. Where the column says "planned", the test is not
 yet written or has not yet passed. The state of each run is in the runs table.
@@ -79,7 +80,8 @@ Findings
      - In ``bist`` the sample buffers' reads through port A were timed against
        ``adc_clk``, because the Liberty relates ``A_DOUT`` to ``A_CLK`` alone.
      - BIST writes the sample buffers through port A and reads them through port B.
-     - ``bist`` run, and ``signoff`` timing and crossings in mode ``bist`` (planned).
+     - ``bist`` run on the RTL and both netlists, and ``signoff`` timing and crossings in
+       mode ``bist``.
    * - R9
      - medium
      - The unit estimates picked seven lanes, which the six-lane floorplan does not
@@ -92,9 +94,9 @@ Findings
      - About 650 SRAM input nets missed hold at the slow corner by up to 0.75 ns, with no
        delay cells budgeted.
      - A budget of 1,000 hold cells, and SRAM clock pins tapped about 0.3 ns early.
-     - Hold slack at the slow and fast corners in ``signoff``, and the hold cell count
-       in the runs table (planned). The final netlist holds 1,745 hold cells, over the
-       budget.
+     - Hold slack at the slow and fast corners in ``signoff``, and ``make hold-cells``
+       on the final database (``runs/hold_cells.rst``). The count is over the budget, see
+       L2.
    * - S1
      - high
      - A core reset written over SPI left the SPI toggle at 1 while the core's
@@ -124,3 +126,32 @@ Findings
      - Five full-scale repeats wrapped the 16-bit soft sums and inverted the symbol.
      - The soft sums saturate at -32,768 and +32,767, in the RTL and the model.
      - ``message``: five full-scale repeats into one buffer.
+   * - L1
+     - high
+     - ``scan`` holds ``scan_en`` at 1, so no functional D path was timed in a test mode.
+       A register behind a test clock mux and a ``core_clk`` register that feeds it
+       (``fe_ctrl_core`` into ``u_fe_ctrl.fe_ctrl``) share one clock at the capture edge,
+       while ``func`` false-paths their hold. A hold miss there would fail every stuck-at
+       pattern through the path on the tester, and no check would report it.
+     - Mode ``capture`` (``test_mode`` 01, ``scan_en`` 0, 40 ns) in the SDC and the
+       sign-off configuration, with hold repair in the clock tree stage and the eco.
+     - ``signoff`` timing in ``capture`` at every corner, @CAPTURE@
+   * - L2
+     - medium
+     - The final netlist held 1,745 delay cells against the budget of 1,000. The chains
+       linked flops on different clock trees, which took 591 cells, and the routed lane
+       trees came out 0.2 ns earlier than estimated, which cancelled the SRAM clock lead
+       and left 2.7 cells on each lane state data pin.
+     - The chains walk the core flops one clock net at a time, and the SRAM clock lead is
+       set against the registers that launch into the SRAMs.
+     - ``make hold-cells`` on the final database, @HOLDS@
+   * - L3
+     - medium
+     - Every output was timed into 5 pF, and the sign-off exception accepted that this is
+       above the output pads' Liberty limits, but no document gave the load, its origin
+       or the reason for each output's 4 mA or 16 mA pad.
+     - The Ingleton-RAR interface (Ports) states the load, its origin and each pad drive,
+       and the integration notes repeat them for the board. The exception's reason points
+       there.
+     - ``signoff`` electrical check, whose ``[[timing.macro_pin]]`` entry carries the
+       reason.

@@ -85,7 +85,8 @@ Memory BIST runs as follows:
 #. Assert ``rst_n``, set ``test_mode`` to 10 and keep ``core_clk`` running.
 #. Release ``rst_n``. The BIST controller starts March C- on all ten SRAMs in
    parallel at the ``core_clk`` rate.
-#. Wait for ``irq`` to rise, about 5,100 ``core_clk`` cycles later.
+#. Wait for ``irq`` to rise, 5,127 ``core_clk`` cycles later in the bench's ``bist``
+   run, one cycle after the BIST is done.
 #. Read ``BIST`` (address 0x0014) over SPI. Bit 31 is done, and bits 9:0 hold one fail
    bit per SRAM in the order that the interface gives. 0x80000000 is a pass.
 
