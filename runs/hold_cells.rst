@@ -93,11 +93,47 @@ Only 4 stay within one tap tree. Timed with the ``eco`` SPEF, 227 cells have mor
 slack at their output than their own slow-corner delay. 179 of these lie on the ADC input
 chains, which were timed in mode ``flow`` only.
 
+Trial fixes, cts-5 and route-5
+------------------------------
+
+Commit 4589508 took the two causes that the table makes plain. The scan chains walked the
+core flops one clock net at a time (six groups a chain), so that only the step from one
+group into the next crossed trees, and the leaf balance set the SRAM clock lead against
+the 323 registers that launch into the SRAMs instead of the mean of all registers. Both
+stages that insert hold cells before the eco then needed far fewer:
+
+=================================== =========== ===========
+stage                               release-2   trial
+=================================== =========== ===========
+cts, flow-mode session              1,025       667
+cts, scan session                   133         132
+cts, capture session                (none)      0
+route, repair at global route       483         169
+hold after detailed route, slow     -0.360 ns   -0.232 ns
+setup after detailed route, slow    -5.004 ns   -3.668 ns
+=================================== =========== ===========
+
+The eco's first round then broke the lane reset tree. Its ``repair_design`` split one
+branch of the receiver reset into a chain of four ``sg13g2_buf_1`` (``fanout15471`` to
+``fanout15474``), which the round timed without wires. Routed, they drove up to 0.28 pF
+at 1.3 ns a stage::
+
+    round1 start slow: setup wns -3.668 ns, tns -237.184 ns, hold wns -0.232 ns
+    round 1 slow: setup wns -2.154 ns, tns -327.683 ns, hold wns 0.110 ns
+
+379 of the 405 failing endpoints after the round were recovery checks from
+``u_core_reset_sync.stage2``, and the detailed route of the round took 30 minutes against
+8.4 in release-2. The second round was still routing when the release had to start,
+so the release keeps the scan order and SRAM lead of release-2, and its hold cells are
+those of the table above with the capture session's. The next pass should keep the two
+fixes and bar ``sg13g2_buf_1`` from the eco's ``repair_design``, or give the reset tree
+its own buffers at the clock tree stage.
+
 Not checked
 -----------
 
-No change was run through the flow, so every effect above is a measurement of release-2 and
-not of a fix. The comparison covers the 50 worst routed endpoints of each corner, in mode
+Apart from the trial, no change was run through the flow, so every effect above is a
+measurement of release-2 and not of a fix. The comparison covers the 50 worst routed endpoints of each corner, in mode
 ``flow`` only. The global-route endpoints that the 483 route-stage cells repaired were not
 compared. The capture class uses the sink's clock alone and does not check the launching
 domain. Cells behind logic gates are followed eight gates deep at most. The surplus count
