@@ -27,6 +27,9 @@ eco-6      6cbdf7d eco         +0.111    0.000    +0.041     0        0     1,44
 eco-7      4634514 eco         +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
 release-1  1d19054 signoff     +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
 release-2  261b3a0 signoff     +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
+cts-5      4589508 clock tree  +0.187    0.000    +0.099     -        -     799 hold cells, 56%
+route-5    4589508 routing     -3.668    -237.2   -0.232     0        -     1,431,777 um2, 57%
+eco-8      4589508 eco round 1 -2.154    -327.7   +0.110     0        -     stopped in round 2
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -39,7 +42,9 @@ global-route derating, the clock leaves, the lane bands that were not taken, and
 stage, and eco-4, whose eco routes the clock trunk nets whole), ``route4.rst`` (the grid
 fix, cts-4, route-4, and eco-5 to eco-7 with their whole sign-off runs) and ``mutants.rst`` (the mutant
 survivors) and ``release1.rst`` (release-1, the clean rebuild of every result, the hold cell count,
-the extra DRC rules and release-2) and ``handoff.rst`` (release-2's hand-off reports). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
+the extra DRC rules and release-2), ``handoff.rst`` (release-2's hand-off reports) and
+``hold_cells.rst`` (the hold cells of release-2 by class and stage, and the trial of
+cts-5, route-5 and eco-8). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit
