@@ -119,7 +119,7 @@ if {[dict exists $modes $step]} {
     set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
     # capture repairs only what misses. its worst path is the spi_mosi pad, which the scan sessions delay
-    # already, and a fourth delay cell there for a 0.05 ns margin (capture hold +0.045 ns at fast) cost the
+    # already, and one more delay cell there for a 0.05 ns margin (capture hold +0.045 ns at fast) cost the
     # half-cycle path in func 0.19 ns of setup, which this session can't see (-0.079 ns).
     set margin [dict get {scanhold 0.05 capturehold 0.0} $step]
     repair_timing -hold -hold_margin $margin
