@@ -135,16 +135,21 @@ Findings
        pattern through the path on the tester, and no check would report it.
      - Mode ``capture`` (``test_mode`` 01, ``scan_en`` 0, 40 ns) in the SDC and the
        sign-off configuration, with hold repair in the clock tree stage and the eco.
-     - ``signoff`` timing in ``capture`` at every corner, @CAPTURE@
+     - ``signoff`` timing in ``capture`` at every corner, which at release 1.0 gives setup +13.183 ns at the slow corner and hold +0.144 ns
+       (slow) and +0.043 ns (fast), with no capture cell needed (``runs/release10.rst``).
    * - L2
      - medium
      - The final netlist held 1,745 delay cells against the budget of 1,000. The chains
        linked flops on different clock trees, which took 591 cells, and the routed lane
        trees came out 0.2 ns earlier than estimated, which cancelled the SRAM clock lead
        and left 2.7 cells on each lane state data pin.
-     - The chains walk the core flops one clock net at a time, and the SRAM clock lead is
-       set against the registers that launch into the SRAMs.
-     - ``make hold-cells`` on the final database, @HOLDS@
+     - Open. The fix tried walks the chains one clock net at a time and sets the SRAM
+       clock lead against the registers that launch into the SRAMs (commit 4589508). The
+       eco must first stop buffering the reset tree with ``sg13g2_buf_1``.
+     - ``make hold-cells`` on the final database (``runs/hold_cells.rst``). The trial
+       cts-5 and route-5 cut the cells of those stages from 1,508 to 836, but its eco
+       round broke the lane reset tree (eco-8), so release 1.0 keeps the release-2 flow
+       and stays over the budget with 1,745 (28,248 um2) cells.
    * - L3
      - medium
      - Every output was timed into 5 pF, and the sign-off exception accepted that this is

@@ -30,6 +30,8 @@ release-2  261b3a0 signoff     +0.111    0.000    +0.041     0        0     1,44
 cts-5      4589508 clock tree  +0.187    0.000    +0.099     -        -     799 hold cells, 56%
 route-5    4589508 routing     -3.668    -237.2   -0.232     0        -     1,431,777 um2, 57%
 eco-8      4589508 eco round 1 -2.154    -327.7   +0.110     0        -     stopped in round 2
+release-3  aaa37f0 eco         -0.079    -0.079   +0.050     0        -     stopped before sign-off
+1.0        77368ff signoff     +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -44,7 +46,8 @@ fix, cts-4, route-4, and eco-5 to eco-7 with their whole sign-off runs) and ``mu
 survivors) and ``release1.rst`` (release-1, the clean rebuild of every result, the hold cell count,
 the extra DRC rules and release-2), ``handoff.rst`` (release-2's hand-off reports) and
 ``hold_cells.rst`` (the hold cells of release-2 by class and stage, and the trial of
-cts-5, route-5 and eco-8). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
+cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release 1.0,
+the release run). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit
