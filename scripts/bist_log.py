@@ -34,12 +34,17 @@ def main(arguments):
 
     results = re.findall(r"^BIST (fault )?result (0x[0-9a-fA-F]+) after (\d+) core_clk cycles\s*$", text, re.M)
     done = re.findall(r"^BIST done at ([\d.]+) ns\s*$", text, re.M)
-    if len(results) > 1 or (not results and len(done) > 1):
-        raise LogError(f"{source} holds more than one BIST result")
+    # the bist run prints one clean result and at most one with planted faults
+    clean = [result for result in results if not result[0]]
+    faulted = [result for result in results if result[0]]
+    if len(clean) > 1 or len(faulted) > 1 or (faulted and not clean) or (not results and len(done) > 1):
+        raise LogError(f"{source} holds more than one BIST result of a kind")
     if results:
-        fault, register, cycles = results[0]
-        lines = [f"BIST register {register.lower()}{' (fault run)' if fault else ''}, as read back by the bench",
-                 f"BIST length {int(cycles)} core_clk cycles, as counted by the bench"]
+        lines = []
+        for fault, register, cycles in clean + faulted:
+            kind = "with the planted faults" if fault else "of the fault-free march"
+            lines.append(f"BIST register {register.lower()} {kind}, as read back by the bench, "
+                         f"after {int(cycles)} core_clk cycles")
     elif done:
         end = float(done[0])
         # the older bench prints neither the register nor the reset release
