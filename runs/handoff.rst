@@ -7,7 +7,10 @@ of the final netlist. ``make pinout`` writes the table from the final database a
 ``make handoff-reports`` writes the other three from the whole sign-off run
 (``build/signoff/full``) and repeats no analysis. The excerpts below come from release-2
 (commit 261b3a0), from its final database and its whole sign-off run, and will be renewed
-by the release run.
+by the release run. Release 1.0 rebuilt the same database, and its reports give the
+same IR drop (3.151 mV, 0.263%) and the same worst electromigration share (56.80% of the
+derated limit on VDD Metal1); its BIST log holds the fault-free and the planted-fault
+results (``release10.rst``).
 
 Pinout
 ------

@@ -20,7 +20,9 @@ whole sign-off run ends:
     SIGNOFF PASS ingleton_rar: 30 passed; not applicable: lock, frozen, levels, faults
 
 The release run gives SIGNOFF PASS with the release bars, in all four modes (`func`, `scan`,
-`capture` and `bist`), and the project's own checks pass on its database (`runs/release10.rst`).
+`capture` and `bist`), and the project's own checks pass on its database (`runs/release10.rst`). Its last
+hand-off step, the BIST log summary, failed on the bist run's two results and was fixed
+and run again by hand after commit 77368ff.
 What stays open lies outside the checks and is listed below the table.
 
 ## Targets and results
