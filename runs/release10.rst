@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is ``make signoff SIGNOFF_FLAGS="--release --record"`` on a fresh clone with
+Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with
 an empty build folder. The clone started at commit aaa37f0 and ran synthesis, every flow
 stage and the eco. The eco's capture hold session repaired to a 0.05 ns margin there, and
 its one delay cell on the ``spi_mosi`` path took ``func`` setup to -0.079 ns::

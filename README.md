@@ -13,9 +13,10 @@ instead of six.
 
 ## Release 1.0
 
-Release 1.0 is commit 77368ff. Its release run is `make signoff SIGNOFF_FLAGS="--release
---record"` on a fresh clone with an empty build folder (`runs/release10.rst`), whose
-whole sign-off run ends:
+Release 1.0 is commit 77368ff. Its release run is `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone whose build folder started empty at commit aaa37f0. After the capture
+session's fix the clone moved to 77368ff, and make rebuilt the stages from the eco on,
+whose inputs had changed (`runs/release10.rst`). Its whole sign-off run ends:
 
     SIGNOFF PASS ingleton_rar: 30 passed; not applicable: lock, frozen, levels, faults
 
