@@ -43,9 +43,24 @@ proc read_corners {} {
     }
 }
 
+# wire estimates
+# the platform's layer values are nominal, while sign-off extracts 1.12 times the nominal capacitance at the slow
+# corner and 0.88 times at the fast one. each value is set again for its corner with that factor, so that the
+# repairs before the route see the capacitance that sign-off will.
 proc read_constraints {} {
     read_sdc constraints/ingleton_rar.sdc
-    source $::platform_dir/setRC.tcl
+    set file [open $::platform_dir/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        foreach line $lines {
+            if {![regexp {^(set_(layer|wire)_rc)\s+(.*)$} $line -> command kind arguments]} continue
+            if {[regexp -- {-capacitance\s+(\S+)} $arguments -> capacitance]} {
+                regsub -- {-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $factor}]" arguments
+            }
+            $command {*}$arguments -corner $corner
+        }
+    }
 }
 
 proc um {dbu} {
@@ -104,6 +119,59 @@ proc route_layers {} {
     set_global_routing_layer_adjustment Metal3 0.35
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
     set_global_routing_layer_adjustment TopMetal1 0.3
+}
+
+# pin locations, centres and halves of a pin group
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [um $x] [um $y]]
+}
+
+proc centroid {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# a group is halved along its longer extent until each part holds eight pins at most, the kit's fanout limit
+proc halves {pins} {
+    if {[llength $pins] <= 8} {
+        return [list $pins]
+    }
+    set xs [lmap iterm $pins {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [pin_location $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [pin_location $iterm] $axis]}]]
+    set middle [expr {[llength $order] / 2}]
+    return [concat [halves [lmap pair [lrange $order 0 [expr {$middle - 1}]] {lindex $pair 0}]] \
+                   [halves [lmap pair [lrange $order $middle end] {lindex $pair 0}]]]
+}
+
+# antenna repair
+# the reset tree nets are kept from the repairs, and a diode can't join such a net, so the mark is lifted
+# while the diodes are placed
+proc repair_antennas_kept {args} {
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
 }
 
 proc stage_time {name start} {

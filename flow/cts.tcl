@@ -73,16 +73,6 @@ proc add_buffer {name master x y input} {
     return $output
 }
 
-proc pin_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [um $x] [um $y]]
-}
-
 set core_net [pad_net core_clk]
 set x_min [um [$core xMin]]
 set y_min [um [$core yMin]]
@@ -159,17 +149,6 @@ foreach iterm $sinks {
     } else {
         lappend plain_sinks $iterm
     }
-}
-
-proc centroid {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        lassign [pin_location $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
 set early_nets {}
@@ -433,21 +412,8 @@ puts "clock groups split off: $split"
 
 # fanout
 # the builder leaves some small trees with one level, whose buffer drives 16 or 32 sinks against the kit's
-# limit of 8. the sinks of such a buffer are halved along their longer extent until each part has eight at
-# most, and each part gets a buffer at its centre.
-proc halves {pins} {
-    if {[llength $pins] <= 8} {
-        return [list $pins]
-    }
-    set xs [lmap iterm $pins {lindex [pin_location $iterm] 0}]
-    set ys [lmap iterm $pins {lindex [pin_location $iterm] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set order [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [pin_location $iterm] $axis]}]]
-    set middle [expr {[llength $order] / 2}]
-    return [concat [halves [lmap pair [lrange $order 0 [expr {$middle - 1}]] {lindex $pair 0}]] \
-                   [halves [lmap pair [lrange $order $middle end] {lindex $pair 0}]]]
-}
-
+# limit of 8. the sinks of such a buffer are halved until each part has eight at most, and each part gets a
+# buffer at its centre.
 set fanout_buffers 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
@@ -471,7 +437,7 @@ estimate_parasitics -placement
 # leaf balance
 # the trees below small groups end up to 0.9 ns ahead of those below large ones. each group gets
 # one buffer for every 0.1 ns that its latest register is ahead of the latest overall, and the sram clock pins
-# are held about 0.3 ns ahead of the registers' mean in the same way.
+# are held about 0.3 ns ahead of the registers that launch into them in the same way.
 proc sink_arrivals {net} {
     set arrivals {}
     set pending [list $net]
@@ -512,6 +478,24 @@ proc delay_net {net count} {
     }
 }
 
+# registers that launch into the srams
+# most of them are lane registers behind the clock gates, whose trees came out about 0.2 ns earlier after
+# routing than the placement estimate. a lead over the mean of every register then left the sram clock only
+# 0.07 ns ahead of them in release-2, and the sram inputs took 2.7 delay cells each, so the lead is set
+# against these registers instead.
+set sram_launchers {}
+foreach sram [find_srams] {
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+                dict set sram_launchers [[$driver getInst] getName] 1
+            }
+        }
+    }
+}
+puts "registers launching into the srams: [dict size $sram_launchers]"
+
 set balance_buffers 0
 for {set round 0} {$round < 3} {incr round} {
     set latest 0.0
@@ -529,12 +513,20 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {net arrival} $group_latest {
         delay_net $net [expr {int(($latest - $arrival) / 0.1)}]
     }
+    set launch_arrivals {}
+    foreach name [dict keys $sram_launchers] {
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {$arrival ne "" && $arrival > 0} {
+            lappend launch_arrivals $arrival
+        }
+    }
+    set launch_mean [expr {[tcl::mathop::+ 0.0 {*}$launch_arrivals] / [llength $launch_arrivals]}]
     foreach net $early_nets {
         if {$net eq $gate_net} continue
-        delay_net $net [expr {int(($mean - 0.3 - [tcl::mathfunc::max {*}[sink_arrivals $net]]) / 0.1 + 0.5)}]
+        delay_net $net [expr {int(($launch_mean - 0.3 - [tcl::mathfunc::max {*}[sink_arrivals $net]]) / 0.1 + 0.5)}]
     }
-    puts [format "balance round %d: registers latest %.3f ns, mean %.3f, %d buffers added" $round $latest $mean \
-        [expr {$balance_buffers - $added}]]
+    puts [format "balance round %d: registers latest %.3f ns, mean %.3f, sram launchers %.3f, %d buffers added" \
+        $round $latest $mean $launch_mean [expr {$balance_buffers - $added}]]
     if {$balance_buffers == $added} break
     estimate_parasitics -placement
 }

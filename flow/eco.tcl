@@ -62,7 +62,7 @@ proc count_markers {report} {
 if {$step eq "antennas"} {
     set antennas [check_antennas]
     for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        repair_antennas_kept sg13g2_antennanp -iterations 1 -ratio_margin 10
         check_placement
         global_connect
 
@@ -174,6 +174,7 @@ if {$step ne "round3"} {
     dict for {driver cap} $drivers {
         set pin [get_pins $driver]
         set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] isDoNotTouch]} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set box [$inst getBBox]
         insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
@@ -217,8 +218,11 @@ if {$step ne "round3"} {
     }
     puts "clock nets given a buffer at their slow sinks: $clock_buffers"
 
-    # the margins cover the change in the touched nets' wires when they are routed again
+    # the margins cover the change in the touched nets' wires when they are routed again. buf_1 is barred,
+    # because in a trial round it split the lane reset net into four buf_1 stages at 2 ns edges (-2.15 ns recovery)
+    set_dont_use sg13g2_buf_1
     repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_use sg13g2_buf_1
 }
 
 # electrical leftovers
@@ -237,7 +241,7 @@ foreach line [split [read $file] "\n"] {
     set inst [$iterm getInst]
     if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
     if {[$iterm isOutputSignal]} {
         dict set late_loads [$net getName] {}
     } else {

@@ -12,6 +12,120 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 global_placement -density [setting PLACE_DENSITY] -timing_driven
 stage_time global_placement $start
 
+# reset trees
+# the timing-driven placer buffers the reset nets with small cells, and after routing their edges reached 2 ns at
+# the far registers and cost recovery. each net with more than 32 reset pins gets a tree of its own instead:
+# the placer's buffers come out, the pins are halved until a part holds eight, a buf_4 drives each part from its
+# centre, the buffers of each level are grouped the same way under buf_8 cells, and a buf_16 beside the driver
+# takes the top level. the tree nets are kept from later repairs, which would buffer them again with small cells.
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set reset_roots [dict create]
+set placer_buffers [dict create]
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            dict set placer_buffers [$driver getInst] 1
+            set net [[[$driver getInst] findITerm A] getNet]
+            set driver [driver_of $net]
+        }
+        dict lappend reset_roots [$net getName] $iterm
+    }
+}
+
+set removed 0
+dict for {name sinks} $reset_roots {
+    if {[llength $sinks] <= 32} continue
+    set root [$block findNet $name]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $root
+    }
+}
+set pending [dict keys $placer_buffers]
+while {[llength $pending] > 0} {
+    set kept {}
+    foreach inst $pending {
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$output getITerms]] > 1} {
+            lappend kept $inst
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    if {[llength $kept] == [llength $pending]} break
+    set pending $kept
+}
+puts "placer buffers taken off the reset nets: $removed"
+
+proc reset_buffer {name master x y input loads} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    set_dont_touch [get_nets $name]
+    return [$inst findITerm A]
+}
+
+set reset_tree 0
+set reset_buffers 0
+dict for {name sinks} $reset_roots {
+    if {[llength $sinks] <= 32} continue
+    set root [$block findNet $name]
+    set driver ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [pin_location $iterm]
+        }
+    }
+    set pins $sinks
+    set level 0
+    while {[llength $pins] > 1} {
+        set master [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set groups [expr {[llength $pins] > 8 ? [halves $pins] : [list $pins]}]
+        set next {}
+        set index 0
+        foreach group $groups {
+            if {[llength $groups] == 1} {
+                set master sg13g2_buf_16
+                set location $driver
+            } else {
+                set location [centroid $group]
+            }
+            lappend next [reset_buffer reset_tree_${reset_tree}_${level}_$index $master {*}$location $root $group]
+            incr index
+            incr reset_buffers
+        }
+        set pins $next
+        incr level
+    }
+    puts [format "reset tree %d: %s, %d pins, %d levels" $reset_tree $name [llength $sinks] $level]
+    incr reset_tree
+}
+puts "reset tree buffers: $reset_buffers"
+
 # setup repair at both corners
 # hold waits for the clock tree, because the sram clock pins are tapped early there
 estimate_parasitics -placement

@@ -84,10 +84,14 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # repair on global route parasitics
-# the worst setup paths are long wires on small drivers, which placement parasitics did not show
+# the worst setup paths are long wires on small drivers, which placement parasitics did not show.
+# buf_1 is barred from the electrical repairs here and after the last global route, because on routed
+# wires a buf_1 chain left reset and data nets at edges of 2 to 5 ns
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+set_dont_use sg13g2_buf_1
 repair_design
+unset_dont_use sg13g2_buf_1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -106,13 +110,30 @@ global_connect
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
+report_stage "fresh global route"
+
+# repair on the route that the detailed router follows
+# the fresh route lays some nets longer than the one that the repairs above read, and in release 1.0 the
+# routed database then missed setup by 5 ns behind small gates that drove 0.4 pF. the repairs run once more
+# on this route, and only the nets that they change are routed again.
+global_route -start_incremental
+set_dont_use sg13g2_buf_1
+repair_design
+unset_dont_use sg13g2_buf_1
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/route_congestion_final.rpt
+global_connect
+estimate_parasitics -global_routing
 puts "repair cells: [expr {[llength [$block getInsts]] - $cells_before}]"
 report_stage "repair timing"
 stage_time repair_timing $start
 
 # antennas
 # the kit's antenna diode is placed beside each gate that breaks the ratio, and the touched nets are routed again
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_kept sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 global_connect
 stage_time antenna_repair $start
@@ -125,7 +146,7 @@ stage_time detailed_route $start
 set antennas [check_antennas -report_file $build_dir/reports/route_antenna.rpt]
 for {set round 2} {$round <= 3 && $antennas > 0} {incr round} {
     puts "antenna nets after detailed route: $antennas, repair round $round"
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas_kept sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_connect
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file $build_dir/reports/route_antenna.rpt]

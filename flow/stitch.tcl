@@ -121,9 +121,28 @@ foreach chain {0 1} {
             lappend core_members $inst
         }
     }
-    dict set orders $chain [concat [serpentine $core_members $x_min $x_max] [serpentine $late_members $x_min $x_max]]
-    puts [format "chain %d: %d flops, %d on adc_clk or spi_sck, x %.0f to %.0f um" \
-        $chain [llength $members] [llength $late_members] $x_min $x_max]
+
+    # clock groups
+    # in shift the clock gates are open, but each gate's lane tree still reaches its flops at another time than
+    # the taps of the free tree, and in release-2 such links held most of the 591 delay cells on scan data pins.
+    # the core flops are therefore walked one clock net at a time, west to east by the group's mean x, so that
+    # only the step from one group into the next crosses trees.
+    set groups [dict create]
+    foreach inst $core_members {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {name insts} $groups {
+        set xs [lmap inst $insts {lindex [location [$inst findITerm CLK]] 0}]
+        lappend keyed [list $name [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}]]
+    }
+    set core_order {}
+    foreach entry [lsort -real -index 1 $keyed] {
+        lappend core_order {*}[serpentine [dict get $groups [lindex $entry 0]] $x_min $x_max]
+    }
+    dict set orders $chain [concat $core_order [serpentine $late_members $x_min $x_max]]
+    puts [format "chain %d: %d flops in %d clock groups, %d on adc_clk or spi_sck, x %.0f to %.0f um" \
+        $chain [llength $members] [dict size $groups] [llength $late_members] $x_min $x_max]
 }
 
 # stitching
