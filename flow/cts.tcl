@@ -437,7 +437,7 @@ estimate_parasitics -placement
 # leaf balance
 # the trees below small groups end up to 0.9 ns ahead of those below large ones. each group gets
 # one buffer for every 0.1 ns that its latest register is ahead of the latest overall, and the sram clock pins
-# are held about 0.3 ns ahead of the registers that launch into them in the same way.
+# are held about 0.5 ns ahead of the registers that launch into them in the same way.
 proc sink_arrivals {net} {
     set arrivals {}
     set pending [list $net]
@@ -482,7 +482,9 @@ proc delay_net {net count} {
 # most of them are lane registers behind the clock gates, whose trees came out about 0.2 ns earlier after
 # routing than the placement estimate. a lead over the mean of every register then left the sram clock only
 # 0.07 ns ahead of them in release-2, and the sram inputs took 2.7 delay cells each, so the lead is set
-# against these registers instead.
+# against these registers instead. the data pins hold 0.5 to 0.6 ns at the slow corner against the registers'
+# 0.4 ns clock-to-output, and 5% ocv takes about 0.1 ns of the unshared tree, so a lead of 0.3 ns still left
+# one delay cell on most sram data pins. the lead is 0.5 ns, which the write paths' 5 ns of setup slack allows.
 set sram_launchers {}
 foreach sram [find_srams] {
     foreach iterm [$sram getITerms] {
@@ -523,7 +525,7 @@ for {set round 0} {$round < 3} {incr round} {
     set launch_mean [expr {[tcl::mathop::+ 0.0 {*}$launch_arrivals] / [llength $launch_arrivals]}]
     foreach net $early_nets {
         if {$net eq $gate_net} continue
-        delay_net $net [expr {int(($launch_mean - 0.3 - [tcl::mathfunc::max {*}[sink_arrivals $net]]) / 0.1 + 0.5)}]
+        delay_net $net [expr {int(($launch_mean - 0.5 - [tcl::mathfunc::max {*}[sink_arrivals $net]]) / 0.1 + 0.5)}]
     }
     puts [format "balance round %d: registers latest %.3f ns, mean %.3f, sram launchers %.3f, %d buffers added" \
         $round $latest $mean $launch_mean [expr {$balance_buffers - $added}]]
