@@ -70,12 +70,15 @@ switch $mode {
 # which the pad-edge budgets of the sign-off check do not allow. the latency is paid by hold repair instead.
 if {$tester_mode} {
     # scan shift and capture
-    # the tester drives every data input and strobes every output on the test clock
+    # the tester drives every data input and strobes every output on the test clock. an input changes at the
+    # tester's 16 ns drive edge, and the 4 ns minimum leaves 12 ns of that for the tester's edge placement and
+    # the board. at a 0 ns minimum the adc capture registers, which shift clocks through the core_clk tree and
+    # the test clock mux, held about 1.3 ns of delay cells a bit at the fast corner.
     set tester {-clock core_clk}
     set shift_inputs [get_ports {scan_in[*] adc_i[*] adc_q[*] spi_cs_n spi_mosi}]
     set shift_outputs [get_ports {scan_out[*] irq fe_ctrl[*] fe_status[*] spi_miso}]
     set_input_delay {*}$tester -max 16.0 $shift_inputs
-    set_input_delay {*}$tester -min 0.0 $shift_inputs
+    set_input_delay {*}$tester -min 4.0 $shift_inputs
     set_output_delay {*}$tester -max 16.0 $shift_outputs
     set_output_delay {*}$tester -min 0.0 $shift_outputs
 } else {

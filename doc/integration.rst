@@ -95,8 +95,8 @@ Registers other than ``METRIC`` and ``MESSAGE_BUFFER`` stay readable during the 
 Scan test uses ``test_mode`` 01. The chains are two, with 2,580 flip-flops each, from
 ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. Shift
 runs with ``scan_en`` at 1 and capture with ``scan_en`` at 0, both at 25 MHz on
-``core_clk``, with inputs driven 16 ns after the rising edge and outputs strobed 16 ns
-before the next one. ``adc_clk`` and ``spi_sck`` are replaced by ``core_clk`` inside the
+``core_clk``, with inputs driven 16 ns after the rising edge and held at least 4 ns after
+it, and outputs strobed 16 ns before the next one. ``adc_clk`` and ``spi_sck`` are replaced by ``core_clk`` inside the
 chip and may stay idle. ``rst_n`` reaches every register's reset pin directly in this
 mode, so it must be held high during shift and capture, and changed only while
 ``core_clk`` is stopped.

@@ -31,9 +31,10 @@ the pinout table (Ingleton-RAR pinout).
 Port timing in ``func`` and ``bist``: ``adc_i`` and ``adc_q`` have 270 ns input delay
 from the rising ``adc_clk``, ``fe_*`` 300 ns output delay to it, ``spi_mosi`` and
 ``spi_cs_n`` 20 ns from the falling ``spi_sck`` and ``spi_miso`` 25 ns to the rising
-``spi_sck`` one bit later. Every minimum delay is 0 ns. In ``scan`` and ``capture`` the
-tester drives every data input 16 ns after the rising ``core_clk`` at its pad and
-strobes every output 16 ns before the next one, in a 40 ns period.
+``spi_sck`` one bit later. Every minimum delay in these modes is 0 ns. In ``scan`` and
+``capture`` the tester drives every data input 16 ns after the rising ``core_clk`` at its
+pad, holds it at least 4 ns after that edge, and strobes every output 16 ns before the
+next one, in a 40 ns period.
 
 Every input is timed as driven by a ``sg13g2_buf_4``, and every output into 5 pF. The
 5 pF is the load of one CMOS receiver with its package lead and a short board trace, the

@@ -44,22 +44,39 @@ proc read_corners {} {
 }
 
 # wire estimates
-# the platform's layer values are nominal, while sign-off extracts 1.12 times the nominal capacitance at the slow
-# corner and 0.88 times at the fast one. each value is set again for its corner with that factor, so that the
-# repairs before the route see the capacitance that sign-off will.
+# the platform's layer values were fitted to other designs. on this one they put Metal5 at half the capacitance
+# that the sign-off extraction gives and the lower layers at up to twice its resistance, so the route stage
+# repaired long Metal4 and Metal5 nets against too little load, and the tree stage timed the long clock nets
+# too slow. the values below were fitted to the slow-corner extraction of route-6 (make layer-rc), in kilohm and
+# pF per um; the clock and signal values are those of the layer mix of the routed clock and signal nets.
+# slow and fast scale the capacitance by 1.12 and 0.88 as sign-off does, and the vias keep the platform's values.
+set layer_values {
+    Metal1    8.006e-4 1.095e-4
+    Metal2    1.422e-3 1.533e-4
+    Metal3    8.610e-4 1.705e-4
+    Metal4    7.209e-4 1.712e-4
+    Metal5    6.240e-4 1.864e-4
+    TopMetal1 3.264e-4 1.126e-4
+}
+set clock_wire {9.848e-4 1.657e-4}
+set signal_wire {9.252e-4 1.673e-4}
+
 proc read_constraints {} {
     read_sdc constraints/ingleton_rar.sdc
-    set file [open $::platform_dir/setRC.tcl]
-    set lines [split [read $file] "\n"]
-    close $file
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        foreach line $lines {
-            if {![regexp {^(set_(layer|wire)_rc)\s+(.*)$} $line -> command kind arguments]} continue
-            if {[regexp -- {-capacitance\s+(\S+)} $arguments -> capacitance]} {
-                regsub -- {-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $factor}]" arguments
-            }
-            $command {*}$arguments -corner $corner
+    source $::platform_dir/setRC.tcl
+    foreach {corner factor} {nominal 1.0 slow 1.12 fast 0.88} {
+        set scope {}
+        if {$corner ne "nominal"} {
+            if {[sta::find_scene $corner] eq "NULL"} continue
+            set scope [list -corner $corner]
         }
+        foreach {layer resistance capacitance} $::layer_values {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}] {*}$scope
+        }
+        lassign $::clock_wire resistance capacitance
+        set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}] {*}$scope
+        lassign $::signal_wire resistance capacitance
+        set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}] {*}$scope
     }
 }
 

@@ -428,6 +428,64 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock fanout buffers: $fanout_buffers"
+
+# adc capture branch
+# the adc inputs have a hold budget of 0 ns at the pads, and through the adc_clk tree's six levels the registers
+# that take them needed about ten delay cells a bit (release 1.0). these registers, and the sample sram clock
+# pins that they write into, hang on one buf_8 each straight off the test clock mux instead, and the tree
+# buffers left without loads are removed.
+set adc_root [$block findNet u_core.adc_clk_muxed]
+set adc_buffers {}
+set capture_pins {}
+set sram_pins {}
+set pending [list $adc_root]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend sram_pins $iterm
+        } elseif {[string match sg13g2_buf* [$master getName]]} {
+            lappend adc_buffers [$inst getName]
+            lappend pending [[$inst findITerm X] getNet]
+        } elseif {[$master isSequential] && [$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"} {
+            foreach driver [[[$inst findITerm D] getNet] getITerms] {
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+                    lappend capture_pins $iterm
+                }
+            }
+        }
+    }
+}
+foreach {name pins} [list clock_adc_capture $capture_pins clock_adc_sram $sram_pins] {
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    set branch [add_buffer $name sg13g2_buf_8 {*}[centroid $pins] $adc_root]
+    foreach iterm $pins {
+        $iterm connect $branch
+    }
+    puts "$name: [llength $pins] clock pins"
+}
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name $adc_buffers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+    }
+}
+puts "adc tree buffers left without loads and removed: $removed"
 detailed_placement
 set ::clock_tree_built 1
 read_constraints
@@ -437,7 +495,7 @@ estimate_parasitics -placement
 # leaf balance
 # the trees below small groups end up to 0.9 ns ahead of those below large ones. each group gets
 # one buffer for every 0.1 ns that its latest register is ahead of the latest overall, and the sram clock pins
-# are held about 0.5 ns ahead of the registers that launch into them in the same way.
+# are held about 0.5 ns ahead of the registers that launch into them in the same way, within the skew limit.
 proc sink_arrivals {net} {
     set arrivals {}
     set pending [list $net]
@@ -485,6 +543,8 @@ proc delay_net {net count} {
 # against these registers instead. the data pins hold 0.5 to 0.6 ns at the slow corner against the registers'
 # 0.4 ns clock-to-output, and 5% ocv takes about 0.1 ns of the unshared tree, so a lead of 0.3 ns still left
 # one delay cell on most sram data pins. the lead is 0.5 ns, which the write paths' 5 ns of setup slack allows.
+# the skew limit of 0.6 ns counts the sram clock pins too, and at 0.5 ns from the launchers' mean they came
+# 0.634 ns ahead of the latest register (cts-7), so no sram clock pin is set more than 0.55 ns ahead of it.
 set sram_launchers {}
 foreach sram [find_srams] {
     foreach iterm [$sram getITerms] {
@@ -523,9 +583,10 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
     set launch_mean [expr {[tcl::mathop::+ 0.0 {*}$launch_arrivals] / [llength $launch_arrivals]}]
+    set sram_target [expr {max($launch_mean - 0.5, $latest - 0.55)}]
     foreach net $early_nets {
         if {$net eq $gate_net} continue
-        delay_net $net [expr {int(($launch_mean - 0.5 - [tcl::mathfunc::max {*}[sink_arrivals $net]]) / 0.1 + 0.5)}]
+        delay_net $net [expr {int(ceil(($sram_target - [tcl::mathfunc::min {*}[sink_arrivals $net]]) / 0.1))}]
     }
     puts [format "balance round %d: registers latest %.3f ns, mean %.3f, sram launchers %.3f, %d buffers added" \
         $round $latest $mean $launch_mean [expr {$balance_buffers - $added}]]

@@ -25,6 +25,16 @@ eco: $(FLOW_BUILD_DIR)/eco.odb
 $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/route.odb $(call stamp,flow/eco.tcl flow/route.tcl flow/common.tcl constraints/ingleton_rar.sdc)
 	$(OPENROAD_ROUTE) flow/eco.tcl > $(ROUTE_LOG)/eco.log 2>&1 || (tail -40 $(ROUTE_LOG)/eco.log; exit 1)
 
+# the nets of the worst routed setup paths, with their lengths from placement to the detailed route
+.PHONY: route-correlation layer-rc
+route-correlation: $(FLOW_BUILD_DIR)/route.odb
+	$(OPENROAD_STAGE) scripts/route_correlation.tcl
+
+# layer resistance and capacitance fitted to the slow-corner extraction of the routed database
+layer-rc: $(FLOW_BUILD_DIR)/route.odb
+	$(OPENROAD_STAGE) scripts/layer_rc.tcl
+	python3 scripts/layer_rc.py $(FLOW_BUILD_DIR)/reports/layer_lengths_route.txt $(FLOW_BUILD_DIR)/route_slow.spef 1.12
+
 final: $(FLOW_BUILD_DIR)/6_final.odb
 
 $(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/finish.tcl)

@@ -171,11 +171,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
 
-# scan shift and capture, tester strobes at 40% of the 40 ns period
+# scan shift and capture, tester drives and strobes at 40% of the 40 ns period, inputs held 4 ns past the edge
 [[timing.port]]
 name = "*"
 modes = ["scan", "capture"]
-input_ns = [0.0, 16.0]
+input_ns = [4.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # scan ports outside shift
