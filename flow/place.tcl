@@ -29,47 +29,32 @@ proc driver_of {net} {
     return ""
 }
 
-set reset_roots [dict create]
 set placer_buffers [dict create]
 foreach inst [$block getInsts] {
     foreach pin {RESET_B SET_B} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set driver [driver_of $net]
+        set driver [driver_of [$iterm getNet]]
         while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            dict set placer_buffers [$driver getInst] 1
-            set net [[[$driver getInst] findITerm A] getNet]
-            set driver [driver_of $net]
+            dict set placer_buffers [[$driver getInst] getName] 1
+            set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
         }
-        dict lappend reset_roots [$net getName] $iterm
     }
+}
+# remove_buffers with no names would strip every buffer, the clock and pad buffers too
+set removed [dict size $placer_buffers]
+if {$removed > 0} {
+    remove_buffers {*}[dict keys $placer_buffers]
 }
 
-set removed 0
-dict for {name sinks} $reset_roots {
-    if {[llength $sinks] <= 32} continue
-    set root [$block findNet $name]
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $root
-    }
-}
-set pending [dict keys $placer_buffers]
-while {[llength $pending] > 0} {
-    set kept {}
-    foreach inst $pending {
-        set output [[$inst findITerm X] getNet]
-        if {[llength [$output getITerms]] > 1} {
-            lappend kept $inst
-            continue
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict lappend reset_roots [[$iterm getNet] getName] $iterm
         }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
     }
-    if {[llength $kept] == [llength $pending]} break
-    set pending $kept
 }
 puts "placer buffers taken off the reset nets: $removed"
 
