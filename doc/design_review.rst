@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were
 given only the requirements and the plan. A second reading of the plan and the
 requirements added the cases S1 to S4, and a reading of the routed design's constraints,
-run records and layout added L1 to L3. Each fault below is fixed in the specification,
+run records and layout added L1 to L7. Each fault below is fixed in the specification,
 and each needs the test or run in the last column. The bench runs are those of
 ``rar_tb``, selected by ``+test=NAME``. Where the column says "planned", the test is not
 yet written or has not yet passed. The state of each run is in the runs table.
@@ -143,13 +143,11 @@ Findings
        linked flops on different clock trees, which took 591 cells, and the routed lane
        trees came out 0.2 ns earlier than estimated, which cancelled the SRAM clock lead
        and left 2.7 cells on each lane state data pin.
-     - Open. The fix tried walks the chains one clock net at a time and sets the SRAM
-       clock lead against the registers that launch into the SRAMs (commit 4589508). The
-       eco must first stop buffering the reset tree with ``sg13g2_buf_1``.
-     - ``make hold-cells`` on the final database (``runs/hold_cells.rst``). The trial
-       cts-5 and route-5 cut the cells of those stages from 1,508 to 836, but its eco
-       round broke the lane reset tree (eco-8), so release 1.0 keeps the release-2 flow
-       and stays over the budget with 1,745 (28,248 um2) cells.
+     - The chains walk the core flops one clock net at a time, and the SRAM clock lead is
+       set against the registers that write the SRAMs, within the skew limit (L5). The
+       clock wire is estimated with the routed layer mix (L4).
+     - ``make hold-cells`` on the final database (``runs/hold_cells.rst``,
+       ``runs/release11.rst``).
    * - L3
      - medium
      - Every output was timed into 5 pF, and the sign-off exception accepted that this is
@@ -160,3 +158,41 @@ Findings
        there.
      - ``signoff`` electrical check, whose ``[[timing.macro_pin]]`` entry carries the
        reason.
+   * - L4
+     - high
+     - The route stage timed the global route at -0.005 ns, and the detailed route missed
+       setup by 1.372 ns (route-6, 5.004 ns in release 1.0). The platform's layer values
+       put Metal5 at half the extracted capacitance, on which the nets detoured round the
+       SRAM strips run, and the clock wire at 2.5 times its routed resistance.
+     - Layer values fitted to this design's slow-corner extraction, with the sign-off
+       factors per corner, and a repair on the global route that the detailed router
+       follows.
+     - ``make route-correlation`` and ``make layer-rc`` on the routed database; route-7
+       gives -0.094 ns before the eco (``runs/release11.rst``).
+   * - L5
+     - medium
+     - A 0.5 ns SRAM clock lead put the lane state SRAM clocks 0.634 ns ahead of the
+       latest register (cts-7), over the 0.6 ns skew limit, which counts SRAM clock pins.
+       The lane state SRAMs hold their data 1.0 ns at the slow corner, so no lead within
+       the limit spares their data pins a delay cell.
+     - The lead stays within 0.55 ns of the latest register. The remaining cells are
+       counted against the budget.
+     - ``make check-clock`` on the clock tree database, ``make hold-cells``.
+   * - L6
+     - medium
+     - The timing-driven placer and the repairs buffered the 2,077-pin lane reset net with
+       ``sg13g2_buf_1`` cells, and a trial eco round split a branch into four of them at
+       0.28 pF, missing recovery by 2.15 ns on 379 registers (eco-8).
+     - Every reset net with more than 32 pins gets a tree of its own after global
+       placement, sized for its wire and kept from later repairs, and ``sg13g2_buf_1`` is
+       barred from the electrical repairs after routing.
+     - ``signoff`` timing, which checks recovery and removal in every mode and corner.
+   * - L7
+     - medium
+     - The ADC capture registers took ten delay cells a bit. ``scan`` clocks them by
+       ``core_clk`` through the trunk and the test clock mux (1.4 ns at the fast corner),
+       while the tester's inputs had a 0 ns minimum from the ``core_clk`` pad.
+     - The tester holds its inputs at least 4 ns after the edge (Ingleton-RAR interface,
+       Ports), and in ``func`` the capture registers hang on a buffer straight after the
+       ``adc_clk`` test clock mux.
+     - ``signoff`` port budgets in ``scan`` and ``capture``, ``make hold-cells``.

@@ -354,12 +354,22 @@ kit's fanout limit. The trunk and H-tree are routed with a double-width, double-
 rule. The insertion delay budget from the pad is 0.3 ns for the pad, 1.1 ns for the
 trunk, 0.7 ns for the H-tree and 0.6 ns for the leaves, which leaves 0.8 ns of the
 3.5 ns limit. Skew must stay under 0.6 ns over every ``core_clk`` register and SRAM
-clock pin. The SRAM clock pins are tapped about 0.3 ns early, which shortens the read
-paths and eases the SRAM input hold times (0.85 ns on addresses and 1.0 ns on data at
-the slow corner). ``adc_clk`` and ``spi_sck`` have small trees near their pads. In
+clock pin. The SRAM clock pins are tapped early and held about 0.5 ns ahead of the
+registers that write them, but never more than 0.55 ns ahead of the latest register,
+which shortens the read paths and eases the SRAM input hold times (0.85 ns on addresses
+and 1.0 ns on data at the slow corner). ``adc_clk`` and ``spi_sck`` have small trees
+near their pads. The registers that take the ADC pins, and the sample buffers' write
+clocks, hang on buffers of their own straight after the ``adc_clk`` test clock mux, so
+that they see the shortest clock path from the pad. In
 scan the test clock muxes take ``core_clk`` from the last trunk net or the nearest
 H-tree quadrant net rather than from a branch buffer, so that the port registers behind
 them are clocked close to the others.
+
+Each reset net with more than 32 reset pins is distributed by a buffer tree of its
+own, built after global placement: an ``sg13g2_buf_4`` drives each group of at most
+eight pins from its centre, ``sg13g2_buf_8`` levels join the groups, and an
+``sg13g2_buf_16`` beside the net's driver takes the top level. Later repairs leave these
+nets alone.
 
 The core ring is on TopMetal1 and TopMetal2 and joins the six VDD and six VSS core pads.
 TopMetal1 straps run north-south and TopMetal2 straps east-west, Metal1 rails follow the

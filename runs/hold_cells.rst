@@ -1,5 +1,41 @@
-Hold cells of release-2
-=======================
+Hold cells
+==========
+
+Release 1.1
+-----------
+
+``make hold-cells`` on the eco database of eco-10 counts 722 delay cells with 11,750 um2,
+against 1,745 (28,248 um2) in release 1.0 and the budget of 1,000. The flow of eco-10 is
+that of release 1.1, and the count of the release database is in ``runs/release11.rst``.
+Cells by class, with the SRAM mask inputs merged into the data inputs and the cells behind
+logic gates merged into their class:
+
+======================================  ===========  ======  ======
+Class                                   release 1.0  eco-9   eco-10
+======================================  ===========  ======  ======
+SRAM 1P_64x64 (lane state), data        697          730     483
+SRAM 1P_64x64, address                  41           53      29
+SRAM 1P_64x64, enables                  8            14      4
+SRAM 1P_512x64 (metric bank), data      33           33      27
+SRAM 1P_512x64, BIST pins               20           25      15
+SRAM 1P_256x32 (message buffer), all    46           45      40
+SRAM 2P_256x16 (sample buffer), all     20           28      31
+Scan shift, scan data (``SCD``)         591          51      21
+Capture, behind a test clock mux        14           42      21
+Port, ``adc_i`` and ``adc_q`` inputs    170          161     44
+Port, ``spi_mosi`` input                9            7       0
+Other, ``core_clk`` registers           96           91      7
+Total                                   1,745        1,280   722
+======================================  ===========  ======  ======
+
+By stage, eco-10 took 484 cells in the clock tree stage (23 of them in the scan session),
+225 in the route stage, 10 in the eco's repair rounds and 3 in its scan hold session.
+eco-9 took 797, 377, 80 and 26. The causes and fixes of each class are in
+``runs/release11.rst``. The lane state data pins keep about one cell each, because their
+1.0 ns hold time at the slow corner needs more SRAM clock lead than the skew limit allows.
+
+Release-2
+---------
 
 The release-2 final database holds 1,745 delay cells with 28,248 um2 in all. 1,609 are
 ``sg13g2_dlygate4sd3_1`` and 136 are ``sg13g2_dlygate4sd1_1``. Every instance of an
@@ -15,7 +51,7 @@ stage is the first of ``cts.odb``, ``route.odb``, ``eco_round1.odb``, ``eco_roun
 ``eco_antennas.odb``, ``eco_scanhold.odb`` and ``eco.odb`` that holds the cell's name.
 
 Cells by class and stage
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table merges the SRAM mask inputs into the data inputs. No cell was inserted in
 ``eco_antennas`` or the last eco round, and none in the finish stage.
@@ -45,7 +81,7 @@ there come from the scan-mode session, which bars the two longer cells. The 1,02
 591 cells (9,649 um2), and the ADC input chains take 170 (about ten cells a bit).
 
 Hold from the tree to the route
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/hold_compare.tcl`` timed mode ``flow`` on ``cts.odb`` with placement parasitics,
 on ``cts.odb`` with global-route parasitics (the route stage's own global route, which gives
@@ -94,7 +130,7 @@ slack at their output than their own slow-corner delay. 179 of these lie on the 
 chains, which were timed in mode ``flow`` only.
 
 Trial fixes, cts-5 and route-5
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commit 4589508 took the two causes that the table makes plain. The scan chains walked the
 core flops one clock net at a time (six groups a chain), so that only the step from one
@@ -130,7 +166,7 @@ fixes and bar ``sg13g2_buf_1`` from the eco's ``repair_design``, or give the res
 its own buffers at the clock tree stage.
 
 Not checked
------------
+~~~~~~~~~~~
 
 Apart from the trial, no change was run through the flow, so every effect above is a
 measurement of release-2 and not of a fix. The comparison covers the 50 worst routed endpoints of each corner, in mode

@@ -33,16 +33,16 @@ check passes the main and density rules with no marker, and LVS finds no short.
 Clock tree
 ----------
 
-================================ ================== ==================
-item                             cts-3 / eco-4      cts-4 / eco-5
-================================ ================== ==================
-insertion delay (``check-clock``) 2.895 ns          2.895 ns
-skew (``check-clock``)           0.399 ns           0.444 ns
-scan port skew, slow             1.306 ns (fail)    0.625 ns
-clock buffers over fanout 8      8 (up to 32)       0
-bist clock-pin slew, typical     162.69 ps          156.23 ps (fail)
-hold cells                       1,037 and 265      1,025 and 133
-================================ ================== ==================
+================================== ================== ==================
+item                               cts-3 / eco-4      cts-4 / eco-5
+================================== ================== ==================
+insertion delay (``check-clock``)  2.895 ns           2.895 ns
+skew (``check-clock``)             0.399 ns           0.444 ns
+scan port skew, slow               1.306 ns (fail)    0.625 ns
+clock buffers over fanout 8        8 (up to 32)       0
+bist clock-pin slew, typical       162.69 ps          156.23 ps (fail)
+hold cells                         1,037 and 265      1,025 and 133
+================================== ================== ==================
 
 In scan, the ``adc_clk`` test clock mux took ``core_clk`` from a branch buffer 970 um
 away, so its tree's port registers (``fe_ctrl[6]``) were clocked 1.3 ns after the port

@@ -32,6 +32,13 @@ route-5    4589508 routing     -3.668    -237.2   -0.232     0        -     1,43
 eco-8      4589508 eco round 1 -2.154    -327.7   +0.110     0        -     stopped in round 2
 release-3  aaa37f0 eco         -0.079    -0.079   +0.050     0        -     stopped before sign-off
 1.0        77368ff signoff     +0.111    0.000    +0.041     0        0     1,445,898 um2, 57%
+cts-6      01c312e clock tree  +0.032    0.000    +0.097     -        -     797 hold cells
+route-6    01c312e routing     -1.372    -12.8    -0.062      0        0     1,441,615 um2, 57%
+eco-9      01c312e eco         +0.136    0.000    +0.046     0        0     1,446,205 um2, 57%
+cts-7      7682566 clock tree  +0.062    0.000    +0.121     -        -     519 hold cells, skew miss
+cts-8      6ed255d clock tree  +0.667    0.000    +0.100     -        -     484 hold cells
+route-7    6ed255d routing     -0.094    -0.110   -0.067     0        0     1,437,670 um2, 57%
+eco-10     6ed255d eco         +0.239    0.000    +0.047     0        0     1,439,044 um2, 57%
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -47,7 +54,10 @@ survivors) and ``release1.rst`` (release-1, the clean rebuild of every result, t
 the extra DRC rules and release-2), ``handoff.rst`` (release-2's hand-off reports) and
 ``hold_cells.rst`` (the hold cells of release-2 by class and stage, and the trial of
 cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release 1.0,
-the release run). The hold figures of eco-3 to eco-7 are sign-off's, over every mode
+the release run), and ``release11.rst`` (cts-6 to cts-8, route-6, route-7, eco-9, eco-10
+and release 1.1: the routing correlation, the fitted wire values and the delay cells by
+cause). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
 ran on the flow of commit 963db84 with the route and finish stages that the commit

@@ -1,0 +1,136 @@
+Release 1.1
+===========
+
+Release 1.1 recovers the delay cells and the routing correlation of release 1.0 with the
+function, the testbench and every limit unchanged. Three flow runs led to it, each on a
+clean build of its commit from the synthesized netlist on:
+
+========== ======= ======================================================================
+run        commit  change
+========== ======= ======================================================================
+cts-6      01c312e reset trees, chains walked one clock net at a time, SRAM lead against
+route-6            the registers that write the SRAMs (0.3 ns), a repair on the route that
+eco-9              the detailed router follows, ``sg13g2_buf_1`` barred after routing,
+                   capacitance scaled per corner in the estimates
+cts-7      7682566 SRAM lead 0.5 ns, stopped after the clock tree (skew 0.634 ns)
+cts-8      6ed255d wire values fitted to the extraction, SRAM lead held within the skew
+route-7            limit, ADC capture branch, tester inputs held 4 ns
+eco-10
+========== ======= ======================================================================
+
+Routing correlation
+-------------------
+
+Release 1.0 read -1.325 ns of ``func`` setup at the slow corner after the route stage's
+repairs, and -5.004 ns (TNS -141.5 ns) after detailed routing. ``make route-correlation``
+(``scripts/route_correlation.tcl``) follows the nets of the 50 worst routed setup endpoints
+from the placed database to the guides and the wires. On route-6 none of the 388 nets had
+been stretched by placement, and none had been detoured by the detailed router beyond its
+guides. 88 had guides more than 1.5 times their half-perimeter, almost all on Metal4 and
+Metal5 round the SRAM strips::
+
+    slack    placed  routed  global  detailed fanout  driver           net and layers
+    endpoint u_core.lanes[3].u_lane.rotator.qd_4[11]$_DFF_P_, slack -1.37 ns
+                344     345    1476    1286       5 sg13g2_buf_1     net12359 (Metal2 25, Metal3 16, Metal5 943, Metal4 302)
+                348     350    1253    1108       1 sg13g2_xnor2_1   _00844_ (Metal3 21, Metal4 281, Metal5 807)
+
+The route stage had repaired these nets on the global route, which it timed at -0.005 ns.
+The repair read the wire with the platform's layer values, and ``make layer-rc``
+(``scripts/layer_rc.tcl`` and ``scripts/layer_rc.py``) fitted the layer values to the
+slow-corner extraction of route-6 instead (19,305 nets, median error 11.3%), in kilohm and
+pF per um:
+
+========== ========== ============ ============ ============ ============
+layer      wire (um)  platform R   fitted R     platform C   fitted C
+========== ========== ============ ============ ============ ============
+Metal1     36,524     8.546e-03    8.006e-04    (none)       1.095e-04
+Metal2     642,264    2.535e-03    1.422e-03    1.691e-04    1.533e-04
+Metal3     1,103,489  1.543e-03    8.610e-04    1.828e-04    1.705e-04
+Metal4     506,119    6.314e-04    7.209e-04    1.665e-04    1.712e-04
+Metal5     508,758    6.841e-04    6.240e-04    8.574e-05    1.864e-04
+TopMetal1  49,812     (LEF)        3.264e-04    (LEF)        1.126e-04
+========== ========== ============ ============ ============ ============
+
+Metal5 carries twice the capacitance that the repairs had allowed for, and the long
+detoured nets run on it. The routed clock nets lie half on Metal3 and 29% on Metal2,
+which gives 0.985 ohm per um against the platform's clock estimate of 2.486, so the tree
+stage had timed the long gate and lane nets too slow, and the lane registers came out
+early after routing. ``flow/common.tcl`` now sets the fitted layer values, the clock and
+signal values of the routed mix, and the sign-off factor of 1.12 (slow) and 0.88 (fast)
+on the capacitance.
+
+======================================== ============ ============ ============
+route stage, ``func`` at the slow corner release 1.0  route-6      route-7
+======================================== ============ ============ ============
+first global route, before repair        (not kept)   -4.820       -6.432
+fresh global route after the repairs     -1.325       -1.846       -1.594
+after the repair on that route           (none)       -0.005       +0.001
+detailed route, WNS                      -5.004       -1.372       -0.094
+detailed route, TNS                      -141.5       -12.8        -0.110
+detailed route, hold at the fast corner  -0.360       -0.062       -0.067
+route stage repair cells                 (n/a)        499          494
+======================================== ============ ============ ============
+
+On route-7 the worst endpoint is ``u_regfile.read_data[6]`` at -0.094 ns, and the same
+analysis still finds 69 detoured nets, now timed with their load before the detailed
+route. No corridor for north-south nets beside the SRAM strips was tried, because the
+routed database came within 0.1 ns of the period without one.
+
+Delay cells
+-----------
+
+``make hold-cells`` counts the delay cells by class and inserting stage
+(``runs/hold_cells.rst``). Release 1.0 held 1,745.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The lane state SRAMs hold their data pins for 1.0 ns after the clock at the slow corner,
+against 0.32 to 0.47 ns of clock-to-output in the registers that write them. On cts-6 the
+lead over those registers was 0.3 ns, and 437 cells sat on lane state data pins. A lead
+of 0.5 ns (cts-7) left 258 cells on all SRAM data pins, but its SRAM clock pins came
+0.634 ns ahead of the latest register, over the skew limit of 0.6 ns, which counts the
+SRAM clock pins too::
+
+    MISS skew                     0.634 ns (under 0.6), earliest u_core.lanes[2].u_state.macro/A_CLK
+
+The lead is therefore 0.5 ns from the launching registers or 0.55 ns from the latest
+register, whichever is later. On cts-8 the skew is 0.565 ns. About one cell on each lane
+state data pin is what the skew limit leaves.
+
+Scan shift
+~~~~~~~~~~
+
+With the chains walking the core flops one clock net at a time (six groups a chain), the
+scan data pins took 51 cells on eco-9, against 591 in release 1.0. A lock-up latch at each
+step between groups was not inserted: the steps are ten, a latch with its tie cell is
+larger than the one or two delay cells that such a step takes, and it would add a latch
+to the structure and equivalence checks.
+
+ADC inputs
+~~~~~~~~~~
+
+The 161 cells on the ADC inputs of eco-9 were set by ``scan`` at the fast corner, not by
+``func``. In the test modes the capture registers are clocked by ``core_clk`` through the
+trunk, the H-tree and the test clock mux (1.40 ns at the fast corner), and the tester's
+inputs were budgeted with a 0 ns minimum from the ``core_clk`` pad. The tester drives its
+inputs at 16 ns, so the budget now holds them at least 4 ns after the edge (Ingleton-RAR
+interface, Ports). In ``func`` the capture registers and the sample buffers' write clocks
+now hang on one ``sg13g2_buf_8`` each straight after the ``adc_clk`` test clock mux, which
+took their clock from 0.94 ns to 0.82 ns at the fast corner. The ADC data pins carry 51
+cells on cts-8.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The five reset nets with more than 32 reset pins (2,077, 389, 67, 56 and 54 pins) get a
+tree of 460 buffers after global placement, in place of 439 to 467 small placer buffers,
+and later repairs leave them alone. ``sg13g2_buf_1`` is barred from the electrical repairs
+of the route stage and the eco. No recovery or removal check failed in the eco of eco-9.
+
+Not checked
+-----------
+
+The layer fit rests on one routed database of this design and on the kit's nominal
+extraction rules scaled by 1.12 and 0.88, so the slow and fast figures stay estimates.
+cts-7 was stopped before routing, so its SRAM lead was never measured after routing.
