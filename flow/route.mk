@@ -26,14 +26,24 @@ $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/route.odb $(call stamp,flow/eco.tcl
 	$(OPENROAD_ROUTE) flow/eco.tcl > $(ROUTE_LOG)/eco.log 2>&1 || (tail -40 $(ROUTE_LOG)/eco.log; exit 1)
 
 # the nets of the worst routed setup paths, with their lengths from placement to the detailed route
-.PHONY: route-correlation layer-rc
+.PHONY: route-correlation route-correlation-bad layer-rc layer-rc-bad
 route-correlation: $(FLOW_BUILD_DIR)/route.odb
 	$(OPENROAD_STAGE) scripts/route_correlation.tcl
+
+# the report must refuse a stage whose database is missing
+route-correlation-bad:
+	! CORRELATION_STAGE=missing $(OPENROAD_STAGE) scripts/route_correlation.tcl > build/route_correlation_bad.txt 2>&1
+	grep -q '^FAIL missing' build/route_correlation_bad.txt
 
 # layer resistance and capacitance fitted to the slow-corner extraction of the routed database
 layer-rc: $(FLOW_BUILD_DIR)/route.odb
 	$(OPENROAD_STAGE) scripts/layer_rc.tcl
 	python3 scripts/layer_rc.py $(FLOW_BUILD_DIR)/reports/layer_lengths_route.txt $(FLOW_BUILD_DIR)/route_slow.spef 1.12
+
+# the fit must refuse a length on a layer that the design has no value for
+layer-rc-bad: $(FLOW_BUILD_DIR)/route.odb
+	! python3 scripts/layer_rc.py tests/cases/layer_lengths_bad.txt $(FLOW_BUILD_DIR)/route_slow.spef 1.12 > build/layer_rc_bad.txt 2>&1
+	grep -q '^FAIL unknown layer Metal9' build/layer_rc_bad.txt
 
 final: $(FLOW_BUILD_DIR)/6_final.odb
 
