@@ -432,7 +432,7 @@ puts "clock fanout buffers: $fanout_buffers"
 # adc capture branch
 # the adc inputs have a hold budget of 0 ns at the pads, and through the adc_clk tree's six levels the registers
 # that take them needed about ten delay cells a bit (release 1.0). these registers, and the sample sram clock
-# pins that they write into, hang on one buf_8 each straight off the test clock mux instead, and the tree
+# pins that they write into, hang on buf_8 cells straight off the test clock mux instead, and the tree
 # buffers left without loads are removed.
 set adc_root [$block findNet u_core.adc_clk_muxed]
 set adc_buffers {}
@@ -460,15 +460,20 @@ while {[llength $pending] > 0} {
         }
     }
 }
+# each buffer drives eight pins at most, the kit's fanout limit
 foreach {name pins} [list clock_adc_capture $capture_pins clock_adc_sram $sram_pins] {
-    foreach iterm $pins {
-        $iterm disconnect
+    set index 0
+    foreach group [halves $pins] {
+        foreach iterm $group {
+            $iterm disconnect
+        }
+        set branch [add_buffer ${name}_$index sg13g2_buf_8 {*}[centroid $group] $adc_root]
+        foreach iterm $group {
+            $iterm connect $branch
+        }
+        incr index
     }
-    set branch [add_buffer $name sg13g2_buf_8 {*}[centroid $pins] $adc_root]
-    foreach iterm $pins {
-        $iterm connect $branch
-    }
-    puts "$name: [llength $pins] clock pins"
+    puts "$name: [llength $pins] clock pins on $index buffers"
 }
 set removed 0
 set changed 1

@@ -116,8 +116,8 @@ trunk, the H-tree and the test clock mux (1.40 ns at the fast corner), and the t
 inputs were budgeted with a 0 ns minimum from the ``core_clk`` pad. The tester drives its
 inputs at 16 ns, so the budget now holds them at least 4 ns after the edge (Ingleton-RAR
 interface, Ports). In ``func`` the capture registers and the sample buffers' write clocks
-now hang on one ``sg13g2_buf_8`` each straight after the ``adc_clk`` test clock mux, which
-took their clock from 0.94 ns to 0.82 ns at the fast corner. The ADC data pins carry 51
+now hang on ``sg13g2_buf_8`` cells of their own straight after the ``adc_clk`` test clock
+mux, which took their clock from 0.94 ns to 0.82 ns at the fast corner. The ADC data pins carry 51
 cells on cts-8.
 
 Reset distribution
