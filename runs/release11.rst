@@ -134,3 +134,25 @@ Not checked
 The layer fit rests on one routed database of this design and on the kit's nominal
 extraction rules scaled by 1.12 and 0.88, so the slow and fast figures stay estimates.
 cts-7 was stopped before routing, so its SRAM lead was never measured after routing.
+
+Release runs
+------------
+
+The first release run, release-4, was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit 6ed255d with an empty build folder. Every stage gave the figures of
+cts-8, route-7 and eco-10 line for line, and the sign-off run failed two checks::
+
+    FAIL  electrical   25 of 37 items passed, 359 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_adc_capture_buffer/X 16 (at most 8)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail excepted_endpoints: 12254, recorded as 12244 (within 0.02)
+            fail wire_length_um: 3.0547e+06, recorded as 2.9386e+06 (within 5.88e+04)
+    SIGNOFF FAIL ingleton_rar (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, levels, faults
+
+The ADC capture branch drove all sixteen registers from one ``sg13g2_buf_8``, over the
+kit's fanout limit of 8, and commit 82627ce splits them over two buffers. The record
+still held release 1.0's figures. ``signoff run --only timing,routing,power --record`` on
+release-4's database renewed them (commit d76e676), with setup +0.239 ns and hold
++0.042 ns over every mode and corner, 52,903 timed endpoints and 3.05 m of signal wire.
+Its project checks were stopped after the clock check, which passed with 2.861 ns of
+insertion delay and 0.565 ns of skew.
