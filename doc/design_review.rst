@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were
 given only the requirements and the plan. A second reading of the plan and the
 requirements added the cases S1 to S4, and a reading of the routed design's constraints,
-run records and layout added L1 to L7. Each fault below is fixed in the specification,
+run records and layout added L1 to L8. Each fault below is fixed in the specification,
 and each needs the test or run in the last column. The bench runs are those of
 ``rar_tb``, selected by ``+test=NAME``. Where the column says "planned", the test is not
 yet written or has not yet passed. The state of each run is in the runs table.
@@ -196,3 +196,13 @@ Findings
        Ports), and in ``func`` the capture registers hang on a buffer straight after the
        ``adc_clk`` test clock mux.
      - ``signoff`` port budgets in ``scan`` and ``capture``, ``make hold-cells``.
+   * - L8
+     - medium
+     - The ADC capture branch of L7 added three buffer inputs and their wire to the
+       ``adc_clk`` test clock mux's output (0.22 pF against 0.15). Its slower edge, and an
+       eco clock buffer that the slower edge called for, put the ``fe_ctrl`` port
+       registers 0.35 ns later, and their port skew in ``scan`` and ``capture`` reached
+       1.303 ns against 1.2 at the slow corner (release-5).
+     - Open. The mux should drive one buffer that feeds the branches and the tree's root,
+       so that its load stays that of release-4.
+     - ``signoff`` clocks check, port skew in ``scan`` and ``capture``.

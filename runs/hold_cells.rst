@@ -1,13 +1,14 @@
 Hold cells
 ==========
 
-Release 1.1
------------
+Release 1.1 candidate
+---------------------
 
-``make hold-cells`` on the final database of release 1.1 counts 669 delay cells with
-10,890 um2, against 1,745 (28,248 um2) in release 1.0 and the budget of 1,000. eco-9 and
-eco-10 were counted on their eco databases. Cells by class, with the SRAM mask inputs merged into the data inputs and the cells behind
-logic gates merged into their class:
+``make hold-cells`` on the final database of the release 1.1 candidate (release-5) counts
+669 delay cells with 10,890 um2, against 1,745 (28,248 um2) in release 1.0 and the
+budget of 1,000. eco-9 and eco-10 were counted on their eco databases. Cells by class,
+with the SRAM mask inputs merged into the data inputs and the cells behind logic gates
+merged into their class:
 
 ======================================  ===========  ======  ======  ===========
 Class                                   release 1.0  eco-9   eco-10  release 1.1

@@ -1,8 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 recovers the delay cells and the routing correlation of release 1.0 with the
-function, the testbench and every limit unchanged. Three flow runs led to it, each on a
+The release 1.1 candidate recovers the delay cells and the routing correlation of release
+1.0 with the function, the testbench and every limit unchanged. Its release run failed on
+port skew in the test modes, so it is not signed off (Release runs). Three flow runs led to it, each on a
 clean build of its commit from the synthesized netlist on:
 
 ========== ======= ======================================================================
@@ -158,3 +159,43 @@ release-4's database renewed them (commit d76e676), with setup +0.239 ns and hol
 +0.042 ns over every mode and corner, 52,903 timed endpoints and 3.05 m of signal wire.
 Its project checks were stopped after the clock check, which passed with 2.861 ns of
 insertion delay and 0.565 ns of skew.
+
+release-5 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit d76e676
+with an empty build folder. The fanout check now passes, and the sign-off run failed two
+other checks::
+
+    FAIL  clocks       30 of 32 items passed, 429 s
+            fail port_skew/scan/slow_1p08V_125C/core_clk: 1.3034 ns (at most 1.2), u_core.u_fe_ctrl.fe_ctrl[2]$_DFFE_PN0P_/CLK at 3.932, mean 2.628; 3 of 36 port registers over
+            fail port_skew/capture/slow_1p08V_125C/core_clk: 1.3034 ns (at most 1.2), u_core.u_fe_ctrl.fe_ctrl[2]$_DFFE_PN0P_/CLK at 3.932, mean 2.628; 3 of 36 port registers over
+    FAIL  record       18 of 19 items passed, 0 s
+    SIGNOFF FAIL ingleton_rar (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, levels, faults
+
+The three ADC branch buffers load the ``adc_clk`` test clock mux's output with 0.22 pF
+against 0.15 pF in release-4, and its edge at the slow corner grew from 0.47 to 0.71 ns.
+The eco's rule for slow clock edges then put a buffer in front of the ``fe_ctrl``
+registers, whose clock in ``scan`` arrives 0.35 ns later than in release-4 (4.156 ns
+against 3.803 ns with the eco parasitics). The fix, one buffer after the mux that feeds
+the branches and the tree's root, was not run in this session, so release 1.1 is not
+signed off and the item stands in ``signoff/pending``. The record failed on the excepted
+endpoints (12,318 against 12,254), and ``signoff run --only timing,routing,power,placement
+--record`` renewed it from release-5's database after the run.
+
+release-5's other figures:
+
+=================================== ==================================================
+figure                              release-5
+=================================== ==================================================
+setup, every mode and corner        +0.290 ns (``func`` and ``bist``, slow)
+hold, every mode and corner         +0.049 ns (``bist``, fast)
+``capture``, setup and hold         +12.520 ns, +0.109 ns (slow) and +0.067 ns (fast)
+route stage before the eco          -0.107 ns, TNS -0.207 ns
+delay cells (``make hold-cells``)   669, 10,890 um2
+insertion delay and skew            2.861 ns, 0.565 ns (``make check-clock``)
+power and IR drop                   49.32 mW, 0.292% (3.498 mV)
+cells                               34,925 logic cells, 44,161 synthesized cells
+LVS, DRC, gatesim, crossings        28 of 28, no marker, 24 of 24, 18 of 18
+mutants and coverage                28 of 30 and 18 of 20, 99.3% and 98.8%
+=================================== ==================================================
+
+The kit's extra DRC rules were not run on release-5. A whole run with them takes over an
+hour on this die, and it would not have ended before the session's work had to land.
