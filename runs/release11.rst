@@ -197,5 +197,13 @@ LVS, DRC, gatesim, crossings        28 of 28, no marker, 24 of 24, 18 of 18
 mutants and coverage                28 of 30 and 18 of 20, 99.3% and 98.8%
 =================================== ==================================================
 
+The project checks of ``make signoff`` passed on release-5's database: the floorplan and
+chain checks, the clock check (2.861 ns, 0.565 ns), the scan shift on the final netlist,
+the reset check on the RTL and the final netlist (23,679 cycles, no unknown control
+output) and supply electromigration (24.9% of the LEF limit at worst, on the VSS Metal1
+rails, at 1.25 times the peak load). The hand-off reports were built, and the BIST log
+gives 0x80000000 and 0x80000152 after 5,127 cycles. ``make`` exited with 2, because of the
+sign-off verdict.
+
 The kit's extra DRC rules were not run on release-5. A whole run with them takes over an
 hour on this die, and it would not have ended before the session's work had to land.

@@ -9,70 +9,108 @@ SPI. The chip is one flat level, `ingleton_rar`, with a 64-pad ring and ten SRAM
 requirements count twelve for six lanes, and four lanes hold four lane state SRAMs
 instead of six.
 
-![routed layout of release 1.0](runs/route.png)
+![routed layout of the release 1.1 candidate](runs/route.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 77368ff. Its release run is `make signoff SIGNOFF_FLAGS=--release`
-on a fresh clone whose build folder started empty at commit aaa37f0. After the capture
-session's fix the clone moved to 77368ff, and make rebuilt the stages from the eco on,
-whose inputs had changed (`runs/release10.rst`). Its whole sign-off run ends:
+Release 1.0 is the signed-off release. It is built by commit 8cd0894, the first commit
+at which `make signoff` runs to exit 0, and its database is that of commit 77368ff
+(`runs/release10.rst`).
 
-    SIGNOFF PASS ingleton_rar: 30 passed; not applicable: lock, frozen, levels, faults
+Release 1.1 is not signed off. Its candidate, commit d76e676, had its release run
+(release-5): `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked
+limits, from an empty build folder, with no stage run by hand (`runs/release11.rst`).
+Its whole sign-off run ends:
 
-The release run gives SIGNOFF PASS with the release bars, in all four modes (`func`, `scan`,
-`capture` and `bist`), and the project's own checks pass on its database (`runs/release10.rst`). Its last
-hand-off step, the BIST log summary, failed on the bist run's two results and was fixed
-and run again by hand after commit 77368ff.
-What stays open lies outside the checks and is listed below the table.
+    SIGNOFF FAIL ingleton_rar (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, levels, faults
+
+The port skew of the `fe_ctrl` registers in `scan` and `capture` is 1.303 ns against
+1.2 ns at the slow corner (Design review L8), and stands in `signoff/pending`. The record
+held the figures of the run before it (release-4), and was renewed from release-5 after
+the run. Every other check passed. The project's own checks (floorplan, chains, clock
+tree, scan shift, the reset check on the RTL and the final netlist, supply
+electromigration) passed on its database, and the hand-off reports were built
+(`runs/release11.rst`). The figures below are release-5's.
+
+## Changes in the release 1.1 candidate
+
+The candidate keeps the RTL, the testbench and every limit. The flow changed where the
+reports showed a cause (`runs/release11.rst`, Design review L4 to L7):
+
+- The wire estimates use layer values fitted to this design's extraction, with the
+  sign-off factors per corner, and the route stage repairs the global route that the
+  detailed router follows. The platform's values had put Metal5 at half its capacitance.
+- Each large reset net has a buffer tree of its own, built after global placement, and
+  `sg13g2_buf_1` is barred from the repairs after routing.
+- The scan chains walk the core flops one clock net at a time.
+- The SRAM clock lead is set against the registers that write the SRAMs, within the skew
+  limit.
+- The ADC capture registers take `adc_clk` straight after its test clock mux, and the
+  tester holds its inputs 4 ns after the edge (Ingleton-RAR interface, Ports).
+
+| figure | release 1.0 | release 1.1 candidate (release-5) |
+|---|---|---|
+| routed setup before the eco, slow corner | -5.004 ns (TNS -141.5 ns) | -0.107 ns (TNS -0.207 ns) |
+| setup, every mode and corner | +0.111 ns | +0.290 ns |
+| hold, every mode and corner | +0.041 ns | +0.049 ns |
+| delay cells (`make hold-cells`) | 1,745 (28,248 um2) | 669 (10,890 um2) |
+| insertion delay and skew | 2.895 ns, 0.444 ns | 2.861 ns, 0.565 ns |
+| peak-load power | 49.70 mW | 49.32 mW |
+| IR drop | 0.263% | 0.292% (3.498 mV) |
+| supply EM, worst | 27.7% of the LEF limit | 24.9% (VSS Metal1 rails) |
 
 ## Targets and results
 
 Each figure names the run that gave it. The runs table (`runs/runs.rst`) gives each
-run's commit, and release 1.0 is the run of the released database.
+run's commit, and release-5 is the release run of the release 1.1 candidate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (at most 64,000) | 34,925 at four lanes | release 1.0 (synth-4: 35,092) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release 1.0, bench `workload` |
-| block span | 20,480 cycles | 16,398 cycles | release 1.0, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.111 ns, hold +0.041 ns, over every mode and corner | release 1.0 |
-| scan capture | 25 MHz, setup and hold met | setup +13.183 ns, hold +0.144 and +0.043 ns (slow, fast) | release 1.0 |
-| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release 1.0 |
-| core utilization | 53% after scan replacement | 53.9% | place-2 |
-| insertion delay | under 3.5 ns | 2.895 ns | release 1.0, `make check-clock` |
-| clock skew | under 0.6 ns | 0.444 ns | release 1.0, `make check-clock` |
-| hold cells | 1,000 budgeted (about 16,000 um2) | 1,745 (28,248 um2), over the budget | release 1.0, `make hold-cells` |
-| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | release 1.0 |
-| peak-load power | from the workload run | 49.7 mW | release 1.0 |
-| IR drop | 1.6% at the peak load | 0.263% (3.151 mV) | release 1.0 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 27.7% at worst (Metal1 rails) | release 1.0, `make supply-em` |
-| antennas, routing | none | none | release 1.0 |
-| LVS | clean | 28 of 28 | release 1.0 |
-| DRC | clean, main and density rules | no marker | release 1.0 |
-| DRC, the kit's extra rules | clean | no marker | release-2, which a release run leaves out |
-| bench | every run passes | 12 of 12 | release 1.0 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release 1.0 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release 1.0, bench `bist` |
-| equivalence and RTL match | proved | pass | release 1.0 |
-| clock-domain crossings | every one listed | 18 of 18 items | release 1.0 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release 1.0 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release 1.0 |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release 1.0 |
+| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-5 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 44,161, every cell counted | release-5 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-5, bench `workload` |
+| block span | 20,480 cycles | 16,398 cycles | release-5, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.290 ns, hold +0.049 ns, over every mode and corner | release-5 |
+| scan capture | 25 MHz, setup and hold met | setup +12.520 ns, hold +0.109 and +0.067 (slow, fast) ns | release-5 |
+| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-5 |
+| core utilization | 53% after scan replacement | 54.4% | release-5, `make check-chains` |
+| insertion delay | under 3.5 ns | 2.861 ns | release-5, `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.565 ns | release-5, `make check-clock` |
+| delay cells | 1,000 budgeted (about 16,000 um2) | 669 (10,890 um2) | release-5, `make hold-cells` |
+| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | release-5 |
+| peak-load power | from the workload run | 49.32 mW | release-5 |
+| IR drop | 1.6% at the peak load | 0.292% (3.498 mV) | release-5 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 24.9% at worst (VSS Metal1 rails) | release-5, `make supply-em` |
+| antennas, routing | none | none | release-5 |
+| LVS | clean | 28 of 28 | release-5 |
+| DRC | clean, main and density rules | no marker | release-5 |
+| DRC, the kit's extra rules | clean | not run since release-2, where it gave no marker | release-2 |
+| bench | every run passes | 17 of 17 items | release-5 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-5 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-5, bench `bist` |
+| equivalence and RTL match | proved | pass | release-5 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-5 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-5 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-5 |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-5 |
 
 What stays open:
 
-- The final netlist holds 1,745 (28,248 um2) delay cells against the plan's 1,000. The SRAM input
-  pins take 865 of release-2's 1,745, the scan shift links 591 and the ADC input chains
-  170 (`runs/hold_cells.rst`). A trial that walks the chains one clock net at a time and
-  sets the SRAM clock lead against the registers that feed the SRAMs cut the clock tree
-  and route stages' cells from 1,508 to 836 (cts-5, route-5), but its eco broke the lane
-  reset tree (eco-8), so the release keeps the release-2 flow.
+- The port skew of the `fe_ctrl` registers in `scan` and `capture`, 1.303 ns against
+  1.2 ns (release-5, Design review L8). The fix is planned and was not run.
+- The kit's extra DRC rules were not run on the release 1.1 candidate. They take over an
+  hour on this die and did not fit after its release run. They last ran in release-2,
+  with no marker.
+- The lane state SRAMs hold their data 1.0 ns after the clock at the slow corner, and the
+  skew limit allows their clock a lead of about 0.5 ns, so their data pins keep about one
+  delay cell each (439 of the 669).
+- 69 nets among the worst routed paths still detour round the SRAM strips on Metal4 and
+  Metal5. They are now timed with their load before the detailed route, and no corridor
+  beside the strips was tried.
 - Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
-- The slow and fast parasitics scale the kit's nominal extraction, so every slow and fast
-  timing figure is an estimate (integration notes, Corners).
-- The kit's extra DRC rules are left out of a release run on a design of this size. They
-  last ran in release-2, with no marker, on the same pad straps.
+- The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
+  values rest on one routed database, so every slow and fast timing figure is an
+  estimate (integration notes, Corners).
 
 RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
 a report, a review finding or a failing test. One has been made since: the front-end update
@@ -112,9 +150,10 @@ in `$PDK_ROOT`.
 | `make check-clock` | insertion delay, skew and the trunk rule on the clock tree |
 | `make reset-xcheck` | the four-state reset check in Icarus |
 | `make` | the hand-off: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off) |
-| `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS="--release --record"` makes it the release run |
+| `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make hold-cells` | the delay cells of the final database by endpoint class and inserting stage |
+| `make route-correlation`, `make layer-rc` | the nets of the 50 worst routed setup paths from placement to the wires, and the layer values fitted to the slow-corner extraction |
 | `make pinout-doc` | copies the built pinout table over `doc/pinout.rst`, which the sign-off run holds equal to it |
-| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad` | each check refusing its bad input |
+| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
 
 `build/` holds every result and is not committed.
