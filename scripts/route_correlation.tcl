@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/wire_layers.tcl
 
 set stage route
 if {[info exists ::env(CORRELATION_STAGE)]} {
@@ -79,30 +80,6 @@ proc guide_length {net} {
     return [um $length]
 }
 
-proc wire_layers {net} {
-    set layers [dict create]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $layers
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set last ""
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne ""} {
-                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-                dict incr layers [[$decoder getLayer] getName] $length
-            }
-            set last $point
-        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                                  $odb::dbWireDecoder_VWIRE]} {
-            set last ""
-        }
-    }
-    return $layers
-}
 
 set placed_db [odb::dbDatabase_create]
 odb::read_db $placed_db $build_dir/place.odb
@@ -128,7 +105,7 @@ foreach entry $paths {
         set placed_net [$placed_block findNet $name]
         set placed [expr {$placed_net eq "NULL" ? $routed : [half_perimeter $placed_net]}]
         set global [guide_length $net]
-        set layers [wire_layers $net]
+        set layers [expr {[$net getWire] eq "NULL" ? [dict create] : [wire_layers [$net getWire]]}]
         set detailed [um [tcl::mathop::+ 0 {*}[dict values $layers]]]
         set layer_text [join [lmap {layer length} $layers {format "%s %.0f" $layer [um $length]}] ", "]
         puts $out [format "%8s %7.0f %7.0f %7.0f %7.0f %7d %-16s %s (%s)" "" $placed $routed $global $detailed \
