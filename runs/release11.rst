@@ -72,11 +72,13 @@ detailed route, hold at the fast corner  -0.360       -0.062       -0.067
 route stage repair cells                 (n/a)        499          494
 ======================================== ============ ============ ============
 
-The release database's route stage gave -0.107 ns (TNS -0.207 ns) with the ADC capture
-branch split over two buffers, and the eco brought it to +0.290 ns. On route-7
-the worst endpoint is ``u_regfile.read_data[6]`` at -0.094 ns, and the same
-analysis still finds 69 detoured nets, now timed with their load before the detailed
-route. No corridor for north-south nets beside the SRAM strips was tried, because the
+The route stage of release-5 gave -0.107 ns (TNS -0.207 ns) with the ADC capture branch
+split over two buffers, and the eco brought it to +0.290 ns. On route-7 the worst
+endpoint is ``u_regfile.read_data[6]`` at -0.094 ns, and the same analysis still finds 69
+detoured nets, now timed with their load before the detailed route (90, and one
+stretched by placement, on release-5). ``make layer-rc`` on release-5's extraction gives
+Metal5 1.861e-04 pF per um and the clock mix 1.038e-03 kilohm per um, within 6% of the
+values in use. No corridor for north-south nets beside the SRAM strips was tried, because the
 routed database came within 0.1 ns of the period without one.
 
 Delay cells

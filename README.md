@@ -104,8 +104,8 @@ What stays open:
 - The lane state SRAMs hold their data 1.0 ns after the clock at the slow corner, and the
   skew limit allows their clock a lead of about 0.5 ns, so their data pins keep about one
   delay cell each (439 of the 669).
-- 69 nets among the worst routed paths still detour round the SRAM strips on Metal4 and
-  Metal5. They are now timed with their load before the detailed route, and no corridor
+- 90 nets on the 50 worst routed paths of release-5 still detour round the SRAM strips on
+  Metal4 and Metal5. They are now timed with their load before the detailed route, and no corridor
   beside the strips was tried.
 - Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
