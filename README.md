@@ -76,6 +76,7 @@ run's commit, and release-5 is the release run of the release 1.1 candidate.
 | core utilization | 53% after scan replacement | 54.4% | release-5, `make check-chains` |
 | insertion delay | under 3.5 ns | 2.861 ns | release-5, `make check-clock` |
 | clock skew | under 0.6 ns, SRAM clock pins included | 0.565 ns | release-5, `make check-clock` |
+| port skew | at most 1.2 ns at the port registers | 1.303 ns in `scan` and `capture`, over the limit | release-5 |
 | delay cells | 1,000 budgeted (about 16,000 um2) | 669 (10,890 um2) | release-5, `make hold-cells` |
 | scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | release-5 |
 | peak-load power | from the workload run | 49.32 mW | release-5 |
@@ -103,10 +104,10 @@ What stays open:
   with no marker.
 - The lane state SRAMs hold their data 1.0 ns after the clock at the slow corner, and the
   skew limit allows their clock a lead of about 0.5 ns, so their data pins keep about one
-  delay cell each (439 of the 669).
+  delay cell each (426 of the 669).
 - 90 nets on the 50 worst routed paths of release-5 still detour round the SRAM strips on
-  Metal4 and Metal5. They are now timed with their load before the detailed route, and no corridor
-  beside the strips was tried.
+  Metal4 and Metal5. They are now timed with their load before the detailed route, and
+  no corridor beside the strips was tried.
 - Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
   values rest on one routed database, so every slow and fast timing figure is an
