@@ -432,8 +432,10 @@ puts "clock fanout buffers: $fanout_buffers"
 # adc capture branch
 # the adc inputs have a hold budget of 0 ns at the pads, and through the adc_clk tree's six levels the registers
 # that take them needed about ten delay cells a bit (release 1.0). these registers, and the sample sram clock
-# pins that they write into, hang on buf_8 cells straight off the test clock mux instead, and the tree
-# buffers left without loads are removed.
+# pins that they write into, hang on buf_8 cells off one buf_16 at the test clock mux instead, and the tree
+# buffers left without loads are removed. the buf_16 keeps the branch wires of 600 to 800 um off the mux,
+# whose edge slowed from 0.47 to 0.71 ns at the slow corner under them and put the fe_ctrl registers, late
+# on the tree, 1.3 ns after the mean of the port registers in scan (release-5).
 set adc_root [$block findNet u_core.adc_clk_muxed]
 set adc_buffers {}
 set capture_pins {}
@@ -460,6 +462,12 @@ while {[llength $pending] > 0} {
         }
     }
 }
+foreach iterm [$adc_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set adc_branch [add_buffer clock_adc_branch sg13g2_buf_16 {*}[pin_location $iterm] $adc_root]
+    }
+}
+
 # each buffer drives eight pins at most, the kit's fanout limit
 foreach {name pins} [list clock_adc_capture $capture_pins clock_adc_sram $sram_pins] {
     set index 0
@@ -467,7 +475,7 @@ foreach {name pins} [list clock_adc_capture $capture_pins clock_adc_sram $sram_p
         foreach iterm $group {
             $iterm disconnect
         }
-        set branch [add_buffer ${name}_$index sg13g2_buf_8 {*}[centroid $group] $adc_root]
+        set branch [add_buffer ${name}_$index sg13g2_buf_8 {*}[centroid $group] $adc_branch]
         foreach iterm $group {
             $iterm connect $branch
         }
