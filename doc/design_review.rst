@@ -203,6 +203,7 @@ Findings
        eco clock buffer that the slower edge called for, put the ``fe_ctrl`` port
        registers 0.35 ns later, and their port skew in ``scan`` and ``capture`` reached
        1.303 ns against 1.2 at the slow corner (release-5).
-     - Open. The mux should drive one buffer that feeds the branches and the tree's root,
-       so that its load stays that of release-4.
+     - The branch buffers hang on one ``sg13g2_buf_16`` at the mux, so the mux drives
+       that buffer and the tree's root over a short wire. The port skew in ``scan`` and
+       ``capture`` is 0.768 ns at the slow corner on eco-11's database.
      - ``signoff`` clocks check, port skew in ``scan`` and ``capture``.

@@ -209,3 +209,37 @@ sign-off verdict.
 
 The kit's extra DRC rules were not run on release-5. A whole run with them takes over an
 hour on this die, and it would not have ended before the session's work had to land.
+
+ADC branch buffer
+-----------------
+
+Commit e5aa436 hangs the three ADC branch buffers on one ``sg13g2_buf_16`` placed at the
+test clock mux, so the mux drives that buffer and the root of the ``adc_clk`` tree over a
+short wire, and the 600 to 800 um of branch wire to the west edge is on the buf_16. cts-9,
+route-8 and eco-11 ran on that commit from release-5's stitched database, which the change
+does not reach. The clock arrival in ``scan`` at the slow corner, with the flow's own
+parasitics at each stage:
+
+================================== =========== =========== =========== ===========
+registers                          release-5   cts-9       route-8     eco-11
+================================== =========== =========== =========== ===========
+``fe_ctrl[2]``                     4.156       3.394       3.468       3.596
+sample capture (``write_data``)    3.077       2.754       2.729       2.716
+================================== =========== =========== =========== ===========
+
+release-5's column is its eco database, and cts-9's figures use placement parasitics. The
+capture registers moved earlier as well, because the buf_16 drives the branch wire with a
+faster edge than the mux did. That adds hold margin on the ADC inputs in ``func`` and
+takes the same amount of setup margin, of which there is 12.5 ns. The eco's slow-edge rule
+still puts one buffer in front of ``fe_ctrl[2:0]`` (0.13 ns).
+
+``signoff run --only timing,routing,power,placement --record`` on eco-11's final database
+gave::
+
+    port_skew/scan/slow_1p08V_125C/core_clk 0.76816 ns (at most 1.2), u_core.u_fe_ctrl.fe_ctrl[2]$_DFFE_PN0P_/CLK at 3.397, mean 2.629; 0 of 36 port registers over
+    fail pending/port_skew/*: nothing fails under the pending row ingleton_rar:clocks:port_skew/*: remove the row
+
+The pending row was removed, and the record was renewed from this run: setup +0.109 ns
+(``func`` and ``bist``, slow), hold +0.040 ns (``bist``, fast), 52,931 timed and 12,310
+excepted endpoints, 3.067 m of signal wire and 49.43 mW. Setup is 0.18 ns less than in
+release-5, on a path of the changed route.
