@@ -242,4 +242,6 @@ gave::
 The pending row was removed, and the record was renewed from this run: setup +0.109 ns
 (``func`` and ``bist``, slow), hold +0.040 ns (``bist``, fast), 52,931 timed and 12,310
 excepted endpoints, 3.067 m of signal wire and 49.43 mW. Setup is 0.18 ns less than in
-release-5, on a path of the changed route.
+release-5. The worst path runs from the register file's ``tstep[1]`` to lane 1's
+``timing_sum[8]``, where the register drives 0.29 pF at a 1.79 ns edge and an
+``sg13g2_inv_1`` after it 0.17 pF at 1.23 ns, both left so by the eco's repairs.
