@@ -37,13 +37,14 @@ pad, holds it at least 4 ns after that edge, and strobes every output 16 ns befo
 next one, in a 40 ns period.
 
 The ADC samples are taken by sixteen registers in the sample writer, near the west pads.
-Their clock comes from the ``adc_clk`` pad through the test clock mux and two buffers of
-their own, eight registers each, and the sample buffers' write clocks through a third, so
+Their clock comes from the ``adc_clk`` pad through the test clock mux, one
+``sg13g2_buf_16`` and two buffers of their own, eight registers each, and the sample
+buffers' write clocks through a third behind the same ``sg13g2_buf_16``, so
 that the 0 ns hold budget costs two or three delay cells a bit between pad and register.
 At the pins a sample must be valid from 2.8 ns before a rising ``adc_clk`` until that
 edge. Against the 270 ns input delay this leaves 394 ns of setup margin at the slow
-corner, and the hold at 0 ns has 0.19 ns to spare at the fast corner
-(``runs/release11.rst``).
+corner, and the hold at 0 ns has 0.16 ns to spare at the fast corner (release-6,
+``runs/release11.rst``).
 
 Every input is timed as driven by a ``sg13g2_buf_4``, and every output into 5 pF. The
 5 pF is the load of one CMOS receiver with its package lead and a short board trace, the

@@ -359,8 +359,9 @@ registers that write them, but never more than 0.55 ns ahead of the latest regis
 which shortens the read paths and eases the SRAM input hold times (0.85 ns on addresses
 and 1.0 ns on data at the slow corner). ``adc_clk`` and ``spi_sck`` have small trees
 near their pads. The registers that take the ADC pins, and the sample buffers' write
-clocks, hang on buffers of their own straight after the ``adc_clk`` test clock mux, so
-that they see the shortest clock path from the pad. In
+clocks, hang on buffers of their own behind one ``sg13g2_buf_16`` at the ``adc_clk``
+test clock mux, so that they see a short clock path from the pad while the mux drives
+only that buffer and the root of the ``adc_clk`` tree. In
 scan the test clock muxes take ``core_clk`` from the last trunk net or the nearest
 H-tree quadrant net rather than from a branch buffer, so that the port registers behind
 them are clocked close to the others.

@@ -1,39 +1,43 @@
 Hold cells
 ==========
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-``make hold-cells`` on the final database of the release 1.1 candidate (release-5) counts
-669 delay cells with 10,890 um2, against 1,745 (28,248 um2) in release 1.0 and the
-budget of 1,000. eco-9 and eco-10 were counted on their eco databases. Cells by class,
-with the SRAM mask inputs merged into the data inputs and the cells behind logic gates
-merged into their class:
+``make hold-cells`` on the final database of release 1.1 (release-6) counts 692 delay
+cells with 11,296 um2, against 1,745 (28,248 um2) in release 1.0 and the budget of 1,000.
+eco-9 and eco-10 were counted on their eco databases, and release-5 is the candidate
+before the ADC branch buffer. Cells by class, with the SRAM mask inputs merged into the
+data inputs and the cells behind logic gates merged into their class:
 
-======================================  ===========  ======  ======  ===========
-Class                                   release 1.0  eco-9   eco-10  release 1.1
-======================================  ===========  ======  ======  ===========
-SRAM 1P_64x64 (lane state), data        697          730     483     426
-SRAM 1P_64x64, address                  41           53      29      24
-SRAM 1P_64x64, enables                  8            14      4       1
-SRAM 1P_512x64 (metric bank), data      33           33      27      27
-SRAM 1P_512x64, BIST pins               20           25      15      23
-SRAM 1P_256x32 (message buffer), all    46           45      40      40
-SRAM 2P_256x16 (sample buffer), all     20           28      31      32
-Scan shift, scan data (``SCD``)         591          51      21      24
-Capture, behind a test clock mux        14           42      21      21
-Port, ``adc_i`` and ``adc_q`` inputs    170          161     44      44
-Port, ``spi_mosi`` input                9            7       0       0
-Other, ``core_clk`` registers           96           91      7       7
-Total                                   1,745        1,280   722     669
-======================================  ===========  ======  ======  ===========
+======================================  ===========  ======  ======  =========  ===========
+Class                                   release 1.0  eco-9   eco-10  release-5  release 1.1
+======================================  ===========  ======  ======  =========  ===========
+SRAM 1P_64x64 (lane state), data        697          730     483     426        468
+SRAM 1P_64x64, address                  41           53      29      24         25
+SRAM 1P_64x64, enables                  8            14      4       1          3
+SRAM 1P_64x64, BIST pins                0            0       0       0          1
+SRAM 1P_512x64 (metric bank), data      33           33      27      27         27
+SRAM 1P_512x64, BIST pins               20           25      15      23         23
+SRAM 1P_256x32 (message buffer), all    46           45      40      40         40
+SRAM 2P_256x16 (sample buffer), all     20           28      31      32         35
+Scan shift, scan data (``SCD``)         591          51      21      24         22
+Capture, behind a test clock mux        14           42      21      21         5
+Port, ``adc_i`` and ``adc_q`` inputs    170          161     44      44         38
+Port, ``spi_mosi`` input                9            7       0       0          0
+Other, ``core_clk`` registers           96           91      7       7          5
+Total                                   1,745        1,280   722     669        692
+======================================  ===========  ======  ======  =========  ===========
 
-By stage, release 1.1 took 485 cells in the clock tree stage (23 of them in the scan
-session), 171 in the route stage and 13 in the eco's first round. eco-10 took 484, 225,
-10 in the eco's repair rounds and 3 in its scan hold session, and eco-9 took 797, 377, 80
-and 26. The causes and fixes of each class are in
-``runs/release11.rst``. The lane state data pins keep about one cell each, because their
-1.0 ns hold time at the slow corner needs more SRAM clock lead than the skew limit allows.
+By stage, release 1.1 took 466 cells in the clock tree stage (6 of them in the scan
+session), 224 in the route stage and 2 in the eco's first round. release-5 took 485 (23 in
+the scan session), 171 and 13, eco-10 took 484, 225, 10 in the eco's repair rounds and 3
+in its scan hold session, and eco-9 took 797, 377, 80 and 26. The causes and fixes of each
+class are in ``runs/release11.rst``. The lane state data pins keep about one cell each,
+because their 1.0 ns hold time at the slow corner needs more SRAM clock lead than the skew
+limit allows. Against release-5 the route stage put 187 cells on them instead of 147, on a
+route that the ADC branch buffer changed, and the capture cells fell from 21 to 5 with the faster
+edge at the test clock mux.
 
 Release-2
 ---------

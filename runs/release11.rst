@@ -1,10 +1,12 @@
 Release 1.1
 ===========
 
-The release 1.1 candidate recovers the delay cells and the routing correlation of release
-1.0 with the function, the testbench and every limit unchanged. Its release run failed on
-port skew in the test modes, so it is not signed off (Release runs). Three flow runs led to it, each on a
-clean build of its commit from the synthesized netlist on:
+Release 1.1 recovers the delay cells and the routing correlation of release 1.0 with the
+function, the testbench and every limit unchanged. Its release run, release-6, gave
+SIGNOFF PASS (Release 1.1 release run). The first two release runs failed, on fanout and
+on port skew in the test modes (Release runs). These flow runs led to it, each on a clean
+build of its commit from the synthesized netlist on, except cts-9 to eco-11, which
+started from release-5's stitched database:
 
 ========== ======= ======================================================================
 run        commit  change
@@ -17,6 +19,9 @@ cts-7      7682566 SRAM lead 0.5 ns, stopped after the clock tree (skew 0.634 ns
 cts-8      6ed255d wire values fitted to the extraction, SRAM lead held within the skew
 route-7            limit, ADC capture branch, tester inputs held 4 ns
 eco-10
+cts-9      e5aa436 one ``sg13g2_buf_16`` at the ``adc_clk`` test clock mux for the ADC
+route-8            branch
+eco-11
 ========== ======= ======================================================================
 
 Routing correlation
@@ -229,9 +234,14 @@ sample capture (``write_data``)    3.077       2.754       2.729       2.716
 
 release-5's column is its eco database, and cts-9's figures use placement parasitics. The
 capture registers moved earlier as well, because the buf_16 drives the branch wire with a
-faster edge than the mux did. That adds hold margin on the ADC inputs in ``func`` and
-takes the same amount of setup margin, of which there is 12.5 ns. The eco's slow-edge rule
-still puts one buffer in front of ``fe_ctrl[2:0]`` (0.13 ns).
+faster edge than the mux did. That eases the hold on the ADC inputs in ``func``, which
+took 38 delay cells in release-6 against 44, and costs as much setup margin, of which
+there are hundreds of nanoseconds. The eco's slow-edge rule
+still puts one buffer in front of ``fe_ctrl[2:0]`` (0.13 ns). On release-6's database
+with sign-off's parasitics the ADC inputs keep 393.92 ns of setup margin at the slow
+corner, so a sample must be valid from 2.75 ns before the edge, and 0.16 ns of hold at the
+fast corner, against 0.19 ns in release-5 (``report_checks`` from the ``adc_i`` and
+``adc_q`` ports in ``func``).
 
 ``signoff run --only timing,routing,power,placement --record`` on eco-11's final database
 gave::
@@ -245,3 +255,51 @@ excepted endpoints, 3.067 m of signal wire and 49.43 mW. Setup is 0.18 ns less t
 release-5. The worst path runs from the register file's ``tstep[1]`` to lane 1's
 ``timing_sum[8]``, where the register drives 0.29 pF at a 1.79 ns edge and an
 ``sg13g2_inv_1`` after it 0.17 pF at 1.23 ns, both left so by the eco's repairs.
+
+Release 1.1 release run
+-----------------------
+
+release-6 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 67e4784
+with an empty build folder, beside the locked limits, with no stage run by hand. Every
+stage gave the figures of cts-9, route-8 and eco-11 line for line, and the sign-off run
+ended::
+
+    PASS  drc          3 of 3 items passed, 932 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
+
+``make`` ended without an error. The project checks passed on its database: the
+floorplan and chain checks (54.4% utilization, chains of 2,580 and 2,580 flops), the
+clock check (2.861 ns of insertion delay, 0.564 ns of skew), the scan shift on the final
+netlist (0 mismatches in each chain), the reset check on the RTL and the final netlist
+(23,679 cycles, no unknown control output) and supply electromigration at 1.25 times the
+peak load (23.4% of the LEF limit at worst, on the VDD Metal1 rails). The BIST log gives
+0x80000000 and 0x80000152 after 5,127 cycles.
+
+=================================== ================================ ====================================
+figure                              release-5                        release-6
+=================================== ================================ ====================================
+setup, every mode and corner        +0.290 ns                        +0.109 ns (``func``, ``bist``, slow)
+hold, every mode and corner         +0.049 ns                        +0.040 ns (``bist``, fast)
+``capture``, setup                  +12.520 ns                       +12.912 ns
+``capture``, hold (slow, fast)      +0.109 ns, +0.067 ns             +0.190 ns, +0.052 ns
+port skew, ``scan`` and ``capture`` 1.303 ns                         0.768 ns
+route stage before the eco          -0.107 ns, TNS -0.207 ns         -0.296 ns, TNS -0.296 ns
+delay cells (``make hold-cells``)   669, 10,890 um2                  692, 11,296 um2
+insertion delay and skew            2.861 ns, 0.565 ns               2.861 ns, 0.564 ns
+power and IR drop                   49.32 mW, 0.292%                 49.43 mW, 0.294% (3.527 mV)
+supply EM, worst                    24.9% (VSS Metal1)               23.4% (VDD Metal1)
+LVS, DRC, gatesim, crossings        28/28, no marker, 24/24, 18/18   28/28, no marker, 24/24, 18/18
+mutants and coverage                28/30, 18/20, 99.3%, 98.8%       28/30, 18/20, 99.3%, 98.8%
+=================================== ================================ ====================================
+
+The kit's extra DRC rules ran in whole-1, a whole ``signoff run`` without ``--release``
+on eco-11's final database, whose DEF equals release-6's byte for byte and whose GDS
+KLayout's layout comparison finds identical to release-6's::
+
+    PASS  drc          3 of 3 items passed, 4290 s
+            deck ran 863 KLayout rules, density
+
+whole-1 ran on a clone of commit e5aa436, whose pending list still held the port skew row,
+so its verdict was SIGNOFF FAIL on that row alone ("nothing fails under the pending row"),
+with every other check passed, the record included.

@@ -44,6 +44,8 @@ release-5  d76e676 signoff     +0.290    0.000    +0.049     0        0     port
 cts-9      e5aa436 clock tree  +0.667    0.000    +0.100     -        -     466 hold cells
 route-8    e5aa436 routing     -0.296    -0.296   +0.001     0        0     1,436,901 um2, 57%
 eco-11     e5aa436 eco         +0.109    0.000    +0.054     0        0     1,438,135 um2, 57%
+whole-1    e5aa436 signoff     +0.109    0.000    +0.040     0        0     extra DRC rules, no marker
+release-6  67e4784 signoff     +0.109    0.000    +0.040     0        0     SIGNOFF PASS, release 1.1
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -60,7 +62,7 @@ the extra DRC rules and release-2), ``handoff.rst`` (release-2's hand-off report
 ``hold_cells.rst`` (the hold cells of release-2 by class and stage, and the trial of
 cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release 1.0,
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
-release-4 and release-5: the routing correlation, the fitted wire values and the delay
+release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in

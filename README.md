@@ -9,33 +9,29 @@ SPI. The chip is one flat level, `ingleton_rar`, with a 64-pad ring and ten SRAM
 requirements count twelve for six lanes, and four lanes hold four lane state SRAMs
 instead of six.
 
-![routed layout of the release 1.1 candidate](runs/route.png)
+![routed layout of release 1.1](runs/route.png)
 
 ## Releases
 
-Release 1.0 is the signed-off release. It is built by commit 8cd0894, the first commit
-at which `make signoff` runs to exit 0, and its database is that of commit 77368ff
-(`runs/release10.rst`).
+Release 1.1 is the signed-off release. Its release run (release-6) was
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 67e4784 beside the
+locked limits, from an empty build folder, with no stage run by hand
+(`runs/release11.rst`). It ends:
 
-Release 1.1 is not signed off. Its candidate, commit d76e676, had its release run
-(release-5): `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked
-limits, from an empty build folder, with no stage run by hand (`runs/release11.rst`).
-Its whole sign-off run ends:
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
 
-    SIGNOFF FAIL ingleton_rar (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, levels, faults
+The project's own checks (floorplan, chains, clock tree, scan shift, the reset check on
+the RTL and the final netlist, supply electromigration) passed on its database, and the
+hand-off reports were built. The kit's extra DRC rules passed in whole-1, a whole
+sign-off run on a database whose DEF and GDS equal release-6's.
 
-The port skew of the `fe_ctrl` registers in `scan` and `capture` is 1.303 ns against
-1.2 ns at the slow corner (Design review L8), and stands in `signoff/pending`. The record
-held the figures of the run before it (release-4), and was renewed from release-5 after
-the run. Every other check passed. The project's own checks (floorplan, chains, clock
-tree, scan shift, the reset check on the RTL and the final netlist, supply
-electromigration) passed on its database, and the hand-off reports were built
-(`runs/release11.rst`). The figures below are release-5's.
+Release 1.0 was signed off before it. It is built by commit 8cd0894, and its database is
+that of commit 77368ff (`runs/release10.rst`).
 
-## Changes in the release 1.1 candidate
+## Changes in release 1.1
 
-The candidate keeps the RTL, the testbench and every limit. The flow changed where the
-reports showed a cause (`runs/release11.rst`, Design review L4 to L7):
+Release 1.1 keeps the RTL, the testbench and every limit. The flow changed where the
+reports showed a cause (`runs/release11.rst`, Design review L4 to L8):
 
 - The wire estimates use layer values fitted to this design's extraction, with the
   sign-off factors per corner, and the route stage repairs the global route that the
@@ -45,69 +41,67 @@ reports showed a cause (`runs/release11.rst`, Design review L4 to L7):
 - The scan chains walk the core flops one clock net at a time.
 - The SRAM clock lead is set against the registers that write the SRAMs, within the skew
   limit.
-- The ADC capture registers take `adc_clk` straight after its test clock mux, and the
-  tester holds its inputs 4 ns after the edge (Ingleton-RAR interface, Ports).
+- The ADC capture registers take `adc_clk` from buffers behind one `sg13g2_buf_16` at its
+  test clock mux, and the tester holds its inputs 4 ns after the edge (Ingleton-RAR
+  interface, Ports).
 
-| figure | release 1.0 | release 1.1 candidate (release-5) |
+| figure | release 1.0 | release 1.1 (release-6) |
 |---|---|---|
-| routed setup before the eco, slow corner | -5.004 ns (TNS -141.5 ns) | -0.107 ns (TNS -0.207 ns) |
-| setup, every mode and corner | +0.111 ns | +0.290 ns |
-| hold, every mode and corner | +0.041 ns | +0.049 ns |
-| delay cells (`make hold-cells`) | 1,745 (28,248 um2) | 669 (10,890 um2) |
-| insertion delay and skew | 2.895 ns, 0.444 ns | 2.861 ns, 0.565 ns |
-| peak-load power | 49.70 mW | 49.32 mW |
-| IR drop | 0.263% | 0.292% (3.498 mV) |
-| supply EM, worst | 27.7% of the LEF limit | 24.9% (VSS Metal1 rails) |
+| routed setup before the eco, slow corner | -5.004 ns (TNS -141.5 ns) | -0.296 ns (TNS -0.296 ns) |
+| setup, every mode and corner | +0.111 ns | +0.109 ns |
+| hold, every mode and corner | +0.041 ns | +0.040 ns |
+| delay cells (`make hold-cells`) | 1,745 (28,248 um2) | 692 (11,296 um2) |
+| insertion delay and skew | 2.895 ns, 0.444 ns | 2.861 ns, 0.564 ns |
+| peak-load power | 49.70 mW | 49.43 mW |
+| IR drop | 0.263% | 0.294% (3.527 mV) |
+| supply EM, worst | 27.7% of the LEF limit | 23.4% (VDD Metal1 rails) |
 
 ## Targets and results
 
 Each figure names the run that gave it. The runs table (`runs/runs.rst`) gives each
-run's commit, and release-5 is the release run of the release 1.1 candidate.
+run's commit, and release-6 is the release run of release 1.1.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-5 (`logic_cells`) |
-| synthesized cells | at most 64,000 | 44,161, every cell counted | release-5 (`synth_cells`) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release-5, bench `workload` |
-| block span | 20,480 cycles | 16,398 cycles | release-5, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.290 ns, hold +0.049 ns, over every mode and corner | release-5 |
-| scan capture | 25 MHz, setup and hold met | setup +12.520 ns, hold +0.109 and +0.067 (slow, fast) ns | release-5 |
-| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-5 |
-| core utilization | 53% after scan replacement | 54.4% | release-5, `make check-chains` |
-| insertion delay | under 3.5 ns | 2.861 ns | release-5, `make check-clock` |
-| clock skew | under 0.6 ns, SRAM clock pins included | 0.565 ns | release-5, `make check-clock` |
-| port skew | at most 1.2 ns at the port registers | 1.303 ns in `scan` and `capture`, over the limit | release-5 |
-| delay cells | 1,000 budgeted (about 16,000 um2) | 669 (10,890 um2) | release-5, `make hold-cells` |
-| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | release-5 |
-| peak-load power | from the workload run | 49.32 mW | release-5 |
-| IR drop | 1.6% at the peak load | 0.292% (3.498 mV) | release-5 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 24.9% at worst (VSS Metal1 rails) | release-5, `make supply-em` |
-| antennas, routing | none | none | release-5 |
-| LVS | clean | 28 of 28 | release-5 |
-| DRC | clean, main and density rules | no marker | release-5 |
-| DRC, the kit's extra rules | clean | not run since release-2, where it gave no marker | release-2 |
-| bench | every run passes | 17 of 17 items | release-5 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release-5 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-5, bench `bist` |
-| equivalence and RTL match | proved | pass | release-5 |
-| clock-domain crossings | every one listed | 18 of 18 items | release-5 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-5 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-5 |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release-5 |
+| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-6 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 44,161, every cell counted | release-6 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-6, bench `workload` |
+| block span | 20,480 cycles | 16,398 cycles | release-6, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.109 ns, hold +0.040 ns, over every mode and corner | release-6 |
+| scan capture | 25 MHz, setup and hold met | setup +12.912 ns, hold +0.190 and +0.052 (slow, fast) ns | release-6 |
+| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-6 |
+| core utilization | 53% after scan replacement | 54.4% | release-6, `make check-chains` |
+| insertion delay | under 3.5 ns | 2.861 ns | release-6, `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.564 ns | release-6, `make check-clock` |
+| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.768 ns | release-6 |
+| delay cells | 1,000 budgeted (about 16,000 um2) | 692 (11,296 um2) | release-6, `make hold-cells` |
+| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | release-6 |
+| peak-load power | from the workload run | 49.43 mW | release-6 |
+| IR drop | 1.6% at the peak load | 0.294% (3.527 mV) | release-6 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 23.4% at worst (VDD Metal1 rails) | release-6, `make supply-em` |
+| antennas, routing | none | none | release-6 |
+| LVS | clean | 28 of 28 | release-6 |
+| DRC | clean, main and density rules | no marker | release-6 |
+| DRC, the kit's extra rules | clean | no marker | whole-1 (equal database) |
+| bench | every run passes | 17 of 17 items | release-6 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-6 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-6, bench `bist` |
+| equivalence and RTL match | proved | pass | release-6 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-6 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-6 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-6 |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-6 |
 
 What stays open:
 
-- The port skew of the `fe_ctrl` registers in `scan` and `capture`, 1.303 ns against
-  1.2 ns (release-5, Design review L8). The fix is planned and was not run.
-- The kit's extra DRC rules were not run on the release 1.1 candidate. They take over an
-  hour on this die and did not fit after its release run. They last ran in release-2,
-  with no marker.
 - The lane state SRAMs hold their data 1.0 ns after the clock at the slow corner, and the
   skew limit allows their clock a lead of about 0.5 ns, so their data pins keep about one
-  delay cell each (426 of the 669).
-- 90 nets on the 50 worst routed paths of release-5 still detour round the SRAM strips on
-  Metal4 and Metal5. They are now timed with their load before the detailed route, and
-  no corridor beside the strips was tried.
+  delay cell each (468 of the 692).
+- The worst setup path (+0.109 ns) runs from the register file's `tstep[1]` to lane 1,
+  where a flop and an `sg13g2_inv_1` drive 0.29 and 0.17 pF after the eco's repairs.
+- Nets on the worst routed paths still detour round the SRAM strips on Metal4 and
+  Metal5 (90 on the 50 worst paths of release-5). They are timed with their load before
+  the detailed route, and no corridor beside the strips was tried.
 - Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
   values rest on one routed database, so every slow and fast timing figure is an
