@@ -205,5 +205,5 @@ Findings
        1.303 ns against 1.2 at the slow corner (release-5).
      - The branch buffers hang on one ``sg13g2_buf_16`` at the mux, so the mux drives
        that buffer and the tree's root over a short wire. The port skew in ``scan`` and
-       ``capture`` is 0.768 ns at the slow corner on eco-11's database.
+       ``capture`` is 0.768 ns at the slow corner (eco-11 and release-6).
      - ``signoff`` clocks check, port skew in ``scan`` and ``capture``.
