@@ -6,7 +6,7 @@ OPENROAD = openroad -no_init -threads 4 -exit
 STAGE_LOG = build/flow/logs
 
 .PHONY: synth floorplan place timing picture excerpt stitch cts ci-flow check-floorplan check-floorplan-bad check-scan-bad \
-        check-clock check-clock-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
+        check-clock check-clock-bad spares spares-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
@@ -31,9 +31,16 @@ build/flow/macros.odb: build/flow/scan.odb $(call stamp,flow/macros.tcl)
 build/flow/pdn.odb: build/flow/macros.odb $(call stamp,flow/pdn.tcl)
 	$(OPENROAD) flow/pdn.tcl > $(STAGE_LOG)/pdn.log 2>&1 || (tail -40 $(STAGE_LOG)/pdn.log; exit 1)
 
+build/flow/global_place.odb: build/flow/pdn.odb $(call stamp,flow/global_place.tcl constraints/ingleton_rar.sdc)
+	$(OPENROAD) flow/global_place.tcl > $(STAGE_LOG)/global_place.log 2>&1 || (tail -40 $(STAGE_LOG)/global_place.log; exit 1)
+
+# spare clusters go in after global placement, ahead of the reset trees, scan stitching and the clock tree
+build/flow/spares.odb: build/flow/global_place.odb $(call stamp,flow/common.tcl flow/spares.tcl)
+	$(OPENROAD) flow/spares.tcl > $(STAGE_LOG)/spares.log 2>&1 || (tail -40 $(STAGE_LOG)/spares.log; exit 1)
+
 place: build/flow/place.odb
 
-build/flow/place.odb: build/flow/pdn.odb $(call stamp,flow/place.tcl constraints/ingleton_rar.sdc)
+build/flow/place.odb: build/flow/spares.odb $(call stamp,flow/place.tcl constraints/ingleton_rar.sdc)
 	$(OPENROAD) flow/place.tcl > $(STAGE_LOG)/place.log 2>&1 || (tail -40 $(STAGE_LOG)/place.log; exit 1)
 
 stitch: build/flow/stitch.odb
@@ -71,6 +78,7 @@ runs/place.png: build/flow/place.odb $(call stamp,flow/picture.tcl)
 ci-flow: build/flow/place.odb
 	signoff run signoff/ingleton_rar.toml --early build/flow/place.odb --out build/signoff/early
 	$(OPENROAD) scripts/check_floorplan.tcl
+	SPARES_DB=build/flow/place.odb $(OPENROAD) scripts/check_spares.tcl
 
 check-floorplan: build/flow/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -98,6 +106,18 @@ reset-xcheck-bad:
 # insertion delay, skew and the trunk rule on the built tree
 check-clock: build/flow/cts.odb
 	$(OPENROAD) scripts/check_clock.tcl
+
+# spare clusters: contents, ties, clocks, reach and area, with the inventory of the final database
+SPARES_DB ?= build/flow/6_final.odb
+
+spares: $(SPARES_DB)
+	SPARES_DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl
+
+# the check must refuse a layout that lost its furthest cluster and one cluster's xor
+spares-bad: build/flow/place.odb
+	! SPARES_DB=build/flow/place.odb SPARES_CASE=tests/cases/spares_lost_cluster.tcl $(OPENROAD) scripts/check_spares.tcl > build/spares_bad.txt 2>&1
+	grep '^MISS reach' build/spares_bad.txt
+	grep '^MISS complete .*no xor2' build/spares_bad.txt
 
 # the check must refuse a trunk segment without the wide rule
 check-clock-bad: build/flow/cts.odb
