@@ -40,3 +40,4 @@ $(STAMPS)/%.sha1: % FORCE
 -include flow/route.mk
 -include flow/handoff.mk
 -include flow/holds.mk
+-include flow/eco1.mk
