@@ -372,6 +372,26 @@ eight pins from its centre, ``sg13g2_buf_8`` levels join the groups, and an
 ``sg13g2_buf_16`` beside the net's driver takes the top level. Later repairs leave these
 nets alone.
 
+From release 1.2 the base layers hold spare cells, so that a later change of function
+costs metal masks alone. They are placed in clusters after global placement, ahead of
+the reset trees, scan stitching and the clock tree. A cluster holds two ``sg13g2_inv_1``,
+two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``,
+``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``, two ``sg13g2_sdfrbpq_1`` flip-flops and
+two ``sg13g2_antennanp`` diodes, with four ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+for their inputs (eight loads each at most). The gates are kept from every repair, every
+input is tied low and no output is connected. The flip-flops are left free for the tree
+builder, which gives them the nearest ungated ``core_clk`` leaf. Their data is tied low
+and their reset high, and scan stitching puts them on the chains like every other core
+flip-flop, so a flip-flop that a change takes into use is already scan-tested. Instances
+are named ``spare_NN_ROLE`` (``spare_07_nand2_1``, ``spare_07_flop_0``). The clusters
+are spread by a k-means over the placed cell area, with three seeded among the register
+file's flip-flops and two among the scheduler's, where host-visible changes fall. There
+are as many clusters as take 1.5% of the standard-cell area, and more are added at the
+furthest cell until every cell lies within 240 um of a cluster, which leaves 10 um of
+the 250 um reach for legalization. The spares count in the utilization, and the die
+keeps its outline.
+
 The core ring is on TopMetal1 and TopMetal2 and joins the six VDD and six VSS core pads.
 TopMetal1 straps run north-south and TopMetal2 straps east-west, Metal1 rails follow the
 rows, and Metal5 straps cross the SRAMs' Metal4 supply pins. On the north and south
