@@ -22,8 +22,6 @@ $(ECO1)/source.done: $(ECO1)/inputs.txt $(call stamp,$(ECO1_INPUTS))
 	done
 	touch $@
 
-# the sign-off bench check on eco/design.json, with the fault planter of the patched bench
+# the sign-off design and bench checks of the eco's configuration, on the patched copy
 eco1-bench: $(ECO1)/source.done
-	sed -e 's|^design = .*|design = "eco/design.json"|' -e 's|"tb/|"$(ECO1)/src/tb/|' \
-	    signoff/ingleton_rar.toml > $(ECO1)/eco1.toml
-	signoff run $(ECO1)/eco1.toml --only bench -j 8 --out $(ECO1)/signoff
+	signoff run signoff/ingleton_rar_eco1.toml --only design,bench -j 4 --out $(ECO1)/signoff/bench

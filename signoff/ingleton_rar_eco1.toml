@@ -1,0 +1,19 @@
+include = ["signoff/ingleton_rar.limits.toml", "signoff/ingleton_rar.common.toml"]
+design = "eco/design.json"
+
+# the patched copy's synthesis is the reference, and the eco's own database and GDS are judged
+[files]
+synth = "build/eco1/1_synth.v"
+odb = "build/eco1/6_final.odb"
+gds = "build/eco1/6_final.gds"
+
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/eco1/views/pinout.rst"
+
+# a metal-only change: the cells, pins and clock tree of release 1.2 stay, and so do Via3 and every layer above it
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 1 is made in Metal1 to Metal3, Via1 and Via2 on the spare cells of release 1.2"
