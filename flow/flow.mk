@@ -62,7 +62,7 @@ timing: $(TIMING_REPORTS)
 build/flow/reports/timing_%.rpt: build/flow/place.odb $(call stamp,flow/report_timing.tcl constraints/ingleton_rar.sdc)
 	SIGNOFF_MODE=$* $(OPENROAD) flow/report_timing.tcl > $(STAGE_LOG)/timing_$*.log 2>&1 || (tail -40 $(STAGE_LOG)/timing_$*.log; exit 1)
 
-picture: runs/place.png
+picture: runs/place.png runs/spares.png
 
 excerpt: runs/place.rpt.txt
 
@@ -73,6 +73,11 @@ runs/place.rpt.txt: $(TIMING_REPORTS) $(call stamp,scripts/check_floorplan.tcl)
 
 runs/place.png: build/flow/place.odb $(call stamp,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(STAGE_LOG)/picture.log 2>&1 || (tail -40 $(STAGE_LOG)/picture.log; exit 1)
+
+# the placed cells with the spare clusters highlighted
+runs/spares.png: build/flow/place.odb $(call stamp,flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_SPARES=1 PICTURE=$@ $(OPENROAD) flow/picture.tcl > $(STAGE_LOG)/picture_spares.log 2>&1 \
+	    || (tail -40 $(STAGE_LOG)/picture_spares.log; exit 1)
 
 # sdc, unconstrained endpoints and unmatched names are judged by the early sign-off run
 ci-flow: build/flow/place.odb

@@ -25,6 +25,11 @@ proc render {picture} {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(PICTURE_SPARES)]} {
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Nets/*" visible false
+        select -type Inst -name spare_* -highlight 0
+    }
     save_image -area [list 0 0 [um [$die dx]] [um [$die dy]]] -resolution $microns_per_pixel $picture
 }
 
