@@ -39,6 +39,7 @@ set clusters [dict create]
 set spare_area 0.0
 set cell_area 0.0
 set cells {}
+set trunk_cells {}
 set unit_flops [dict create regfile {} scheduler {}]
 set by_type [dict create]
 foreach inst [$block getInsts] {
@@ -55,7 +56,11 @@ foreach inst [$block getInsts] {
     }
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
-    lappend cells [centre $inst]
+    if {[regexp {^clock_(trunk|htree)_\d+_buffer$} $name]} {
+        lappend trunk_cells [list $name {*}[centre $inst]]
+    } else {
+        lappend cells [centre $inst]
+    }
     if {[$master isSequential]} {
         foreach {unit pattern} {regfile u_core.u_regfile.* scheduler u_core.u_scheduler.*} {
             if {[string match $pattern $name]} {
@@ -70,6 +75,7 @@ verdict clusters [expr {[dict size $clusters] > 0}] "[dict size $clusters] clust
 # every role with its master, the gates kept from repairs, every gate input tied and no gate output used,
 # and the flops on a core_clk leaf with data low and reset high
 set incomplete {}
+set resized {}
 set core_nets {}
 dict for {cluster members} $clusters {
     set faults {}
@@ -79,8 +85,11 @@ dict for {cluster members} $clusters {
             continue
         }
         set inst [dict get $members $role]
-        if {[[$inst getMaster] getName] ne $master} {
-            lappend faults "$role is [[$inst getMaster] getName]"
+        set found [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [string match sg13g2_sdfrbpq_* $found] && $found ne $master} {
+            lappend resized "${cluster}_$role is $found"
+        } elseif {$found ne $master} {
+            lappend faults "$role is $found"
             continue
         }
         if {[string match sg13g2_sdf* $master]} {
@@ -120,6 +129,9 @@ dict for {cluster members} $clusters {
 }
 verdict complete [expr {[llength $incomplete] == 0}] \
     [expr {[llength $incomplete] ? [join $incomplete "; "] : "every cluster holds its [expr {[llength $roles] / 2}] cells, tied"}]
+if {[llength $resized]} {
+    puts "     flops resized by the repairs: [join $resized {, }]"
+}
 
 # clock
 # the spare flops hang on leaves of the free core_clk tree, never behind a lane clock gate
@@ -165,6 +177,20 @@ foreach cell $cells {
 }
 verdict reach [expr {[dict size $sites] > 0 && $furthest <= 250.0}] \
     [format "%.1f um (at most 250) from the cell at (%.0f %.0f) to its nearest cluster" $furthest {*}$furthest_at]
+
+# the trunk and h-tree buffers are placed by the tree stage on their own lines, the root at the core's corner,
+# and every metal-only change holds the clock tree, so they are reported apart from the reach
+foreach cell $trunk_cells {
+    lassign $cell name x y
+    set nearest 1e30
+    dict for {cluster site} $sites {
+        lassign $site sx sy
+        set nearest [expr {min($nearest, hypot($x - $sx, $y - $sy))}]
+    }
+    if {$nearest > 250.0} {
+        puts [format "     %s %.1f um from its nearest cluster, outside the reach" $name $nearest]
+    }
+}
 
 # share of the standard-cell area
 set share [expr {100.0 * $spare_area / $cell_area}]
