@@ -26,7 +26,13 @@ if {[info exists ::env(HOLD_CELLS_CASE)]} {
 set by_master 0
 set by_name 0
 set cells [dict create]
+set spares 0
 foreach inst [$block getInsts] {
+    # a spare delay cell has its input tied and its output open until a change takes it into use
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+        incr spares [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+        continue
+    }
     set master_match [string match sg13g2_dlygate* [[$inst getMaster] getName]]
     set name_match [regexp {^hold\d+$} [$inst getName]]
     incr by_master $master_match
@@ -38,6 +44,7 @@ foreach inst [$block getInsts] {
 puts "delay cells by master (sg13g2_dlygate*): $by_master"
 puts "delay cells by name (hold<n>): $by_name"
 puts "delay cells by either rule: [dict size $cells]"
+puts "spare delay cells, left out: $spares"
 if {[dict size $cells] == 0} {
     puts "FAIL no delay cells in $database"
     exit 1
