@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were
 given only the requirements and the plan. A second reading of the plan and the
 requirements added the cases S1 to S4, and a reading of the routed design's constraints,
-run records and layout added L1 to L8. Each fault below is fixed in the specification,
+run records and layout added L1 to L8. The plan of release 1.2 and ECO 1 was reviewed
+in the same way, which added E1 to E5. Each fault below is fixed in the specification,
 and each needs the test or run in the last column. The bench runs are those of
 ``rar_tb``, selected by ``+test=NAME``. Where the column says "planned", the test is not
 yet written or has not yet passed. The state of each run is in the runs table.
@@ -207,3 +208,54 @@ Findings
        that buffer and the tree's root over a short wire. The port skew in ``scan`` and
        ``capture`` is 0.768 ns at the slow corner (eco-11 and release-6).
      - ``signoff`` clocks check, port skew in ``scan`` and ``capture``.
+   * - E1
+     - medium
+     - Bit 5 of ``IRQ_STATUS`` taken from the fall of ``locked`` with no message event in
+       that cycle: a message that completes one cycle before or after the edge that the
+       register file sees, or whose event the host has already cleared, sets bit 5 on a
+       lock that a message ended.
+     - Bit 5 is set by the scheduler's own expiry decision (a dwell start, the lock held,
+       the expiry condition true and no message complete), never by the fall of
+       ``locked``.
+     - ECO bench, run ``lock`` then ``lock_timeout``: a lock ended by a message in
+       mid-dwell and one ended across the expiring dwell start (bit 2 alone in both), and
+       a lock that expires (bit 5 alone, on that dwell start). A message can't complete
+       on a dwell start itself, so the second case is the nearest that the ports reach.
+   * - E2
+     - low
+     - A new flop on a reset other than the scheduler's: a core reset in mid-lock drops
+       ``locked`` while the flop keeps its value, and bit 5 rises with no timeout.
+     - The new flops are on the core reset, like ``locked``.
+     - ECO bench, ``lock_timeout``: a core reset during a lock with bit 5 pending, then
+       ``IRQ_STATUS`` reads 0 and ``irq`` stays low; the same on the ECO's netlist
+       (planned).
+   * - E3
+     - medium
+     - A held-mask ECO routed by the plain incremental router rips up and reroutes
+       neighbour nets and clock wires (Metal4 and the H-tree among them), and a branch
+       that joins a net inside its Metal4 wire adds a Via3 shape, so the clock tree and
+       the mask target fail.
+     - Via3 is held with Metal4 and above. The touched nets are routed in a session of
+       their own from the DEF with every other net held as special wiring, on Metal1 to
+       Metal3 alone, and their wires are joined back.
+     - The ECO's ``signoff`` run with ``[frozen]`` keeping the base layers, clock tree,
+       ports, pins and outline, and holding Via3 to TopMetal2 (planned).
+   * - E4
+     - low
+     - Release 1.2 is a new placement and clock tree. A result with 0.58 ns of skew and
+       700 delay cells meets every limit but would fail "within release 1.1's figures",
+       which no limit states.
+     - Release 1.2 is signed off against the locked limits, and release 1.1's figures
+       are its comparison, with the aim of giving none away.
+     - Release 1.2's release run, with its figures beside release 1.1's in the README.
+   * - E5
+     - low
+     - Spare flops off the scan chains: once ECO 1 uses them, the status, mask and expiry
+       flops can be neither set nor observed by scan and put unknowns into capture. With
+       no delay cell among the spares, a hold miss on a new path could be mended only
+       with inverter pairs.
+     - The spare flops are scan flops stitched into the chains in the base layers, and
+       each cluster holds a delay cell.
+     - ``make check-chains`` and the scan shift on release 1.2's final netlist, with the
+       spare flops counted in the chains; ``make spares``; the ECO's hold slack at the
+       fast corner (planned).
