@@ -277,7 +277,6 @@ proc tie {cluster level pins x y} {
             $iterm connect $net
         }
         $net setDoNotTouch 1
-        $inst setDoNotTouch 1
         lappend cells $inst
         incr index
     }
@@ -286,6 +285,7 @@ proc tie {cluster level pins x y} {
 
 set cluster_index 0
 set added 0
+set kept_cells {}
 foreach site $sites {
     lassign $site site_x site_y
     set cluster [format "spare_%02d" $cluster_index]
@@ -315,15 +315,20 @@ foreach site $sites {
         }
         lappend kept $inst
     }
-    incr added [llength [tie $cluster 0 $low $x $y]]
-    incr added [llength [tie $cluster 1 $high $x $y]]
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
+    set ties [concat [tie $cluster 0 $low $x $y] [tie $cluster 1 $high $x $y]]
+    incr added [llength $ties]
+    lappend kept_cells {*}$kept {*}$ties
     puts [format "%s at (%.1f %.1f)" $cluster $site_x $site_y]
     incr cluster_index
 }
 puts "spare clusters: $cluster_index, spare cells: $added"
+
+# supplies
+# global_connect passes over a dont_touch cell, so the supply pins are joined before the mark is set
+global_connect
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+}
 
 write_db $build_dir/spares.odb
 stage_time spares $start
