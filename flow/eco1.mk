@@ -25,3 +25,37 @@ $(ECO1)/source.done: $(ECO1)/inputs.txt $(call stamp,$(ECO1_INPUTS))
 # the sign-off design and bench checks of the eco's configuration, on the patched copy
 eco1-bench: $(ECO1)/source.done
 	signoff run signoff/ingleton_rar_eco1.toml --only design,bench -j 4 --out $(ECO1)/signoff/bench
+
+# reference netlist: the patched copy through the project's synthesis
+ECO1_MAP = build/eco1_map
+
+.PHONY: eco1-synth eco1-map eco1-map-bad eco1-patch
+
+eco1-synth: $(ECO1)/1_synth.v
+
+$(ECO1)/1_synth.v: $(call stamp,eco/rtl.patch $(RTL_SOURCES) flow/config.mk constraints/ingleton_rar.sdc scripts/eco1_synth.sh)
+	scripts/eco1_synth.sh
+	mkdir -p $(@D)
+	cp $(ECO1_MAP)/1_synth.v $@
+
+# the patch: changed cones against release 1.2's final netlist, cut at its equivalent nets and mapped on the
+# spare types, then checked by simulation and proof
+eco1-map: $(ECO1_MAP)/patch.json
+
+$(ECO1_MAP)/patch.json: $(ECO1)/1_synth.v $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,scripts/eco1_map.py)
+	python3 scripts/eco1_map.py map --base $(FLOW_BUILD_DIR)/6_final.odb --patched $(ECO1)/1_synth.v \
+	    --synthesis $(FLOW_BUILD_DIR)/1_synth.v > $(ECO1_MAP)/map.log 2>&1 || (tail -40 $(ECO1_MAP)/map.log; exit 1)
+	python3 scripts/eco1_map.py check --patch $@ --work $(ECO1_MAP)/check > $(ECO1_MAP)/check.log 2>&1 \
+	    || (tail -40 $(ECO1_MAP)/check.log; exit 1)
+
+# the check must refuse the patch with its first gate inverted
+eco1-map-bad: $(ECO1_MAP)/patch.json
+	! python3 scripts/eco1_map.py check --patch $< --work $(ECO1_MAP)/check_bad \
+	    --invert $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cells"][0]["name"])' $<) \
+	    > $(ECO1_MAP)/check_bad.log 2>&1
+
+# the spares taken and rewired on release 1.2's final database, before the metal-only route
+eco1-patch: $(ECO1)/patched.odb
+
+$(ECO1)/patched.odb: $(ECO1_MAP)/patch.json $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/common.tcl flow/eco1_patch.tcl)
+	ECO_PATCH=$(ECO1_MAP)/patch.json $(OPENROAD_STAGE) flow/eco1_patch.tcl > $(ECO1)/patch.log 2>&1 || (tail -40 $(ECO1)/patch.log; exit 1)
