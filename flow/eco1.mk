@@ -59,3 +59,13 @@ eco1-patch: $(ECO1)/patched.odb
 
 $(ECO1)/patched.odb: $(ECO1_MAP)/patch.json $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/common.tcl flow/eco1_patch.tcl)
 	ECO_PATCH=$(ECO1_MAP)/patch.json $(OPENROAD_STAGE) flow/eco1_patch.tcl > $(ECO1)/patch.log 2>&1 || (tail -40 $(ECO1)/patch.log; exit 1)
+
+# metal-only route of the touched nets in a session of their own, every other net held, then joined back;
+# the stage refuses a touched net that is wired on Via3 or above
+.PHONY: eco1-route
+
+eco1-route: $(ECO1)/routed.odb
+
+$(ECO1)/routed.odb: $(ECO1)/patched.odb $(call stamp,flow/common.tcl flow/eco1_route.tcl)
+	ECO_ROUTE_IN=$(ECO1)/patched.odb ECO_ROUTE_OUT=$@ ECO_ROUTE_NETS=$(ECO1)/touched_nets.txt \
+	    $(OPENROAD_STAGE) flow/eco1_route.tcl > $(ECO1)/route.log 2>&1 || (tail -40 $(ECO1)/route.log; exit 1)
