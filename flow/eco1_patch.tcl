@@ -75,21 +75,52 @@ proc reset_root {net} {
     return [string map {\\ {}} [$net getName]]
 }
 
+# a net wired on Metal4 or above, which a metal-only change can't reroute
+proc upper_wired {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] >= 4} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # free spares by master
-# a spare is free while it is still kept; each one taken loses the mark
+# a spare is free while it is still kept, and while the tie nets that it would leave are wired below Metal4
 set free [dict create]
+set blocked {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_} [$inst getName]]} continue
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-        set data [[$inst findITerm D] getNet]
-        if {$data ne "NULL" && [string match spare_*_tielo_net_* [$data getName]]} {
-            dict lappend free flop $inst
+    set ties {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_tie*_net_* [$net getName]]} {
+            lappend ties $net
         }
-    } elseif {[$inst isDoNotTouch]} {
-        dict lappend free $master $inst
     }
+    if {[string match sg13g2_sdf* $master]} {
+        set kind flop
+        set usable [expr {[llength $ties] > 0}]
+    } else {
+        set kind $master
+        set usable [$inst isDoNotTouch]
+    }
+    if {!$usable} continue
+    if {[llength [lsearch -all -inline -not [lmap net $ties {upper_wired $net}] 0]] > 0} {
+        lappend blocked [$inst getName]
+        continue
+    }
+    dict lappend free $kind $inst
 }
+puts "spares held by tie nets wired on Metal4 or above: [llength $blocked]"
 
 proc take {kind x y} {
     set best ""
@@ -123,6 +154,7 @@ proc untie {iterm} {
         $net setDoNotTouch 0
         $iterm disconnect
         $net setDoNotTouch 1
+        lappend ::touched [$net getName]
     }
 }
 
@@ -228,7 +260,8 @@ foreach record [split $records "\n"] {
     puts "  $instance/D: $old_net -> $net"
 }
 
-set touched [lsort -unique $touched]
+# touched nets by their database names
+set touched [lsort -unique [lmap name $touched {[patch_net $name] getName}]]
 set file [open $eco_dir/touched_nets.txt w]
 puts $file [join $touched "\n"]
 close $file
