@@ -42,9 +42,13 @@ $(ECO1)/1_synth.v: $(call stamp,eco/rtl.patch $(RTL_SOURCES) flow/config.mk cons
 # spare types, then checked by simulation and proof
 eco1-map: $(ECO1_MAP)/patch.json
 
+# nets wired on Via3 or above are kept out of the cuts, since a metal-only change can't route them again
 $(ECO1_MAP)/patch.json: $(ECO1)/1_synth.v $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,scripts/eco1_map.py)
+	mkdir -p $(ECO1_MAP)
+	python3 scripts/eco1_map.py upper $(FLOW_BUILD_DIR)/6_final.odb --out $(ECO1_MAP)/upper.txt
 	python3 scripts/eco1_map.py map --base $(FLOW_BUILD_DIR)/6_final.odb --patched $(ECO1)/1_synth.v \
-	    --synthesis $(FLOW_BUILD_DIR)/1_synth.v > $(ECO1_MAP)/map.log 2>&1 || (tail -40 $(ECO1_MAP)/map.log; exit 1)
+	    --synthesis $(FLOW_BUILD_DIR)/1_synth.v --avoid $(ECO1_MAP)/upper.txt > $(ECO1_MAP)/map.log 2>&1 \
+	    || (tail -40 $(ECO1_MAP)/map.log; exit 1)
 	python3 scripts/eco1_map.py check --patch $@ --work $(ECO1_MAP)/check > $(ECO1_MAP)/check.log 2>&1 \
 	    || (tail -40 $(ECO1_MAP)/check.log; exit 1)
 

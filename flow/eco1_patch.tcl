@@ -109,6 +109,9 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* $master]} {
         set kind flop
         set usable [expr {[llength $ties] > 0}]
+
+        # the patch gates join the flop's scan link net
+        lappend ties [[$inst findITerm Q] getNet]
     } else {
         set kind $master
         set usable [$inst isDoNotTouch]
@@ -207,7 +210,7 @@ foreach record [split $records "\n"] {
         foreach iterm [$net getITerms] {
             incr loads [$iterm isInputSignal]
         }
-        if {$loads >= 8 || [reset_root $net] ne $reset_root} continue
+        if {$loads >= 8 || [reset_root $net] ne $reset_root || [upper_wired $net]} continue
         set box [$net getTermBBox]
         set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) + \
                             abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]

@@ -689,12 +689,15 @@ def differing(left, right):
 # splicing
 
 def splice(instances, patch, invert=None):
-    reconnect = {entry["register_instance"]: entry["net"] for entry in patch["reconnect"]}
+    reconnect = {}
+    for entry in patch["reconnect"]:
+        reconnect.setdefault(entry["register_instance"], {})[entry.get("pin", "D")] = entry["net"]
     result = []
     for cell_type, name, connections in instances:
         if name in reconnect:
             connections = dict(connections)
-            connections["D"] = [reconnect[name]]
+            for pin, net in reconnect[name].items():
+                connections[pin] = [net]
         result.append((cell_type, name, connections))
     for cell in patch["cells"]:
         connections = {pin: [net] for pin, net in cell["inputs"].items()}
@@ -715,19 +718,24 @@ def splice(instances, patch, invert=None):
 
 # signatures of the base nets
 
+# avoided nets are kept apart, for a register or port whose value no other net carries; among them the
+# one with the fewest upper layers comes first
 class Signatures:
-    def __init__(self, design):
+    def __init__(self, design, avoid=frozenset(), cost=None):
         self.design = design
         self.values = design.values
+        self.cost = cost or {}
         self.table = {}
+        self.avoided = {}
         for net in range(2, len(design.names)):
             row = design.values[net]
             if not row.any() or not (~row).any():
                 continue
+            table = self.avoided if net in avoid else self.table
             key = hash(row.tobytes())
-            previous = self.table.get(key)
+            previous = table.get(key)
             if previous is None or self.rank(net) < self.rank(previous):
-                self.table[key] = net
+                table[key] = net
 
     def rank(self, net):
         name = self.design.names[net]
@@ -740,20 +748,25 @@ class Signatures:
             penalty += 4
         if driver[0].startswith("spare_"):
             penalty += 8
-        return (penalty, len(name), name)
+        return (self.cost.get(net, 0), penalty, len(name), name)
 
-    def find(self, row):
+    def find(self, row, avoided=False):
         if not row.any() or not (~row).any():
             return []
         matches = []
+        table = self.avoided if avoided else self.table
         for wanted, inverted in ((row, False), (~row, True)):
-            net = self.table.get(hash(wanted.tobytes()))
+            net = table.get(hash(wanted.tobytes()))
             if net is not None and np.array_equal(self.values[net], wanted):
                 matches.append((self.design.names[net], inverted))
         return matches
 
 
 # cuts
+
+class NoCut(Exception):
+    pass
+
 
 def cone(design, signatures, net, new_sources, leaves, cells, alternatives=None):
     stack = [net]
@@ -775,7 +788,11 @@ def cone(design, signatures, net, new_sources, leaves, cells, alternatives=None)
                 alternatives[net] = ("base",) + matches[1]
             continue
         if source is not None:
-            raise SystemExit("%s of the patched netlist matches no base net" % source[0])
+            matches = signatures.find(design.values[net], avoided=True)
+            if not matches:
+                raise NoCut("%s of the patched netlist matches no base net" % source[0])
+            leaves[net] = ("base",) + matches[0]
+            continue
         driver = design.driver.get(net)
         if driver is None or driver[0] not in design.logic_by_name:
             raise SystemExit("net %s of the patched netlist is undriven" % design.names[net])
@@ -784,18 +801,25 @@ def cone(design, signatures, net, new_sources, leaves, cells, alternatives=None)
             stack.extend(design.logic_by_name[driver[0]][2].values())
 
 
-def alternative_forms(base, patched, signatures, literals, register, d_net, new_sources, cone_leaves):
+# these forms read the old next state, from the old D net or, if that is avoided, from an equal net
+def alternative_forms(base, patched, signatures, literals, register, d_net, new_sources, cone_leaves, avoid):
     instance, cell_type, pins = base.registers[register]
     old = base.values[pins["D"]]
     target = patched.values[d_net]
     forms = []
+    old_d, old_inverted = base.names[pins["D"]], False
+    if pins["D"] in avoid:
+        matches = signatures.find(old)
+        if not matches:
+            return forms
+        old_d, old_inverted = matches[0]
     for form, care, wanted in (("or", ~old, target), ("and_not", old, ~target), ("xor", None, target ^ old)):
         if form == "or" and (old & ~target).any():
             continue
         if form == "and_not" and (~old & target).any():
             continue
-        option = {"form": form, "old_d": base.names[pins["D"]], "d_net": d_net}
-        found = select_net(base, care, wanted)
+        option = {"form": form, "old_d": old_d, "old_inverted": old_inverted, "d_net": d_net}
+        found = select_net(base, care, wanted, avoid=avoid)
         if found is not None:
             net, inverted = found
             forms.append(dict(option, change=("base", base.names[net], inverted), leaves={}, cells=set()))
@@ -804,8 +828,11 @@ def alternative_forms(base, patched, signatures, literals, register, d_net, new_
         if found is not None:
             net, inverted = found
             leaves, cells = {}, set()
-            cone(patched, signatures, net, new_sources, leaves, cells)
-            forms.append(dict(option, change=("patched", net, inverted), leaves=leaves, cells=cells))
+            try:
+                cone(patched, signatures, net, new_sources, leaves, cells)
+                forms.append(dict(option, change=("patched", net, inverted), leaves=leaves, cells=cells))
+            except NoCut:
+                pass
         care = np.full(old.shape, ONES, dtype=np.uint64) if care is None else care
         cut = {("new", leaf[1]) if leaf[0] == "new" else ("base", leaf[1]) for leaf in cone_leaves.values()}
         rows = literals.candidates(base, [pins["D"]], cut)
@@ -859,7 +886,7 @@ def sample_bits(words, most):
 # the literals of a change come only from the fan-in of the register's old next state and from the
 # cut of its new one: a net picked from the whole netlist fits the few changed vectors by chance
 class Literals:
-    def __init__(self, base, patched, new):
+    def __init__(self, base, patched, new, avoid=frozenset()):
         rows = []
         self.names = []
         self.row = {}
@@ -871,7 +898,7 @@ class Literals:
             driver = base.driver.get(net, ("", ""))
             source = base.sources.get(net)
             cell_type = base.instance_type.get(driver[0], "")
-            if not row.any() or not (~row).any() or tree.match(name) or driver[0].startswith("spare_"):
+            if net in avoid or not row.any() or not (~row).any() or tree.match(name) or driver[0].startswith("spare_"):
                 continue
             if (source is not None and source[0] not in known) or driver[0] == "port" or "IOPad" in cell_type:
                 continue
@@ -1039,7 +1066,7 @@ def patch_module(design, options):
         else:
             kind, net, inverted = option["change"]
             change_text = ("~" if inverted else "") + (port("base", net) if kind == "base" else wire(net))
-        old = port("base", option["old_d"])
+        old = ("~" if option.get("old_inverted") else "") + port("base", option["old_d"])
         operator = {"or": "%s | (%s)", "and_not": "%s & ~(%s)", "xor": "%s ^ (%s)"}[option["form"].split()[0]]
         outputs.append(operator % (old, change_text))
     ordered_inputs = sorted(inputs.values(), key=lambda text: int(text[1:]))
@@ -1224,7 +1251,7 @@ def cut_nets(option, q_nets=None):
     if change is not None and change[0] == "cubes":
         nets.update(text(*literal) for cube in change[1] for literal in cube)
     if "old_d" in option:
-        nets.add(option["old_d"])
+        nets.add(text("base", option["old_d"], option.get("old_inverted", False)))
     return sorted(nets)
 
 
@@ -1453,33 +1480,43 @@ def prove(left, right, keys, work, timeout=120):
 
 # patch search
 
-def find_patch(views, new, changed, work, report):
+def find_patch(views, new, changed, work, report, avoid=frozenset(), cost=None):
     base, patched = views.designs["base"], views.designs["patched"]
-    signatures = Signatures(base)
-    literals = Literals(base, patched, set(new))
+    signatures = Signatures(base, avoid, cost)
+    literals = Literals(base, patched, set(new), avoid)
     chosen = []
     failures = []
     report.append("forms tried on %d vectors:" % (views.stimulus.size * 64))
     for key in new + changed:
         instance, cell_type, pins = patched.registers[key[4:]]
         leaves, cone_cells, alternatives = {}, set(), {}
-        cone(patched, signatures, pins["D"], set(new), leaves, cone_cells, alternatives)
-        options = [{"form": "cone", "leaves": {**leaves, **{net: alternatives[net] for net in swap}},
-                    "cells": cone_cells, "d_net": pins["D"]} for swap in polarity_choices(sorted(alternatives))]
+        options = []
+        try:
+            cone(patched, signatures, pins["D"], set(new), leaves, cone_cells, alternatives)
+            options = [{"form": "cone", "leaves": {**leaves, **{net: alternatives[net] for net in swap}},
+                        "cells": cone_cells, "d_net": pins["D"]} for swap in polarity_choices(sorted(alternatives))]
+        except NoCut as reason:
+            report.append("  %s, cone: none, %s" % (key[4:], reason))
+            leaves = {}
         if key in changed:
-            options += alternative_forms(base, patched, signatures, literals, key[4:], pins["D"], set(new), leaves)
+            options += alternative_forms(base, patched, signatures, literals, key[4:], pins["D"], set(new), leaves,
+                                         avoid)
+        if not options:
+            raise SystemExit("no form of %s has a cut" % key[4:])
         scored = {}
         for number, option in enumerate(options):
             text, port_map = patch_module(patched, [option])
             label = re.sub(r"\W+", "_", "%s %s %d" % (key[4:], option["form"], number)).strip("_")
             count, mapped, script = remap(text, work, label, failures)
-            entry = (count, number, option)
-            if option["form"] not in scored or entry[:2] < scored[option["form"]][:2]:
+            forced = sum(1 for name in cut_nets(option) if base.index.get(name.lstrip("~")) in avoid)
+            entry = (forced, count, number, option)
+            if option["form"] not in scored or entry[:3] < scored[option["form"]][:3]:
                 scored[option["form"]] = entry
-        for form, (count, number, option) in scored.items():
-            report.append("  %s, %s: %d cut nets, %d synthesized cells, %d spare gates"
-                          % (key[4:], form, len(cut_nets(option)), len(option["cells"]), count))
-        chosen.append((key, min(scored.values(), key=lambda entry: entry[:2])[2]))
+        for form, (forced, count, number, option) in scored.items():
+            report.append("  %s, %s: %d cut nets%s, %d synthesized cells, %d spare gates"
+                          % (key[4:], form, len(cut_nets(option)), ", %d of them avoided" % forced if avoid else "",
+                             len(option["cells"]), count))
+        chosen.append((key, min(scored.values(), key=lambda entry: entry[:3])[3]))
     text, port_map = patch_module(patched, [option for key, option in chosen])
     units = {"o%d" % number: unit_of(key[4:]) for number, (key, option) in enumerate(chosen)}
     flops = {}
@@ -1625,7 +1662,33 @@ def run_check(views, patch, work, invert=None):
                                      "timeout": "no answer in time", "error": "yosys failed %s" % detail}[state]))
     proved = all(results[key][0] == "proved" for key in keys)
     lines.append("%s proof of the %d patched next states" % ("PASS" if proved else "FAIL", len(keys)))
-    return simulated and proved, lines, results
+    avoided = avoid_check(patch, lines)
+    return simulated and proved and avoided, lines, results
+
+
+# the old D nets that the patch must leave are listed as mask risks, all other avoided nets stay untouched
+def avoid_check(patch, lines):
+    if not patch.get("avoid"):
+        return True
+    path = patch["avoid"]["file"]
+    try:
+        names = read_avoid(path)
+    except OSError as error:
+        lines.append("FAIL avoid file %s: %s" % (path, error))
+        return False
+    risks = {(risk["kind"], plain(risk["net"])) for risk in patch.get("mask_risks", [])}
+    passed = True
+    for kind, nets in (("read", {net for cell in patch["cells"] for net in cell["inputs"].values()}),
+                       ("old D net", {entry["old_net"] for entry in patch["reconnect"]})):
+        found = sorted(net for net in nets if plain(net) in names)
+        unlisted = [net for net in found if (kind, plain(net)) not in risks]
+        passed = passed and not unlisted
+        lines.append("%s %s among the %d nets of the avoid file: %s%s"
+                     % ("FAIL" if unlisted else "PASS",
+                        "patch gate inputs" if kind == "read" else "old D nets that the patch leaves",
+                        len(names), ", ".join(found) or "none",
+                        ", all listed as mask risks" if found and not unlisted else ""))
+    return passed
 
 
 def command_names(arguments):
@@ -1653,6 +1716,150 @@ def command_names(arguments):
                  % ("FAIL" if failed else "PASS", len(patched - base), len(base - patched)))
     print("\n".join(lines))
     return 1 if failed else 0
+
+
+# a cut or a cube that fits the vectors but not the logic is refuted by the proof, whose counterexample
+# joins the vectors for the next round
+def search(views, new, changed, work, report, rounds, avoid=frozenset(), cost=None):
+    for round_number in range(1, rounds + 1):
+        report.append("")
+        report.append("round %d" % round_number)
+        patch = find_patch(views, new, changed, work, report, avoid, cost)
+        views.splice(patch)
+        results = prove(views.designs["patched_base"], views.designs["patched"], patched_keys(patch),
+                        os.path.join(work, "prove"))
+        refuted = {key: detail for key, (state, detail) in results.items() if state == "differs"}
+        unknown = [key for key, (state, detail) in results.items() if state not in ("proved", "differs")]
+        for key, example in refuted.items():
+            report.append("  refuted: %s, counterexample on %d inputs added with its neighbours"
+                          % (key[4:], len(example)))
+            views.stimulus.add_neighbours([example])
+        for key in unknown:
+            report.append("  not proved: %s (%s)" % (key[4:], results[key][0]))
+        if not refuted:
+            break
+        views.simulate(["base", "patched", "synthesis"])
+    return patch
+
+
+# mask risks
+
+def load_counts(design):
+    loads = {}
+    for name, cell, inputs, outputs in design.logic:
+        for net in inputs.values():
+            loads[net] = loads.get(net, 0) + 1
+    for kind, function, inputs in design.endpoints.values():
+        for net in inputs.values():
+            loads[net] = loads.get(net, 0) + 1
+    return loads
+
+
+# value at the end of a chain of (cell, output pin, input pin) whose first input pin is held constant
+def chain_value(design, link, constant):
+    value = np.full(design.values.shape[1], ONES if constant else np.uint64(0), dtype=np.uint64)
+    for name, output_pin, pin in link:
+        cell, inputs = design.logic_by_name[name][1:3]
+        arguments, function = cell.evaluators[output_pin]
+        value = function(*[value if argument == pin else design.values[inputs.get(argument, 0)]
+                           for argument in arguments])
+    return value
+
+
+# the D pin must leave an avoided old D net, unless the change enters a cell that drives that net alone,
+# through avoided nets of one load each, at an input pin on a net outside the avoid file
+def driver_alternative(views, loads, net, target, avoid, patch, key, work, depth=4):
+    base = views.designs["base"]
+    if loads.get(net, 0) != 1:
+        return None, "none: %s has %d loads, which a change before it would reach too" % (base.names[net],
+                                                                                         loads.get(net, 0))
+    candidates = []
+    frontier = [(net, [])]
+    for _ in range(depth):
+        following = []
+        for current, chain in frontier:
+            driver = base.driver.get(current)
+            if loads.get(current, 0) != 1 or driver is None or driver[0] not in base.logic_by_name:
+                continue
+            name, cell, inputs, outputs = base.logic_by_name[driver[0]]
+            for pin, source in sorted(inputs.items()):
+                link = [(name, driver[1], pin)] + chain
+                if source in avoid:
+                    following.append((source, link))
+                    continue
+                low, high = chain_value(base, link, 0), chain_value(base, link, 1)
+                care = low ^ high
+                if care.any() and not ((target ^ low) & (target ^ high)).any():
+                    # where the pin decides, the register follows it or, through an inverting cell, its complement
+                    unate = not (care & ~high).any() or not (care & high).any()
+                    candidates.append((not unate, len(link), name, pin, source, link, bool((care & ~high).any())))
+        frontier = following
+    if not candidates:
+        return None, ("none: no input pin outside the avoid file, on the cells within %d levels that drive %s "
+                      "alone, takes the change by itself" % (depth, base.names[net]))
+    for binate, length, name, pin, source, link, inverted in sorted(candidates):
+        through = [base.names[base.logic_by_name[cell][3][output_pin]] for cell, output_pin, _ in link]
+        found = {"cell": name, "type": base.instance_type[name], "pin": pin, "old_net": base.names[source],
+                 "through": through, "inverted": inverted}
+        if binate:
+            return found, ("pin %s of %s (%s) on %s takes the change on %d vectors, as a function of the new next "
+                           "state and the other inputs; not built or proved"
+                           % (pin, name, found["type"], found["old_net"], views.stimulus.size * 64))
+        variant = {"cells": list(patch["cells"]), "flops": patch["flops"],
+                   "reconnect": [other for other in patch["reconnect"] if other["register"] != key[4:]]}
+        new_d = wire = next(other["net"] for other in patch["reconnect"] if other["register"] == key[4:])
+        if inverted:
+            variant["cells"].append({"name": "eco1_alternative_inv", "type": "sg13g2_inv_1", "role": "inv",
+                                     "inputs": {"A": wire}, "output_pin": "Y", "output": "eco1_alternative_n"})
+            wire = "eco1_alternative_n"
+        variant["reconnect"].append({"register": key[4:], "register_instance": name, "pin": pin,
+                                     "old_net": found["old_net"], "net": wire})
+        views.splice(variant)
+        state, detail = prove(views.designs["patched_base"], views.designs["patched"], [key], work)[key]
+        found["proof"] = state
+        if state == "proved":
+            return found, ("exists: pin %s of %s (%s) leaves %s for %s%s, so that %s keep their wiring and the "
+                           "D pin stays; proved equal. not in this patch, since flow/eco1_patch.tcl moves register "
+                           "D pins only" % (pin, name, found["type"], found["old_net"], new_d,
+                                            " through one more inverter" if inverted else "", " and ".join(through)))
+    return found, "pin %s of %s fits the vectors but the proof says %s" % (found["pin"], found["cell"], state)
+
+
+# old D nets that the D pin leaves, and avoided nets read because no other net carries their value
+def mask_risks(views, patch, changed, avoid, scan, work):
+    base, patched = views.designs["base"], views.designs["patched"]
+    loads = load_counts(base)
+    risks = []
+    for key in changed:
+        instance, cell_type, pins = base.registers[key[4:]]
+        if pins["D"] not in avoid:
+            continue
+        name = base.names[pins["D"]]
+        target = patched.values[patched.registers[key[4:]][2]["D"]]
+        found, text = driver_alternative(views, loads, pins["D"], target, avoid, patch, key, work)
+        risks.append({"kind": "old D net", "register": key[4:], "register_instance": instance, "net": name,
+                      "layers": None if scan is None else scan.get(name), "alternative": text,
+                      "alternative_pin": found})
+    readers = {}
+    for cell in patch["cells"]:
+        for net in cell["inputs"].values():
+            if base.index.get(net) in avoid:
+                readers.setdefault(net, set()).update(cell["serves"])
+    for name, registers in sorted(readers.items()):
+        row = base.values[base.index[name]]
+        carriers = [base.names[net] for net in np.flatnonzero(~np.any(base.values != row, axis=1)
+                                                               | ~np.any(base.values != ~row, axis=1)) if net > 1]
+        others = [other for other in carriers if base.index[other] not in avoid]
+        source = base.sources.get(base.index[name])
+        if others:
+            text = "equal nets outside the avoid file on these vectors: %s" % ", ".join(others)
+        else:
+            text = ("none: %severy base net that carries it or its complement is in the avoid file: %s"
+                    % ("it is %s, which cannot be cut deeper, and " % source[0] if source else "", ", ".join(carriers)))
+        risks.append({"kind": "read", "registers": sorted(registers), "net": name,
+                      "layers": None if scan is None else scan.get(name), "alternative": text,
+                      "alternative_pin": None})
+    return risks
 
 
 def command_map(arguments):
@@ -1713,28 +1920,35 @@ def command_map(arguments):
     report.append("vectors around %d changes of the changed registers: %d, now %d in all"
                   % (len(points), len(points) * len(NEIGHBOUR_FLIPS) * 64, views.stimulus.size * 64))
 
-    # a cut or a cube that fits the vectors but not the logic is refuted by the proof, whose
-    # counterexample joins the vectors for the next round
     work = os.path.join(arguments.out, "work")
-    for round_number in range(1, arguments.rounds + 1):
+    avoid, avoid_names, scan = frozenset(), None, None
+    if arguments.avoid:
+        avoid_names = read_avoid(arguments.avoid)
+        avoid = frozenset(base.index[base.resolve(name)] for name in avoid_names if base.resolve(name) in base.index)
         report.append("")
-        report.append("round %d" % round_number)
-        patch = find_patch(views, new, changed, work, report)
-        views.splice(patch)
-        results = prove(views.designs["patched_base"], patched, patched_keys(patch), os.path.join(work, "prove"))
-        refuted = {key: detail for key, (state, detail) in results.items() if state == "differs"}
-        unknown = [key for key, (state, detail) in results.items() if state not in ("proved", "differs")]
-        for key, example in refuted.items():
-            report.append("  refuted: %s, counterexample on %d inputs added with its neighbours"
-                          % (key[4:], len(example)))
-            views.stimulus.add_neighbours([example])
-        for key in unknown:
-            report.append("  not proved: %s (%s)" % (key[4:], results[key][0]))
-        if not refuted:
-            break
-        views.simulate(["base", "patched", "synthesis"])
+        report.append("avoid file %s: %d nets, %d of them in the base netlist"
+                      % (arguments.avoid, len(avoid_names), len(avoid)))
+        if arguments.database:
+            scan = {name: layers for name, (raw, layers) in upper_nets(arguments.database)[0].items()}
+            unlisted = sorted(set(scan) - avoid_names)
+            report.append("  nets with shapes on Via3 or above in %s: %d, not in the avoid file: %d%s"
+                          % (arguments.database, len(scan), len(unlisted),
+                             " (%s)" % ", ".join(unlisted[:10]) if unlisted else ""))
+    cost = None if scan is None else {base.index[base.resolve(name)]: len(layers) for name, layers in scan.items()
+                                      if base.resolve(name) in base.index}
+    patch = search(views, new, changed, work, report, arguments.rounds, avoid, cost)
     patch = {"base": os.path.abspath(arguments.base), "patched": os.path.abspath(arguments.patched),
              "synthesis": os.path.abspath(arguments.synthesis), **patch}
+    patch["avoid"] = None
+    patch["mask_risks"] = []
+    if arguments.avoid:
+        free = search(views, new, changed, os.path.join(work, "without_avoid"), [], arguments.rounds)
+        used = sorted({net for cell in free["cells"] for net in cell["inputs"].values() if plain(net) in avoid_names}
+                      | {entry["old_net"] for entry in free["reconnect"] if plain(entry["old_net"]) in avoid_names})
+        patch["avoid"] = {"file": os.path.abspath(arguments.avoid), "names": len(avoid_names),
+                          "in_base": len(avoid), "gates": len(patch["cells"]), "gates_without": len(free["cells"]),
+                          "touched_without": used}
+        patch["mask_risks"] = mask_risks(views, patch, changed, avoid, scan, os.path.join(work, "alternative"))
 
     # report
     report.append("")
@@ -1768,6 +1982,28 @@ def command_map(arguments):
     for entry in patch["reconnect"]:
         report.append("  %s (%s): %s -> %s" % (entry["register"], entry["register_instance"], entry["old_net"],
                                                entry["net"]))
+    report.append("")
+    if patch["avoid"] is None:
+        report.append("mask risks: not assessed without --avoid")
+    else:
+        touched = patch["avoid"]["touched_without"]
+        report.append("gates: %d with --avoid, %d without, whose gates and D pins would touch %d nets of the avoid "
+                      "file%s" % (patch["avoid"]["gates"], patch["avoid"]["gates_without"], len(touched),
+                                  " (%s)" % ", ".join(touched) if touched else ""))
+        report.append("mask risks: changed registers whose old D net is in the avoid file %d, avoided nets that the "
+                      "patch must read %d"
+                      % tuple(sum(1 for risk in patch["mask_risks"] if (risk["kind"] == "read") == reading)
+                              for reading in (False, True)))
+        for risk in patch["mask_risks"]:
+            layers = ", ".join(risk["layers"]) if risk["layers"] else "layers unknown without a database"
+            if risk["kind"] == "old D net":
+                report.append("  RISK %s (%s): the D pin leaves %s, which has shapes on %s"
+                              % (risk["register"], risk["register_instance"], risk["net"], layers))
+                report.append("    alternative that keeps the D pin on %s: %s" % (risk["net"], risk["alternative"]))
+            else:
+                report.append("  RISK %s, read for %s, has shapes on %s"
+                              % (risk["net"], ", ".join(risk["registers"]), layers))
+                report.append("    alternative: %s" % risk["alternative"])
     with open(os.path.join(arguments.out, "patch.json"), "w") as handle:
         json.dump(patch, handle, indent=2)
         handle.write("\n")
@@ -1798,6 +2034,20 @@ def command_map(arguments):
     return 0 if passed and refused else 1
 
 
+def command_upper(arguments):
+    nets, scanned = upper_nets(arguments.database)
+    with open(arguments.out, "w") as handle:
+        handle.write("".join(name + "\n" for name, layers in sorted(nets.values())))
+    tops = {}
+    for name, layers in nets.values():
+        tops[layers[-1]] = tops.get(layers[-1], 0) + 1
+    print("%s: %d signal nets, %d with shapes on Via3 or above, written to %s"
+          % (arguments.database, scanned, len(nets), arguments.out))
+    for layer, count in sorted(tops.items(), key=lambda item: -item[1]):
+        print("  highest layer %-10s %d" % (layer, count))
+    return 0
+
+
 def command_check(arguments):
     cells = load_cells()
     paths = {"base": arguments.base, "patched": arguments.patched, "synthesis": arguments.synthesis}
@@ -1825,6 +2075,98 @@ def netlist_path(path, out):
                          % (path, run.stdout[-400:] + run.stderr[-400:]))
     os.replace(written + ".new", written)
     return written
+
+
+# nets with shapes on via3 and above, whose wiring the metal-only eco may not change
+UPPER_TCL = r"""read_db %s
+set via3 [[[[ord::get_db] getTech] findLayer Via3] getNumber]
+set out [open %s w]
+set decoder [odb::new_dbWireDecoder]
+set scanned 0
+
+proc upper {found layer} {
+    upvar $found layers
+    if {[$layer getNumber] > $::via3} {
+        dict set layers [$layer getNumber] [$layer getName]
+    }
+}
+
+# a via counts by its top layer, so via3 from metal3 to metal4 is upper
+proc upper_via {found via} {
+    upvar $found layers
+    set top [$via getTopLayer]
+    if {[$top getNumber] > $::via3} {
+        set cut [$top getLowerLayer]
+        dict set layers [$cut getNumber] [$cut getName]
+        dict set layers [$top getNumber] [$top getName]
+    }
+}
+
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr scanned
+    set layers [dict create]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != 12} {
+            if {$opcode <= 3} {
+                upper layers [$decoder getLayer]
+            } elseif {$opcode == 6} {
+                upper_via layers [$decoder getVia]
+            } elseif {$opcode == 7} {
+                upper_via layers [$decoder getTechVia]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                upper layers [$box getTechLayer]
+            } elseif {[$box getTechVia] ne "NULL"} {
+                upper_via layers [$box getTechVia]
+            } else {
+                upper_via layers [$box getBlockVia]
+            }
+        }
+    }
+    if {[dict size $layers] > 0} {
+        puts $out "[$net getName] [lmap number [lsort -integer [dict keys $layers]] {dict get $layers $number}]"
+    }
+}
+odb::delete_dbWireDecoder $decoder
+close $out
+puts "signal nets scanned: $scanned"
+"""
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def upper_nets(database):
+    with tempfile.TemporaryDirectory(prefix="eco1_upper_") as folder:
+        script, output = os.path.join(folder, "upper.tcl"), os.path.join(folder, "upper.txt")
+        with open(script, "w") as handle:
+            handle.write(UPPER_TCL % (os.path.abspath(database), output))
+        run = subprocess.run(["openroad", "-no_init", "-threads", "4", "-exit", script], capture_output=True,
+                             text=True)
+        scanned = re.search(r"signal nets scanned: (\d+)", run.stdout)
+        if run.returncode != 0 or scanned is None or not os.path.exists(output):
+            raise SystemExit("openroad could not scan the wires of %s: %s"
+                             % (database, run.stdout[-400:] + run.stderr[-400:]))
+        nets = {}
+        with open(output) as handle:
+            for line in handle:
+                name, *layers = line.split()
+                nets[plain(name)] = (name, layers)
+    return nets, int(scanned.group(1))
+
+
+# one net a line, with or without escaped brackets
+def read_avoid(path):
+    with open(path) as handle:
+        return {plain(line.split()[0]) for line in handle if line.strip() and not line.lstrip().startswith("#")}
 
 
 def default_base():
@@ -1857,12 +2199,16 @@ def main():
         command.add_argument("--seed", type=int, default=1 if name == "map" else 7)
         if name == "map":
             command.add_argument("--out", default=os.path.join(ROOT, "build/eco1_map"))
+            command.add_argument("--avoid")
             command.add_argument("--rounds", type=int, default=12)
             command.add_argument("--points", type=int, default=12)
         else:
             command.add_argument("--patch", default=os.path.join(ROOT, "build/eco1_map/patch.json"))
             command.add_argument("--work")
             command.add_argument("--invert")
+    upper = commands.add_parser("upper")
+    upper.add_argument("database")
+    upper.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "check":
         with open(arguments.patch) as handle:
@@ -1875,8 +2221,10 @@ def main():
         arguments.patched = arguments.patched or os.path.join(ROOT, "build/eco1_map/1_synth.v")
         arguments.base = arguments.base or default_base()
         arguments.synthesis = arguments.synthesis or default_synthesis(arguments.base)
+        arguments.database = arguments.base if arguments.base.endswith(".odb") else None
         arguments.base = netlist_path(arguments.base, arguments.out if arguments.command == "map" else arguments.work)
-    handler = {"names": command_names, "map": command_map, "check": command_check}[arguments.command]
+    handler = {"names": command_names, "map": command_map, "check": command_check,
+               "upper": command_upper}[arguments.command]
     sys.exit(handler(arguments))
 
 
