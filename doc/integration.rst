@@ -92,7 +92,8 @@ Memory BIST runs as follows:
 
 Registers other than ``METRIC`` and ``MESSAGE_BUFFER`` stay readable during the BIST.
 
-Scan test uses ``test_mode`` 01. The chains are two, with 2,580 flip-flops each, from
+Scan test uses ``test_mode`` 01. The chains are two, with 2,620 flip-flops each (40 of
+them spare flip-flops in each), from
 ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. Shift
 runs with ``scan_en`` at 1 and capture with ``scan_en`` at 0, both at 25 MHz on
 ``core_clk``, with inputs driven 16 ns after the rising edge and held at least 4 ns after
@@ -100,6 +101,76 @@ it, and outputs strobed 16 ns before the next one. ``adc_clk`` and ``spi_sck`` a
 chip and may stay idle. ``rst_n`` reaches every register's reset pin directly in this
 mode, so it must be held high during shift and capture, and changed only while
 ``core_clk`` is stopped.
+
+Spare cells
+-----------
+
+The base layers of release 1.2 hold 40 spare clusters for changes made in metal alone.
+Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``,
+two scan flip-flops and two ``sg13g2_antennanp``, with four ``sg13g2_tielo`` and one
+``sg13g2_tiehi``. The instances are named ``spare_NN_ROLE``, with the roles ``inv_0``,
+``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``aoi21``, ``oai21``,
+``xor2``, ``xnor2``, ``mux2``, ``buf_4``, ``delay``, ``flop_0``, ``flop_1``,
+``diode_0``, ``diode_1`` and ``tielo_N`` or ``tiehi_0``. Their tie nets are
+``spare_NN_tielo_net_N`` and ``spare_NN_tiehi_net_0``.
+
+A spare gate is kept from every repair, with its inputs on the cluster's ``tielo`` nets
+and its output open, so it is free while it carries dont_touch. A spare flip-flop is a
+``sg13g2_sdfrbpq_1`` (``spare_21_flop_1`` was upsized to ``sg13g2_sdfrbpq_2`` by a
+repair) on the nearest ungated ``core_clk`` leaf, with D tied low and RESET_B tied high.
+It sits on a scan chain, so a change that takes it must keep its SCD, SCE and Q links.
+12 of the 200 tie nets are wired on Metal4, and a change in Metal1 to Metal3 alone must
+pass over the spares on them. ``make spares`` checks the clusters on the final database
+and prints this list. The sites below are the clusters' mean cell positions on
+release-7's database, and "beside" means within 60 um of one of the unit's
+flip-flops.
+
+========== ======== ======== ========== ========================
+cluster    x (um)   y (um)   region     beside
+========== ======== ======== ========== ========================
+spare_00   1606.6   1027.0   southeast  register file and scheduler
+spare_01   1223.0   931.3    southeast  register file and scheduler
+spare_02   1685.2   711.5    southeast  register file
+spare_03   1245.2   1030.7   southeast  scheduler
+spare_04   1868.3   873.4    southeast  scheduler
+spare_05   527.6    449.5    southwest
+spare_06   521.4    1714.7   northwest
+spare_07   661.6    1091.9   northwest
+spare_08   1004.3   1751.9   northwest
+spare_09   904.0    449.8    southwest
+spare_10   1503.0   1472.1   northeast
+spare_11   925.5    869.9    southwest
+spare_12   885.7    1354.4   northwest
+spare_13   1846.6   1330.2   northeast  register file and scheduler
+spare_14   1744.7   574.2    southeast  register file and scheduler
+spare_15   1181.5   1372.3   northwest
+spare_16   567.2    808.7    southwest
+spare_17   445.7    1391.6   northwest
+spare_18   1103.6   450.7    southwest
+spare_19   783.7    1728.7   northwest
+spare_20   664.5    1390.4   northwest
+spare_21   723.6    428.7    southwest
+spare_22   1400.8   1348.1   northeast  scheduler
+spare_23   902.9    1090.0   southwest
+spare_24   1379.6   687.4    southeast
+spare_25   1624.0   1331.9   northeast  register file and scheduler
+spare_26   1102.7   809.8    southwest  register file and scheduler
+spare_27   1087.8   1066.8   southwest  scheduler
+spare_28   402.8    809.3    southwest
+spare_29   1044.0   1292.1   northwest
+spare_30   1926.7   651.2    southeast  scheduler
+spare_31   1443.3   967.2    southeast  register file
+spare_32   1927.4   991.0    southeast  scheduler
+spare_33   746.5    809.3    southwest
+spare_34   1305.3   1489.8   northeast
+spare_35   421.5    1114.1   northwest
+spare_36   1278.1   431.8    southeast
+spare_37   1666.8   508.9    southeast  register file
+spare_38   1667.7   1472.3   northeast
+spare_39   1803.0   1468.2   northeast  scheduler
+========== ======== ======== ========== ========================
 
 Peak load
 ---------

@@ -46,6 +46,17 @@ route-8    e5aa436 routing     -0.296    -0.296   +0.001     0        0     1,43
 eco-11     e5aa436 eco         +0.109    0.000    +0.054     0        0     1,438,135 um2, 57%
 whole-1    e5aa436 signoff     +0.109    0.000    +0.040     0        0     extra DRC rules, no marker
 release-6  67e4784 signoff     +0.109    0.000    +0.040     0        0     SIGNOFF PASS, release 1.1
+place-3    6c0d800 placement   +0.898    0.000    -0.720     -        -     1,383,567 um2, 55%, spares
+cts-10     6c0d800 clock tree  +0.661    0.000    +0.100     -        -     504 hold cells
+route-9    6c0d800 routing     -0.430    -0.688   +0.036     0        0     1,448,034 um2, 57%
+eco-12     6c0d800 eco         +0.146    0.000    +0.052     0        0     1,449,522 um2, 57%
+trial-1    6c0d800 signoff     +0.146    0.000    +0.038     0        -     grid and IR failed
+place-4    2663d44 placement   +0.898    0.000    -0.720     -        -     1,383,567 um2, 55%
+cts-11     2663d44 clock tree  +0.661    0.000    +0.100     -        -     skew 0.558 ns
+route-10   2663d44 routing     -0.432    -0.692   +0.036     0        0     1,448,050 um2, 57%
+eco-13     2663d44 eco         +0.097    0.000    +0.054     0        0     1,449,500 um2, 57%
+record-1   2663d44 signoff     +0.097    0.000    +0.039     0        -     record renewed, decks not run
+release-7  2663d44 signoff     +0.097    0.000    +0.039     0        0     record failed, all else passed
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -63,7 +74,8 @@ the extra DRC rules and release-2), ``handoff.rst`` (release-2's hand-off report
 cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release 1.0,
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
-cells by cause). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
+and the record) and ``eco1.rst`` (ECO 1 so far). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2

@@ -9,24 +9,78 @@ SPI. The chip is one flat level, `ingleton_rar`, with a 64-pad ring and ten SRAM
 requirements count twelve for six lanes, and four lanes hold four lane state SRAMs
 instead of six.
 
-![routed layout of release 1.1](runs/route.png)
+![routed layout of release 1.2](runs/route.png)
 
 ## Releases
 
-Release 1.1 is the signed-off release. Its release run (release-6) was
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 67e4784 beside the
+Release 1.2 is not yet signed off. Its first release run, release-7, was
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 2663d44 beside the
 locked limits, from an empty build folder, with no stage run by hand
-(`runs/release11.rst`). It ends:
+(`runs/release12.rst`). Every check passed but the record, whose committed figures were
+still release 1.1's:
 
-    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL ingleton_rar (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
 
-The project's own checks (floorplan, chains, clock tree, scan shift, the reset check on
-the RTL and the final netlist, supply electromigration) passed on its database, and the
-hand-off reports were built. The kit's extra DRC rules passed in whole-1, a whole
-sign-off run on a database whose DEF and GDS equal release-6's.
+The project's own checks (floorplan, chains, clock tree, spare clusters, scan shift, the
+reset check on the RTL and the final netlist, supply electromigration) passed on its
+database, and the hand-off reports were built. The record was renewed from record-1, a
+run on a database equal to release-7's, and release-8 repeats the release run at commit
+b8ea112. The kit's extra DRC rules run in whole-2, a whole sign-off run on eco-13's database.
 
-Release 1.0 was signed off before it. It is built by commit 8cd0894, and its database is
-that of commit 77368ff (`runs/release10.rst`).
+Release 1.1, the signed-off release until then, is built by commit 67e4784 (release-6,
+`runs/release11.rst`), and release 1.0
+by commit 8cd0894 (`runs/release10.rst`).
+
+Release 1.2 holds 40 spare clusters, the ECO resource of the base layers: 480 gates,
+40 `sg13g2_dlygate4sd3_1`, 80 scan flops on the chains, 80 diodes and 200 tie cells,
+12,412 um2 or 1.69% of the standard-cell area, with every cell but the two clock trunk
+buffers at the core's corner within 239.9 um of a cluster (`make spares`; integration
+notes, Spare cells).
+
+## Changes in release 1.2
+
+Release 1.2 keeps the RTL, the testbench, every limit and release 1.1's outline. Global
+placement is a stage of its own, and a new stage after it places the spare clusters
+ahead of the reset trees, scan stitching and the clock tree (specification, Floorplan
+and clocking). The sign-off configuration's common part moved to
+`signoff/ingleton_rar.common.toml`, which the ECO's configuration shares.
+
+| figure | release 1.1 (release-6) | release 1.2 (release-7) |
+|---|---|---|
+| routed setup before the eco, slow corner | -0.296 ns (TNS -0.296 ns) | -0.432 ns (TNS -0.692 ns) |
+| setup, every mode and corner | +0.109 ns | +0.097 ns |
+| hold, every mode and corner | +0.040 ns | +0.039 ns |
+| delay cells (`make hold-cells`) | 692 (11,296 um2) | 677 (11,052 um2), spares aside |
+| insertion delay and skew | 2.861 ns, 0.564 ns | 2.871 ns, 0.558 ns |
+| port skew in `scan` and `capture` | 0.768 ns | 0.617 ns |
+| standard-cell area | 721,955 um2 | 733,320 um2 |
+| peak-load power | 49.43 mW | 49.95 mW |
+| IR drop | 0.294% (3.527 mV) | 0.296% (3.553 mV) |
+| supply EM, worst | 23.4% (VDD Metal1 rails) | 25.3% (VSS Metal1 rails) |
+
+Four figures end worse than release 1.1's:
+
+- Setup, by 12 ps. The worst path runs from the scheduler's `block_count[1]` to
+  `walked_centres[46]` through the swap enable of 136 registers, which the timing-driven
+  placer buffered as a chain of ten `sg13g2_buf_1` (3.9 ns of the path's 7.4 ns), and
+  the capturing register is clocked 0.42 ns before the launching one.
+- Hold, by 1 ps, on the BIST controller's `element[0]` to `flush[0]` at the fast corner
+  in `bist`, where the eco's hold repair stops near its margin.
+- IR drop, by 0.002 points, from the 0.5 mW that the spares add (their leakage and the
+  80 flops' clock pins).
+- Supply electromigration, 25.3% against 23.4%, on the VSS Metal1 rail beside
+  `clock_lane_1_buffer`, the `sg13g2_buf_16` that drives lane 1's gated clock, which
+  shares its rows with a second `sg13g2_buf_16` 13 um away in this placement.
+
+## ECO 1 (release 1.3, in progress)
+
+ECO 1 adds the lock timeout interrupt (`IRQ_STATUS` and `IRQ_MASK` bit 5) and `ID`
+0x52415202 in metal on release 1.2's spares. Its patches are in `eco/`, its sign-off
+configuration is `signoff/ingleton_rar_eco1.toml`, and `make eco1-bench` passes the
+patched bench (design 14 of 14, bench 17 of 17). The patch maps on 31 spare gates and
+3 spare flops, but two nets that it must touch are wired on Metal4, so the metal-only
+route and the ECO's sign-off have not been run (`runs/eco1.rst`). ECO 1 is not signed
+off.
 
 ## Changes in release 1.1
 
@@ -59,49 +113,57 @@ reports showed a cause (`runs/release11.rst`, Design review L4 to L8):
 ## Targets and results
 
 Each figure names the run that gave it. The runs table (`runs/runs.rst`) gives each
-run's commit, and release-6 is the release run of release 1.1.
+run's commit. release-7 is the first release run of release 1.2, which failed only on
+the record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-6 (`logic_cells`) |
-| synthesized cells | at most 64,000 | 44,161, every cell counted | release-6 (`synth_cells`) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release-6, bench `workload` |
-| block span | 20,480 cycles | 16,398 cycles | release-6, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.109 ns, hold +0.040 ns, over every mode and corner | release-6 |
-| scan capture | 25 MHz, setup and hold met | setup +12.912 ns, hold +0.190 and +0.052 (slow, fast) ns | release-6 |
-| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-6 |
-| core utilization | 53% after scan replacement | 54.4% | release-6, `make check-chains` |
-| insertion delay | under 3.5 ns | 2.861 ns | release-6, `make check-clock` |
-| clock skew | under 0.6 ns, SRAM clock pins included | 0.564 ns | release-6, `make check-clock` |
-| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.768 ns | release-6 |
-| delay cells | 1,000 budgeted (about 16,000 um2) | 692 (11,296 um2) | release-6, `make hold-cells` |
-| scan chains | two, balanced | 2,580 and 2,580 flops, shift passes on the final netlist | release-6 |
-| peak-load power | from the workload run | 49.43 mW | release-6 |
-| IR drop | 1.6% at the peak load | 0.294% (3.527 mV) | release-6 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 23.4% at worst (VDD Metal1 rails) | release-6, `make supply-em` |
-| antennas, routing | none | none | release-6 |
-| LVS | clean | 28 of 28 | release-6 |
-| DRC | clean, main and density rules | no marker | release-6 |
-| DRC, the kit's extra rules | clean | no marker | whole-1 (equal database) |
-| bench | every run passes | 17 of 17 items | release-6 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release-6 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-6, bench `bist` |
-| equivalence and RTL match | proved | pass | release-6 |
-| clock-domain crossings | every one listed | 18 of 18 items | release-6 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-6 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-6 |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release-6 |
+| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-7 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 44,161, every cell counted | release-7 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-7, bench `workload` |
+| block span | 20,480 cycles | 16,398 cycles | release-7, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.097 ns, hold +0.039 ns, over every mode and corner | release-7 |
+| scan capture | 25 MHz, setup and hold met | setup +12.858 ns, hold +0.120 and +0.046 (slow, fast) ns | release-7 |
+| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-7 |
+| core utilization | 53% after scan replacement | 54.9%, the spares included | release-7, `make check-chains` |
+| insertion delay | under 3.5 ns | 2.871 ns | release-7, `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.558 ns | release-7, `make check-clock` |
+| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.617 ns | release-7 |
+| delay cells | 1,000 budgeted (about 16,000 um2) | 677 (11,052 um2), the 40 spare delay cells aside | eco-13, `make hold-cells` (equal database) |
+| scan chains | two, balanced | 2,620 and 2,620 flops with the 80 spare flops, shift passes on the final netlist | release-7 |
+| peak-load power | from the workload run | 49.95 mW | release-7 |
+| IR drop | 1.6% at the peak load | 0.296% (3.553 mV) | release-7 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 25.3% at worst (VSS Metal1 rails) | release-7, `make supply-em` |
+| antennas, routing | none | none | release-7 |
+| LVS | clean | 28 of 28 | release-7 |
+| DRC | clean, main and density rules | no marker | release-7 |
+| DRC, the kit's extra rules | clean | running | whole-2 (equal database) |
+| bench | every run passes | 17 of 17 items | release-7 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-7 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-7, bench `bist` |
+| equivalence and RTL match | proved | pass | release-7 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-7 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-7 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-7 |
+| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.69%), 239.9 um at most | release-7, `make spares` |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-7 |
 
 What stays open:
 
 - The lane state SRAMs hold their data 1.0 ns after the clock at the slow corner, and the
   skew limit allows their clock a lead of about 0.5 ns, so their data pins keep about one
-  delay cell each (468 of the 692).
-- The worst setup path (+0.109 ns) runs from the register file's `tstep[1]` to lane 1,
-  where a flop and an `sg13g2_inv_1` drive 0.29 and 0.17 pF after the eco's repairs.
+  delay cell each (437 of the 677).
+- The worst setup path (+0.097 ns) is the scheduler's swap enable, buffered by the
+  timing-driven placer as a chain of ten `sg13g2_buf_1`.
 - Nets on the worst routed paths still detour round the SRAM strips on Metal4 and
-  Metal5 (90 on the 50 worst paths of release-5). They are timed with their load before
-  the detailed route, and no corridor beside the strips was tried.
+  Metal5. They are timed with their load before the detailed route, and no corridor
+  beside the strips was tried.
+- 12 of the 200 spare tie nets are wired on Metal4, so the spares on them (54 gates and
+  flops on eco-12's database) can't be freed by a change in Metal1 to Metal3 alone. The
+  four clusters added for the reach take the spares to 1.69% of the standard-cell area.
+  The clock root and first trunk buffer lie 399 and 328 um from the nearest cluster and
+  are reported apart from the reach.
+- ECO 1 is not routed or signed off (`runs/eco1.rst`).
 - Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
   values rest on one routed database, so every slow and fast timing figure is an
