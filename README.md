@@ -185,8 +185,9 @@ kept its old value in six of eight `adc_clk` phases, which the `reset_core` benc
 | `tests/cases/` | generated vectors (`make model-vectors`) and the checks' bad inputs |
 | `constraints/` | SDC for the modes `func`, `scan`, `capture` and `bist` (`SIGNOFF_MODE`) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the floorplan, clock, reset, scan shift and supply electromigration checks, the pinout table, the hand-off reports, the hold cell count and the GDS steps |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `scripts/` | the floorplan, clock, spare cell, reset, scan shift and supply electromigration checks, the pinout table, the hand-off reports, the hold cell count, the GDS steps and the ECO 1 mapping |
+| `eco/` | ECO 1's RTL, bench and document patches, its design file and the generator of its bench case |
+| `signoff/` | sign-off configurations of release 1.2 and ECO 1, their common part, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |
 
 ## Tools
@@ -209,8 +210,11 @@ in `$PDK_ROOT`.
 | `make` | the hand-off: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off) |
 | `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make hold-cells` | the delay cells of the final database by endpoint class and inserting stage |
+| `make spares` | the spare clusters of the final database: contents, ties, clocks, reach, area and the list by cluster |
+| `make eco1-source`, `eco1-bench` | the ECO 1 copy with `eco/*.patch` applied, and the sign-off design and bench checks of `signoff/ingleton_rar_eco1.toml` on it |
+| `make eco1-synth`, `eco1-map`, `eco1-patch`, `eco1-route` | ECO 1's reference synthesis, the patch mapped on the spares and checked, the spares rewired on the final database, and the metal-only route of the touched nets |
 | `make route-correlation`, `make layer-rc` | the nets of the 50 worst routed setup paths from placement to the wires, and the layer values fitted to the slow-corner extraction |
 | `make pinout-doc` | copies the built pinout table over `doc/pinout.rst`, which the sign-off run holds equal to it |
-| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
+| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `spares-bad`, `eco1-map-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
 
 `build/` holds every result and is not committed.
