@@ -20,7 +20,8 @@ cts-11
 route-10
 eco-13
 record-1   2663d44 sign-off with ``--record`` on eco-13's database
-whole-2    2663d44 whole sign-off run with the kit's extra DRC rules on eco-13's database
+whole-2    2663d44 whole sign-off run with the kit's extra DRC rules on eco-13's database,
+                   equivalence failed on the two scan_out stage registers
 release-7  2663d44 the first release run, failed on the record alone
 release-8  b8ea112 the release run, with the record of record-1
 ========== ======= ======================================================================
@@ -102,6 +103,26 @@ The project's checks passed on release-7's database: utilization 54.9% with the 
 chains of 2,620 and 2,620 flip-flops, the clock tree, the spare clusters, the scan shift,
 the reset check on the RTL and the final netlist, supply electromigration and the
 hand-off reports.
+
+Extra DRC rules
+---------------
+
+whole-2 ran every check, the kit's extra DRC rules among them, on eco-13's database.
+Its DEF equals release-7's byte for byte, and KLayout's layout comparison finds the two
+GDS files identical::
+
+    PASS  drc          3 of 3 items passed, 6284 s
+    PASS  lvs          28 of 28 items passed, 1425 s
+    FAIL  equiv        5 of 6 items passed, 3554 s
+            fail registers: 2 of 5171 registers' next states differ from the synthesised netlist:
+            u_core.scan_out[0], u_core.scan_out[1]
+    SIGNOFF FAIL ingleton_rar (not signed off): 30 passed; failed: equiv; not applicable: frozen, levels, faults
+
+The two ``scan_out`` stage registers take the last chain flip-flop in the layout and not
+in the synthesized netlist. record-1 and release-7 passed equivalence on the same
+database and netlist, while whole-2 ran beside record-1 on a loaded machine and ended
+its proof with a lower conflict limit (``&fraig -x -C 100`` against ``-C 1000``). The
+cause was not found in this release.
 
 Results
 -------

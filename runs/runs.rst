@@ -56,6 +56,7 @@ cts-11     2663d44 clock tree  +0.661    0.000    +0.100     -        -     skew
 route-10   2663d44 routing     -0.432    -0.692   +0.036     0        0     1,448,050 um2, 57%
 eco-13     2663d44 eco         +0.097    0.000    +0.054     0        0     1,449,500 um2, 57%
 record-1   2663d44 signoff     +0.097    0.000    +0.039     0        -     record renewed, decks not run
+whole-2    2663d44 signoff     +0.097    0.000    +0.039     0        0     extra DRC pass, equiv failed
 release-7  2663d44 signoff     +0.097    0.000    +0.039     0        0     record failed, all else passed
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 

@@ -25,7 +25,8 @@ The project's own checks (floorplan, chains, clock tree, spare clusters, scan sh
 reset check on the RTL and the final netlist, supply electromigration) passed on its
 database, and the hand-off reports were built. The record was renewed from record-1, a
 run on a database equal to release-7's, and release-8 repeats the release run at commit
-b8ea112. The kit's extra DRC rules run in whole-2, a whole sign-off run on eco-13's database.
+b8ea112. The kit's extra DRC rules passed in whole-2, a whole sign-off run on eco-13's database,
+whose DEF equals release-7's byte for byte and whose GDS KLayout finds identical.
 
 Release 1.1, the signed-off release until then, is built by commit 67e4784 (release-6,
 `runs/release11.rst`), and release 1.0
@@ -137,7 +138,7 @@ the record.
 | antennas, routing | none | none | release-7 |
 | LVS | clean | 28 of 28 | release-7 |
 | DRC | clean, main and density rules | no marker | release-7 |
-| DRC, the kit's extra rules | clean | running | whole-2 (equal database) |
+| DRC, the kit's extra rules | clean | no marker | whole-2 (equal database) |
 | bench | every run passes | 17 of 17 items | release-7 |
 | gate-level bench | passes on both netlists | 24 of 24 items | release-7 |
 | memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-7, bench `bist` |
