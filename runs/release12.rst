@@ -22,6 +22,7 @@ eco-13
 record-1   2663d44 sign-off with ``--record`` on eco-13's database
 whole-2    2663d44 whole sign-off run with the kit's extra DRC rules on eco-13's database,
                    equivalence failed on the two scan_out stage registers
+equiv-1    2663d44 the equivalence check alone on eco-13's database, passed
 release-7  2663d44 the first release run, failed on the record alone
 release-8  b8ea112 the release run, with the record of record-1
 ========== ======= ======================================================================
@@ -121,8 +122,13 @@ GDS files identical::
 The two ``scan_out`` stage registers take the last chain flip-flop in the layout and not
 in the synthesized netlist. record-1 and release-7 passed equivalence on the same
 database and netlist, while whole-2 ran beside record-1 on a loaded machine and ended
-its proof with a lower conflict limit (``&fraig -x -C 100`` against ``-C 1000``). The
-cause was not found in this release.
+its proof with a lower conflict limit (``&fraig -x -C 100`` against ``-C 1000``). A run
+of the equivalence check alone on the same database afterwards (equiv-1) passed::
+
+    PASS  equiv        6 of 6 items passed, 46 s
+
+So the failure came with the load or the shorter proof, and its cause inside the check
+was not found.
 
 Results
 -------

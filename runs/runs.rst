@@ -57,6 +57,7 @@ route-10   2663d44 routing     -0.432    -0.692   +0.036     0        0     1,44
 eco-13     2663d44 eco         +0.097    0.000    +0.054     0        0     1,449,500 um2, 57%
 record-1   2663d44 signoff     +0.097    0.000    +0.039     0        -     record renewed, decks not run
 whole-2    2663d44 signoff     +0.097    0.000    +0.039     0        0     extra DRC pass, equiv failed
+equiv-1    2663d44 signoff     -         -        -          -        -     equiv alone, 6 of 6
 release-7  2663d44 signoff     +0.097    0.000    +0.039     0        0     record failed, all else passed
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
