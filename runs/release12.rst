@@ -24,7 +24,7 @@ whole-2    2663d44 whole sign-off run with the kit's extra DRC rules on eco-13's
                    equivalence failed on the two scan_out stage registers
 equiv-1    2663d44 the equivalence check alone on eco-13's database, passed
 release-7  2663d44 the first release run, failed on the record alone
-release-8  b8ea112 the release run, with the record of record-1
+release-8  b8ea112 the release run, with the record of record-1: SIGNOFF PASS
 ========== ======= ======================================================================
 
 Spare clusters
@@ -129,6 +129,15 @@ of the equivalence check alone on the same database afterwards (equiv-1) passed:
 
 So the failure came with the load or the shorter proof, and its cause inside the check
 was not found.
+
+release-8 repeated the release run on a fresh clone of commit b8ea112, with the record
+of record-1, from an empty build folder. Its DEF equals release-7's byte for byte, its
+figures are release-7's, and ``make`` ended without an error::
+
+    PASS  drc          3 of 3 items passed, 1087 s
+    PASS  lvs          28 of 28 items passed, 1224 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
 
 Results
 -------

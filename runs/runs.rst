@@ -59,6 +59,7 @@ record-1   2663d44 signoff     +0.097    0.000    +0.039     0        -     reco
 whole-2    2663d44 signoff     +0.097    0.000    +0.039     0        0     extra DRC pass, equiv failed
 equiv-1    2663d44 signoff     -         -        -          -        -     equiv alone, 6 of 6
 release-7  2663d44 signoff     +0.097    0.000    +0.039     0        0     record failed, all else passed
+release-8  b8ea112 signoff     +0.097    0.000    +0.039     0        0     SIGNOFF PASS, release 1.2
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``

@@ -13,22 +13,22 @@ instead of six.
 
 ## Releases
 
-Release 1.2 is not yet signed off. Its first release run, release-7, was
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 2663d44 beside the
+Release 1.2 is the signed-off release. Its release run (release-8) was
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit b8ea112 beside the
 locked limits, from an empty build folder, with no stage run by hand
-(`runs/release12.rst`). Every check passed but the record, whose committed figures were
-still release 1.1's:
+(`runs/release12.rst`). It ends:
 
-    SIGNOFF FAIL ingleton_rar (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
 
-The project's own checks (floorplan, chains, clock tree, spare clusters, scan shift, the
-reset check on the RTL and the final netlist, supply electromigration) passed on its
-database, and the hand-off reports were built. The record was renewed from record-1, a
-run on a database equal to release-7's, and release-8 repeats the release run at commit
-b8ea112. The kit's extra DRC rules passed in whole-2, a whole sign-off run on eco-13's database,
-whose DEF equals release-7's byte for byte and whose GDS KLayout finds identical.
+`make` ended without an error. The project's own checks (floorplan, chains, clock tree,
+spare clusters, scan shift, the reset check on the RTL and the final netlist, supply
+electromigration) passed on its database, and the hand-off reports were built. The first
+release run, release-7 at commit 2663d44, failed only on the record, whose committed
+figures were still release 1.1's; release-8's DEF equals release-7's byte for byte. The
+kit's extra DRC rules passed in whole-2, a whole sign-off run on a database whose DEF
+equals release-7's and whose GDS KLayout finds identical.
 
-Release 1.1, the signed-off release until then, is built by commit 67e4784 (release-6,
+Release 1.1 is built by commit 67e4784 (release-6,
 `runs/release11.rst`), and release 1.0
 by commit 8cd0894 (`runs/release10.rst`).
 
@@ -46,7 +46,7 @@ ahead of the reset trees, scan stitching and the clock tree (specification, Floo
 and clocking). The sign-off configuration's common part moved to
 `signoff/ingleton_rar.common.toml`, which the ECO's configuration shares.
 
-| figure | release 1.1 (release-6) | release 1.2 (release-7) |
+| figure | release 1.1 (release-6) | release 1.2 (release-8) |
 |---|---|---|
 | routed setup before the eco, slow corner | -0.296 ns (TNS -0.296 ns) | -0.432 ns (TNS -0.692 ns) |
 | setup, every mode and corner | +0.109 ns | +0.097 ns |
@@ -114,40 +114,40 @@ reports showed a cause (`runs/release11.rst`, Design review L4 to L8):
 ## Targets and results
 
 Each figure names the run that gave it. The runs table (`runs/runs.rst`) gives each
-run's commit. release-7 is the first release run of release 1.2, which failed only on
-the record.
+run's commit, and release-8 is the release run of release 1.2. Its figures equal those of
+release-7, the first release run, line for line.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-7 (`logic_cells`) |
-| synthesized cells | at most 64,000 | 44,161, every cell counted | release-7 (`synth_cells`) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release-7, bench `workload` |
-| block span | 20,480 cycles | 16,398 cycles | release-7, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.097 ns, hold +0.039 ns, over every mode and corner | release-7 |
-| scan capture | 25 MHz, setup and hold met | setup +12.858 ns, hold +0.120 and +0.046 (slow, fast) ns | release-7 |
-| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-7 |
-| core utilization | 53% after scan replacement | 54.9%, the spares included | release-7, `make check-chains` |
-| insertion delay | under 3.5 ns | 2.871 ns | release-7, `make check-clock` |
-| clock skew | under 0.6 ns, SRAM clock pins included | 0.558 ns | release-7, `make check-clock` |
-| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.617 ns | release-7 |
+| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-8 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 44,161, every cell counted | release-8 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-8, bench `workload` |
+| block span | 20,480 cycles | 16,398 cycles | release-8, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.097 ns, hold +0.039 ns, over every mode and corner | release-8 |
+| scan capture | 25 MHz, setup and hold met | setup +12.858 ns, hold +0.120 and +0.046 (slow, fast) ns | release-8 |
+| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-8 |
+| core utilization | 53% after scan replacement | 54.9%, the spares included | release-8, `make check-chains` |
+| insertion delay | under 3.5 ns | 2.871 ns | release-8, `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.558 ns | release-8, `make check-clock` |
+| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.617 ns | release-8 |
 | delay cells | 1,000 budgeted (about 16,000 um2) | 677 (11,052 um2), the 40 spare delay cells aside | eco-13, `make hold-cells` (equal database) |
-| scan chains | two, balanced | 2,620 and 2,620 flops with the 80 spare flops, shift passes on the final netlist | release-7 |
-| peak-load power | from the workload run | 49.95 mW | release-7 |
-| IR drop | 1.6% at the peak load | 0.296% (3.553 mV) | release-7 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 25.3% at worst (VSS Metal1 rails) | release-7, `make supply-em` |
-| antennas, routing | none | none | release-7 |
-| LVS | clean | 28 of 28 | release-7 |
-| DRC | clean, main and density rules | no marker | release-7 |
+| scan chains | two, balanced | 2,620 and 2,620 flops with the 80 spare flops, shift passes on the final netlist | release-8 |
+| peak-load power | from the workload run | 49.95 mW | release-8 |
+| IR drop | 1.6% at the peak load | 0.296% (3.553 mV) | release-8 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 25.3% at worst (VSS Metal1 rails) | release-8, `make supply-em` |
+| antennas, routing | none | none | release-8 |
+| LVS | clean | 28 of 28 | release-8 |
+| DRC | clean, main and density rules | no marker | release-8 |
 | DRC, the kit's extra rules | clean | no marker | whole-2 (equal database) |
-| bench | every run passes | 17 of 17 items | release-7 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release-7 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-7, bench `bist` |
-| equivalence and RTL match | proved | pass | release-7 |
-| clock-domain crossings | every one listed | 18 of 18 items | release-7 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-7 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-7 |
-| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.69%), 239.9 um at most | release-7, `make spares` |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release-7 |
+| bench | every run passes | 17 of 17 items | release-8 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-8 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-8, bench `bist` |
+| equivalence and RTL match | proved | pass | release-8 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-8 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-8 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-8 |
+| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.69%), 239.9 um at most | release-8, `make spares` |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-8 |
 
 What stays open:
 
@@ -165,6 +165,10 @@ What stays open:
   The clock root and first trunk buffer lie 399 and 328 um from the nearest cluster and
   are reported apart from the reach.
 - ECO 1 is not routed or signed off (`runs/eco1.rst`).
+- whole-2 failed the equivalence check on the two `scan_out` stage registers, which
+  record-1, release-7, release-8 and the check run alone (equiv-1) passed on equal
+  databases. It ran beside another sign-off run and ended its proof with a lower
+  conflict limit, and the cause was not found.
 - Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
   values rest on one routed database, so every slow and fast timing figure is an
