@@ -1805,6 +1805,12 @@ def driver_alternative(views, loads, net, target, avoid, patch, key, work, depth
             return found, ("pin %s of %s (%s) on %s takes the change on %d vectors, as a function of the new next "
                            "state and the other inputs; not built or proved"
                            % (pin, name, found["type"], found["old_net"], views.stimulus.size * 64))
+        # a patch that reads the old D net would close a loop through the pin; rehome() then builds and proves
+        # its own form
+        if any(source_name == base.names[net] for cell in patch["cells"] for source_name in cell["inputs"].values()):
+            found["proof"] = None
+            return found, ("pin %s of %s (%s) on %s takes the change; the patch reads %s, so the form is built by "
+                           "the rehoming below" % (pin, name, found["type"], found["old_net"], base.names[net]))
         variant = {"cells": list(patch["cells"]), "flops": patch["flops"],
                    "reconnect": [other for other in patch["reconnect"] if other["register"] != key[4:]]}
         new_d = wire = next(other["net"] for other in patch["reconnect"] if other["register"] == key[4:])
@@ -1823,6 +1829,67 @@ def driver_alternative(views, loads, net, target, avoid, patch, key, work, depth
                            "D pins only" % (pin, name, found["type"], found["old_net"], new_d,
                                             " through one more inverter" if inverted else "", " and ".join(through)))
     return found, "pin %s of %s fits the vectors but the proof says %s" % (found["pin"], found["cell"], state)
+
+
+# an old D net in the avoid file stays when the change enters the cell that drives it alone. for a new D of the
+# form old | t, and a pin P that the register follows inverted (the pin of a nand), P moves to P & ~t with the same
+# gates: inv(aoi21(a, b, old)) becomes aoi21(a, b, inv(P)), and nand2(x, inv(old)) with x = ~t becomes
+# inv(nand2(x, P)). the old D net and the D pin keep their wiring, and the proof of the register's next state decides
+def rehome(views, patch, work):
+    notes = []
+    for risk in list(patch["mask_risks"]):
+        found = risk.get("alternative_pin")
+        if risk["kind"] != "old D net" or not found or not found.get("inverted"):
+            continue
+        entry = next(other for other in patch["reconnect"] if other["register"] == risk["register"])
+        drivers = {cell["output"]: cell for cell in patch["cells"]}
+        readers = {}
+        for cell in patch["cells"]:
+            for net in cell["inputs"].values():
+                readers[net] = readers.get(net, 0) + 1
+        stem = "eco1_%s_%s" % (re.sub(r"\W+", "_", risk["register"].split(".")[-1]).strip("_"), found["pin"].lower())
+        last = drivers.get(entry["net"])
+        inputs = {} if last is None else last["inputs"]
+        rewired = None
+        if last is not None and last["role"] == "inv" and inputs["A"] in drivers:
+            gate = drivers[inputs["A"]]
+            if gate["role"] == "aoi21" and gate["inputs"].get("B1") == entry["old_net"] \
+                    and readers.get(gate["output"]) == 1 and readers.get(entry["old_net"]) == 1:
+                rewired = {last["name"]: ({"A": found["old_net"]}, stem + "_n"),
+                           gate["name"]: (dict(gate["inputs"], B1=stem + "_n"), stem)}
+        elif last is not None and last["role"] == "nand2":
+            for pin, other_pin in (("A", "B"), ("B", "A")):
+                inverter = drivers.get(inputs[pin])
+                if inverter is not None and inverter["role"] == "inv" and inverter["inputs"]["A"] == entry["old_net"] \
+                        and readers.get(inputs[pin]) == 1 and readers.get(entry["old_net"]) == 1:
+                    rewired = {last["name"]: ({"A": inputs[other_pin], "B": found["old_net"]}, stem + "_n"),
+                               inverter["name"]: ({"A": stem + "_n"}, stem)}
+                    break
+        if rewired is None:
+            notes.append("%s: the new D net is not old | t in a form that this step knows" % risk["register"])
+            continue
+        variant = json.loads(json.dumps(patch))
+        for cell in variant["cells"]:
+            if cell["name"] in rewired:
+                cell["inputs"], cell["output"] = rewired[cell["name"]]
+        variant["reconnect"] = [other for other in variant["reconnect"] if other["register"] != risk["register"]]
+        variant["reconnect"].append({"register": risk["register"], "register_instance": found["cell"],
+                                     "pin": found["pin"], "old_net": found["old_net"], "net": stem})
+        variant["mask_risks"] = [other for other in variant["mask_risks"] if other is not risk
+                                 and other["net"] != risk["net"]]
+        views.splice(variant)
+        key = "reg:" + risk["register"]
+        state, detail = prove(views.designs["patched_base"], views.designs["patched"], [key], work)[key]
+        if state != "proved":
+            notes.append("%s: pin %s of %s, proof %s" % (risk["register"], found["pin"], found["cell"], state))
+            continue
+        notes.append("%s: the change enters pin %s of %s (%s), which leaves %s for %s; %s and the D pin keep their "
+                     "wiring; proved equal" % (risk["register"], found["pin"], found["cell"], found["type"],
+                                               found["old_net"], stem, risk["net"]))
+        variant.setdefault("rehomed", []).append({"register": risk["register"], "kept": risk["net"],
+                                                   "cell": found["cell"], "pin": found["pin"]})
+        patch = variant
+    return patch, notes
 
 
 # old D nets that the D pin leaves, and avoided nets read because no other net carries their value
@@ -1936,7 +2003,9 @@ def command_map(arguments):
                              " (%s)" % ", ".join(unlisted[:10]) if unlisted else ""))
     cost = None if scan is None else {base.index[base.resolve(name)]: len(layers) for name, layers in scan.items()
                                       if base.resolve(name) in base.index}
-    patch = search(views, new, changed, work, report, arguments.rounds, avoid, cost)
+    # an old D net may still be read, since the change can then often enter the gate that drives it (rehome)
+    kept = frozenset(base.registers[key[4:]][2]["D"] for key in changed)
+    patch = search(views, new, changed, work, report, arguments.rounds, avoid - kept, cost)
     patch = {"base": os.path.abspath(arguments.base), "patched": os.path.abspath(arguments.patched),
              "synthesis": os.path.abspath(arguments.synthesis), **patch}
     patch["avoid"] = None
@@ -1949,6 +2018,10 @@ def command_map(arguments):
                           "in_base": len(avoid), "gates": len(patch["cells"]), "gates_without": len(free["cells"]),
                           "touched_without": used}
         patch["mask_risks"] = mask_risks(views, patch, changed, avoid, scan, os.path.join(work, "alternative"))
+        patch, notes = rehome(views, patch, os.path.join(work, "rehome"))
+        report.append("")
+        report.append("old D nets kept by moving the change to a gate input: %d" % len(patch.get("rehomed", [])))
+        report += ["  " + note for note in notes]
 
     # report
     report.append("")
@@ -1978,10 +2051,10 @@ def command_map(arguments):
         report.append("  %s (%s): D %s, Q %s; reset %s (root %s) and clock %s (root %s) as %s"
                       % (flop["register"], flop["instance"], flop["d"], flop["q"], flop["reset"], flop["reset_root"],
                          flop["clock"], flop["clock_root"], flop["reference"]))
-    report.append("reconnected D pins:")
+    report.append("reconnected pins:")
     for entry in patch["reconnect"]:
-        report.append("  %s (%s): %s -> %s" % (entry["register"], entry["register_instance"], entry["old_net"],
-                                               entry["net"]))
+        report.append("  %s (%s/%s): %s -> %s" % (entry["register"], entry["register_instance"],
+                                                  entry.get("pin", "D"), entry["old_net"], entry["net"]))
     report.append("")
     if patch["avoid"] is None:
         report.append("mask risks: not assessed without --avoid")
