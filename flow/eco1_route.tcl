@@ -6,17 +6,84 @@ set output $::env(ECO_ROUTE_OUT)
 set work [file rootname $output]_route
 file mkdir $work
 
+# the patch's nets, and the neighbours that earlier rounds of this stage freed (neighbours.txt)
 proc read_touched {} {
     set touched [dict create]
-    set file [open $::env(ECO_ROUTE_NETS)]
+    foreach path [list $::env(ECO_ROUTE_NETS) $::work/neighbours.txt] {
+        if {$path eq "$::work/neighbours.txt" && ![file exists $path]} continue
+        set file [open $path]
+        foreach line [split [read $file] "\n"] {
+            set name [string trim $line]
+            if {$name ne ""} {
+                dict set touched $name 1
+            }
+        }
+        close $file
+    }
+    return $touched
+}
+
+# spares at faults
+# the spare gates whose pins on a named touched net lie within 1 um of a fault that the router or the checker
+# leaves; they are added to blocked_spares.txt beside the stage's database, which the patch stage passes over
+# when it is run again
+proc note_blocked_spares {reports block touched} {
+    set margin 1000
+    set found {}
+    foreach report $reports {
+        if {![file exists $report]} continue
+        set file [open $report]
+        set nets {}
+        foreach line [split [read $file] "\n"] {
+            set line [string trim $line]
+            if {[string match "srcs:*" $line]} {
+                set nets [lmap source [regexp -all -inline {\S+} $line] {
+                    expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
+            } elseif {[regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line - x1 y1 x2 y2]} {
+                set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+                foreach name $nets {
+                    if {![dict exists $touched $name]} continue
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} continue
+                    foreach iterm [$net getITerms] {
+                        set inst [$iterm getInst]
+                        if {![regexp {^spare_\d+_} [$inst getName]]} continue
+                        set pin [$iterm getBBox]
+                        if {[$pin xMin] - $margin <= [lindex $box 2] && [lindex $box 0] <= [$pin xMax] + $margin && \
+                                [$pin yMin] - $margin <= [lindex $box 3] && [lindex $box 1] <= [$pin yMax] + $margin} {
+                            lappend found [$inst getName]
+                        }
+                    }
+                }
+            }
+        }
+        close $file
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] > 0} {
+        set path [file join [file dirname $::output] blocked_spares.txt]
+        set file [open $path a]
+        puts $file [join $found "\n"]
+        close $file
+        puts "spares at the faults, added to $path: [join $found {, }]"
+    }
+    return $found
+}
+
+# branch nets: name, the old pin that the branch starts from, and the new pins
+proc read_branches {path} {
+    set branches [dict create]
+    if {![file exists $path]} {
+        return $branches
+    }
+    set file [open $path]
     foreach line [split [read $file] "\n"] {
-        set name [string trim $line]
-        if {$name ne ""} {
-            dict set touched $name 1
+        if {[llength $line] == 3} {
+            dict set branches [lindex $line 0] [lrange $line 1 2]
         }
     }
     close $file
-    return $touched
+    return $branches
 }
 
 # wire decoding
@@ -117,6 +184,83 @@ if {$step eq "held"} {
     read_def $work/held.def
     set block [ord::get_db_block]
     set touched [read_touched]
+    set branches [read_branches $work/branches.txt]
+
+    # branch nets
+    # a touched net wired on Via3 or above keeps its wire. here that wire becomes the special wiring of a held twin
+    # net, but for one Metal2 or Metal3 segment, the one nearest the new pins, which becomes a pin of the net
+    # itself; the net keeps only its new pins, so that the router adds a branch on Metal1 to Metal3 from that
+    # segment to them. a branch that lands on the old wire's metal adds no via beside the old ones, which a
+    # branch to an old cell pin did (a cut spacing fault at the pin). the router treats a net with special wiring
+    # of its own as routed, which is why the wire goes to a twin. faults between a net and its twin are not faults
+    # of the layout, where both are one net, and the checks of the spliced database judge that net whole.
+    set twins [dict create]
+    set taps [dict create]
+    dict for {name anchor} $branches {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        lassign $anchor anchor_pin new_pins
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $new_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] >= 0} {
+                set box [$iterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set shapes [wire_shapes $wire]
+        set tap ""
+        set best 1e30
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} continue
+            lassign $shape layer x1 y1 x2 y2
+            if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 3} continue
+            if {max($x2 - $x1, $y2 - $y1) < [dbu 2]} continue
+            set distance [expr {abs(($x1 + $x2) / 2 - $cx) + abs(($y1 + $y2) / 2 - $cy)}]
+            if {$distance < $best} {
+                set best $distance
+                set tap $shape
+            }
+        }
+        if {$tap eq ""} {
+            error "branch net $name: no Metal2 or Metal3 segment of 2 um or more to branch from"
+        }
+        set twin [odb::dbNet_create $block "${name}_eco1_held"]
+        set swire [odb::dbSWire_create $twin ROUTED]
+        foreach shape $shapes {
+            if {$shape eq $tap} continue
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                odb::dbSBox_create $swire $via $x $y COREWIRE
+            } else {
+                odb::dbSBox_create $swire {*}$shape COREWIRE
+            }
+        }
+        $twin setSpecial
+        odb::dbWire_destroy $wire
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $new_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] < 0} {
+                $iterm disconnect
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+        }
+        set bterm [odb::dbBTerm_create $net "${name}_eco1_tap"]
+        $bterm setIoType INPUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin {*}$tap
+        $bpin setPlacementStatus FIRM
+        dict set twins [$twin getName] $name
+        dict set taps [$bterm getName] $name
+        lassign $tap layer x1 y1 x2 y2
+        puts [format "branch net %s: from its %s segment (%.2f %.2f) to (%.2f %.2f), %.1f um from the new pins, to %s; \
+its other wire held as %s" $name [$layer getName] [um $x1] [um $y1] [um $x2] [um $y2] [um $best] [join $new_pins {, }] \
+            [$twin getName]]
+    }
 
     # held nets
     # every other net becomes special, each shape of its wire a special box, so that the detailed router
@@ -149,17 +293,30 @@ if {$step eq "held"} {
     route_layers
     set_routing_layers -signal Metal1-Metal3
     global_route -allow_congestion -verbose
-    detailed_route -output_drc $work/drc.rpt -droute_end_iter 64 -verbose 1
+    set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
+    detailed_route -output_drc $work/drc.rpt -droute_end_iter $iterations -verbose 1
     stage_time detailed_route $start
 
     set markers 0
+    set twin_faults 0
     set report [open $work/drc.rpt]
     foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
+        if {![string match "srcs:*" [string trim $line]]} continue
+        set nets {}
+        foreach source [regexp -all -inline {\S+} $line] {
+            if {[string match net:* $source]} {
+                set name [string range $source 4 end]
+                lappend nets [expr {[dict exists $twins $name] ? [dict get $twins $name] : $name}]
+            }
+        }
+        if {[llength $nets] == 2 && [lindex $nets 0] eq [lindex $nets 1] && [dict exists $branches [lindex $nets 0]]} {
+            incr twin_faults
+        } else {
             incr markers
         }
     }
     close $report
+    puts "router faults between a branch net and its held twin, one net in the layout: $twin_faults"
 
     # wires for the splice
     set file [open $work/routed.txt w]
@@ -169,6 +326,8 @@ if {$step eq "held"} {
         puts $file [list net $name]
         if {$wire eq "NULL"} continue
         foreach line [decode_wire $wire] {
+            # the tap pin exists only in this session
+            if {[lindex $line 0] eq "bterm" && [dict exists $taps [lindex $line 1]]} continue
             puts $file $line
         }
     }
@@ -189,6 +348,7 @@ if {$step eq "verify"} {
     set touched [read_touched]
     set via3 [[[[ord::get_db] getTech] findLayer Via3] getNumber]
     set failed 0
+    file delete {*}[glob -nocomplain $work/check_drc_*.rpt]
 
     proc report_check {name differences} {
         if {[llength $differences] == 0} {
@@ -550,6 +710,9 @@ if {$step eq "verify"} {
     }
     puts "design rule faults near the touched nets that name only other nets: $others"
     report_check "design rules of the touched nets" [lsort -unique $faults]
+    if {[llength $faults] > 0} {
+        note_blocked_spares [glob -nocomplain $work/check_drc_*.rpt] $block $touched
+    }
 
     # antennas of the touched nets
     # a diode would be a new cell, so a fault here fails the stage and is left to the edit, which can join
@@ -575,12 +738,29 @@ if {$step eq "verify"} {
 
 read_db $input
 set block [ord::get_db_block]
+file delete $work/neighbours.txt
 set touched [read_touched]
 set via3 [[[[ord::get_db] getTech] findLayer Via3] getNumber]
 
 # touched nets
-# a net with a non-default rule or special wiring is refused, and so is one with shapes on via3 or above,
-# because destroying its wire would change those layers
+# a net with a non-default rule or special wiring is refused. one with shapes on via3 or above keeps its wire,
+# since destroying it would change those layers: it is routed as a branch if it only gained pins since the start
+# database, and refused if it lost any
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_ROUTE_START)
+set start_block [[$start_db getChip] getBlock]
+
+proc pin_names {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc centre_of {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set branches [dict create]
 set refused 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -603,36 +783,148 @@ foreach name [dict keys $touched] {
             set top [[lindex $shape 0] getNumber]
         }
         if {$top > $via3} {
-            puts "touched net $name: has wiring on Via3 or above"
-            incr refused
+            set before [$start_block findNet $name]
+            if {$before eq "NULL"} {
+                puts "touched net $name: has wiring on Via3 or above and is not in the start database"
+                incr refused
+                break
+            }
+            set old_pins [pin_names $before]
+            set new_pins {}
+            foreach pin [pin_names $net] {
+                if {[lsearch -exact $old_pins $pin] < 0} {
+                    lappend new_pins $pin
+                }
+            }
+            set lost [lmap pin $old_pins {expr {[lsearch -exact [pin_names $net] $pin] < 0 ? $pin : [continue]}}]
+            if {[llength $lost] > 0 || [llength $new_pins] == 0} {
+                puts "touched net $name: has wiring on Via3 or above and lost pins ([join $lost {, }])"
+                incr refused
+                break
+            }
+
+            # the branch starts at the old cell pin nearest the new pins' centre
+            set xs 0
+            set ys 0
+            foreach iterm [$net getITerms] {
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[lsearch -exact $new_pins $pin] >= 0} {
+                    lassign [centre_of $iterm] x y
+                    set xs [expr {$xs + $x}]
+                    set ys [expr {$ys + $y}]
+                }
+            }
+            set cx [expr {$xs / [llength $new_pins]}]
+            set cy [expr {$ys / [llength $new_pins]}]
+            set anchor ""
+            set best 1e30
+            foreach iterm [$net getITerms] {
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[lsearch -exact $new_pins $pin] >= 0} continue
+                lassign [centre_of $iterm] x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set anchor $pin
+                }
+            }
+            if {$anchor eq ""} {
+                puts "touched net $name: has wiring on Via3 or above and no old cell pin to branch from"
+                incr refused
+                break
+            }
+            dict set branches $name [list $anchor $new_pins]
+            puts [format "touched net %s: wired on Via3 or above, keeps its wire and branches from %s to %s (%.1f um)" \
+                $name $anchor [join $new_pins {, }] [um $best]]
             break
         }
     }
 }
+set file [open $work/branches.txt w]
+dict for {name anchor} $branches {
+    puts $file [list $name {*}$anchor]
+}
+close $file
 if {$refused > 0} {
     puts "touched nets refused: $refused"
     exit 1
 }
 
-# the touched nets' guides are cleared with their wires, since they describe the old route
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# rounds
+# each round clears the touched nets' wires and guides, writes the DEF and routes it in a session of its own. where
+# the router is left with faults against held nets that are wired on Metal1 to Metal3 alone, those neighbours join
+# the touched nets and the next round routes them again too, since their masks change anyway; nets wired on Via3
+# or above stay held
+proc wired_above {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
     }
-    $net clearGuides
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            set top [[[lindex $shape 1] getTopLayer] getNumber]
+        } else {
+            set top [[lindex $shape 0] getNumber]
+        }
+        if {$top > $::via3} {
+            return 1
+        }
+    }
+    return 0
 }
-puts "touched nets: [dict size $touched]"
-file delete $work/routed.txt
-write_def $work/held.def
-stage_time def $start
 
-if {[catch {exec env ECO_ROUTE_STEP=held openroad -no_init -threads [ord::thread_count] -exit flow/eco1_route.tcl \
-        >@ stdout 2>@ stderr}]} {
-    puts "eco route: the routing session failed"
-    exit 1
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 4}]
+set neighbours {}
+for {set round 1} {$round <= $rounds} {incr round} {
+    foreach name [dict keys $touched] {
+        if {[dict exists $branches $name]} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    puts "round $round: touched nets [dict size $touched], of them neighbours [llength $neighbours]"
+    file delete $work/routed.txt $work/drc.rpt
+    write_def $work/held.def
+    stage_time def_$round $start
+
+    if {[catch {exec env ECO_ROUTE_STEP=held openroad -no_init -threads [ord::thread_count] -exit flow/eco1_route.tcl \
+            >@ stdout 2>@ stderr}]} {
+        puts "eco route: the routing session failed"
+        exit 1
+    }
+    stage_time held_session_$round $start
+
+    set added {}
+    set report [open $work/drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {![string match "*srcs:*" $line]} continue
+        foreach source [regexp -all -inline {\S+} $line] {
+            if {![string match net:* $source]} continue
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [dict exists $touched $name] || [$net isSpecial] || [wired_above $net]} continue
+            if {[lsearch -exact $added $name] < 0} {
+                lappend added $name
+            }
+        }
+    }
+    close $report
+    if {[llength $added] == 0} break
+    if {$round == $rounds} {
+        puts "round $round: the router's faults name held nets wired on Metal1 to Metal3: [join $added {, }]"
+        break
+    }
+    puts "round $round: neighbours freed for the next round: [join $added {, }]"
+    foreach name $added {
+        dict set touched $name 1
+        lappend neighbours $name
+    }
+    set file [open $work/neighbours.txt w]
+    puts $file [join $neighbours "\n"]
+    close $file
 }
-stage_time held_session $start
 
 # splice
 set file [open $work/routed.txt]
@@ -642,17 +934,48 @@ set tech [[ord::get_db] getTech]
 set markers [lindex $lines 0 1]
 set encoder [odb::new_dbWireEncoder]
 set net ""
+set branch_net ""
+set pending ""
+
+# a branch net's new wire is encoded on a scratch net and appended to the wire it keeps. a net is given a wire
+# only at its first path, since a net left with one pin has none, and an empty wire stops the design rule check
+proc end_net {} {
+    if {$::net eq ""} return
+    set ::pending ""
+    if {[$::net getWire] eq "NULL"} {
+        if {$::branch_net ne ""} {
+            odb::dbNet_destroy $::net
+            set ::net $::branch_net
+            set ::branch_net ""
+        }
+        return
+    }
+    $::encoder end
+    if {$::branch_net ne ""} {
+        [$::branch_net getWire] append [$::net getWire]
+        odb::dbNet_destroy $::net
+        set ::net $::branch_net
+        set ::branch_net ""
+    }
+}
+
 foreach line [lrange $lines 1 end] {
     set arguments [lrange $line 1 end]
     switch [lindex $line 0] {
         net {
-            if {$net ne ""} {
-                $encoder end
-            }
+            end_net
             set net [$block findNet [lindex $arguments 0]]
-            $encoder begin [odb::dbWire_create $net]
+            if {[dict exists $branches [lindex $arguments 0]]} {
+                set branch_net $net
+                set net [odb::dbNet_create $block eco1_branch_scratch]
+            }
+            set pending $net
         }
         path {
+            if {$pending ne ""} {
+                $encoder begin [odb::dbWire_create $pending]
+                set pending ""
+            }
             $encoder newPath [$tech findLayer [lindex $arguments 0]] [lindex $arguments 1]
         }
         point {
@@ -690,10 +1013,11 @@ foreach line [lrange $lines 1 end] {
         }
     }
 }
-if {$net ne ""} {
-    $encoder end
-}
+end_net
 puts "router markers: $markers"
+if {$markers > 0} {
+    note_blocked_spares [list $work/drc.rpt] $block $touched
+}
 write_db $output
 stage_time splice $start
 
