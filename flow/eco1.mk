@@ -64,12 +64,127 @@ eco1-patch: $(ECO1)/patched.odb
 $(ECO1)/patched.odb: $(ECO1_MAP)/patch.json $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/common.tcl flow/eco1_patch.tcl)
 	ECO_PATCH=$(ECO1_MAP)/patch.json $(OPENROAD_STAGE) flow/eco1_patch.tcl > $(ECO1)/patch.log 2>&1 || (tail -40 $(ECO1)/patch.log; exit 1)
 
-# metal-only route of the touched nets in a session of their own, every other net held, then joined back;
-# the stage refuses a touched net that is wired on Via3 or above
+# metal-only route of the touched nets in a session of their own, every other net held, then joined back; a
+# touched net wired on Via3 or above keeps its wire and gets a branch to its new pins, or is refused if it lost pins.
+# the patch is taken again without the spares at an attempt's faults, up to three attempts
 .PHONY: eco1-route
 
 eco1-route: $(ECO1)/routed.odb
 
-$(ECO1)/routed.odb: $(ECO1)/patched.odb $(call stamp,flow/common.tcl flow/eco1_route.tcl)
-	ECO_ROUTE_IN=$(ECO1)/patched.odb ECO_ROUTE_OUT=$@ ECO_ROUTE_NETS=$(ECO1)/touched_nets.txt \
-	    $(OPENROAD_STAGE) flow/eco1_route.tcl > $(ECO1)/route.log 2>&1 || (tail -40 $(ECO1)/route.log; exit 1)
+$(ECO1)/routed.odb: $(ECO1_MAP)/patch.json $(FLOW_BUILD_DIR)/6_final.odb \
+    $(call stamp,flow/common.tcl flow/eco1_patch.tcl flow/eco1_route.tcl scripts/eco1_patch_route.sh)
+	scripts/eco1_patch_route.sh $(ECO1_MAP)/patch.json $(FLOW_BUILD_DIR)/6_final.odb
+
+# the eco's final database, netlist and DEF: release 1.2's finish stage, run on the routed eco in its own folder
+.PHONY: eco1-final eco1-gds eco1-views eco1-upper eco1-upper-bad eco1-signoff eco1-checks
+
+ECO1_RESULTS = $(ECO1)/results/ihp-sg13g2/ingleton_rar/base
+ECO1_STAGE = FLOW_BUILD=$(ECO1) openroad -no_init -threads 4 -exit
+
+eco1-final: $(ECO1)/6_final.odb
+
+$(ECO1)/eco.odb: $(ECO1)/routed.odb
+	cp $< $@
+
+$(ECO1)/6_final.odb $(ECO1)/6_final.v $(ECO1_RESULTS)/6_final.def &: $(ECO1)/eco.odb $(call stamp,flow/finish.tcl)
+	mkdir -p $(ECO1)/logs $(ECO1)/reports
+	$(ECO1_STAGE) flow/finish.tcl > $(ECO1)/logs/finish.log 2>&1 || (tail -40 $(ECO1)/logs/finish.log; exit 1)
+
+# the stream of release 1.2, then pins, seal ring, front-end fill and metal fill, on the eco's DEF
+eco1-gds: $(ECO1)/6_final.gds
+
+$(ECO1)/6_final.gds: $(ECO1_RESULTS)/6_final.def $(call stamp,scripts/gds_pins.py scripts/gds_fill.py scripts/gds_metal_fill.py scripts/gds_finish.sh)
+	mkdir -p $(ECO1)/logs/ihp-sg13g2/ingleton_rar/base
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO1)) NUM_CORES=4 do-gds \
+	    > $(ECO1)/logs/stream.log 2>&1 || (tail -40 $(ECO1)/logs/stream.log; exit 1)
+	scripts/gds_finish.sh $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.def $@ > $(ECO1)/logs/gds.log 2>&1 \
+	    || (tail -40 $(ECO1)/logs/gds.log; exit 1)
+
+# the metal fill is made again on every layer of the eco's stream; Via3 and every layer above it, fill included,
+# must then equal release 1.2's shape for shape, so that only the Metal1 to Metal3, Via1 and Via2 masks change
+ECO1_UPPER = klayout -b -r scripts/gds_layers_equal.py -rd layers=Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+
+eco1-upper: $(ECO1)/6_final.gds $(FLOW_BUILD_DIR)/6_final.gds $(call stamp,scripts/gds_layers_equal.py)
+	$(ECO1_UPPER) -rd before=$(FLOW_BUILD_DIR)/6_final.gds -rd after=$(ECO1)/6_final.gds
+
+# the comparison must refuse release 1.2's stream against the eco's on Metal2, where the patch routed
+eco1-upper-bad: $(ECO1)/6_final.gds $(FLOW_BUILD_DIR)/6_final.gds
+	! klayout -b -r scripts/gds_layers_equal.py -rd layers=Metal2 -rd before=$(FLOW_BUILD_DIR)/6_final.gds \
+	    -rd after=$(ECO1)/6_final.gds > build/eco1_upper_bad.txt 2>&1
+	grep -q '^MISS Metal2' build/eco1_upper_bad.txt
+
+# hand-off views of the eco beside release 1.2's, by release 1.2's scripts
+ECO1_VIEWS = $(ECO1)/views
+ECO1_VIEW = $(ECO1_STAGE) flow/views.tcl
+
+eco1-views: $(ECO1)/6_final.gds $(ECO1)/6_final.v $(ECO1_VIEWS)/ingleton_rar.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/ingleton_rar_$(corner).lib $(ECO1_VIEWS)/ingleton_rar_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(ECO1_VIEWS)/ingleton_rar_$(mode).sdc) $(ECO1_VIEWS)/pinout.rst
+
+$(ECO1_VIEWS)/ingleton_rar.lef: $(ECO1)/6_final.odb $(call stamp,flow/views.tcl)
+	VIEW=lef $(ECO1_VIEW) > $(ECO1)/logs/view_lef.log 2>&1 || (tail -40 $(ECO1)/logs/view_lef.log; exit 1)
+
+$(ECO1_VIEWS)/ingleton_rar_%.lib: $(ECO1)/6_final.odb $(call stamp,flow/views.tcl constraints/ingleton_rar.sdc)
+	VIEW=lib VIEW_CORNER=$* $(ECO1_VIEW) > $(ECO1)/logs/view_lib_$*.log 2>&1 || (tail -40 $(ECO1)/logs/view_lib_$*.log; exit 1)
+
+$(ECO1_VIEWS)/ingleton_rar_%.spef: $(ECO1)/6_final.odb $(call stamp,flow/views.tcl)
+	VIEW=spef VIEW_CORNER=$* $(ECO1_VIEW) > $(ECO1)/logs/view_spef_$*.log 2>&1 || (tail -40 $(ECO1)/logs/view_spef_$*.log; exit 1)
+
+$(ECO1_VIEWS)/ingleton_rar_%.sdc: $(ECO1)/6_final.odb $(call stamp,flow/views.tcl constraints/ingleton_rar.sdc)
+	VIEW=sdc VIEW_MODE=$* $(ECO1_VIEW) > $(ECO1)/logs/view_sdc_$*.log 2>&1 || (tail -40 $(ECO1)/logs/view_sdc_$*.log; exit 1)
+
+$(ECO1_VIEWS)/pinout.rst: $(ECO1)/6_final.odb $(call stamp,scripts/pinout.tcl flow/common.tcl)
+	mkdir -p $(@D)
+	$(ECO1_STAGE) scripts/pinout.tcl > $(ECO1)/logs/pinout.log 2>&1 || (tail -40 $(ECO1)/logs/pinout.log; exit 1)
+
+# the eco's sign-off run, under its own configuration with the [frozen] table
+ECO1_SIGNOFF_RUN = $(ECO1)/signoff/full
+
+eco1-signoff: eco1-views
+	signoff run signoff/ingleton_rar_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+
+# release 1.2's own checks on the eco: scan shift through both chains with the spare flops now in use, the reset
+# check on the patched RTL and on the eco's netlist, the clock tree on the eco's database and supply
+# electromigration on the currents of the eco's sign-off run
+.PHONY: eco1-scan-shift eco1-xcheck eco1-xcheck-final eco1-check-clock eco1-supply-em
+
+ECO1_CHECKS = eco1-upper eco1-scan-shift eco1-xcheck eco1-xcheck-final eco1-check-clock eco1-supply-em eco1-reports
+
+eco1-checks:
+	status=0; for check in $(ECO1_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
+
+eco1-scan-shift: $(ECO1)/6_final.odb
+	SCAN_OUT=$(ECO1)/scan_shift scripts/scan_shift.sh $(ECO1)/6_final.odb
+
+eco1-xcheck: $(ECO1)/source.done
+	XCHECK_OUT=$(ECO1)/xcheck scripts/reset_xcheck.sh $(ECO1)/src/rtl/*.v
+
+eco1-xcheck-final: $(ECO1)/6_final.odb
+	XCHECK_OUT=$(ECO1)/xcheck_final scripts/reset_xcheck.sh $(ECO1)/6_final.odb
+
+eco1-check-clock: $(ECO1)/6_final.odb
+	CLOCK_DB=$(ECO1)/6_final.odb $(OPENROAD) scripts/check_clock.tcl
+
+eco1-supply-em:
+	$(SUPPLY_EM) $(ECO1_SIGNOFF_RUN)/ir $(ECO1_SIGNOFF_RUN)/layout/final.odb
+
+# the eco's hand-off reports from its own sign-off run, by release 1.2's scripts
+ECO1_SIGNOFF_REPORT = $(ECO1_SIGNOFF_RUN)/report.json
+.PHONY: eco1-reports
+
+eco1-reports: $(ECO1_VIEWS)/ingleton_rar_ir.rpt $(ECO1_VIEWS)/ingleton_rar_em.rpt $(ECO1_VIEWS)/ingleton_rar_bist.log
+
+# the run itself when the eco's views are newer than its report; make signoff always repeats it
+$(ECO1_SIGNOFF_REPORT): $(ECO1)/6_final.gds $(ECO1)/6_final.odb
+	-signoff run signoff/ingleton_rar_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+	test -e $@
+
+$(ECO1_VIEWS)/ingleton_rar_ir.rpt: $(ECO1_SIGNOFF_REPORT) $(call stamp,scripts/ir_report.py)
+	python3 scripts/ir_report.py $(ECO1_SIGNOFF_RUN) $@
+
+$(ECO1_VIEWS)/ingleton_rar_em.rpt: $(ECO1_SIGNOFF_REPORT) $(call stamp,scripts/supply_em.py)
+	$(SUPPLY_EM) --table $@.draft $(ECO1_SIGNOFF_RUN)/ir $(ECO1_SIGNOFF_RUN)/layout/final.odb
+	mv $@.draft $@
+
+$(ECO1_VIEWS)/ingleton_rar_bist.log: $(ECO1_SIGNOFF_REPORT) $(call stamp,scripts/bist_log.py)
+	python3 scripts/bist_log.py $(ECO1_SIGNOFF_RUN)/gatesim/final $@ $(ECO1_VIEWS)/ingleton_rar_bist.txt
