@@ -227,8 +227,8 @@ Findings
        ``locked`` while the flop keeps its value, and bit 5 rises with no timeout.
      - The new flops are on the core reset, like ``locked``.
      - ECO bench, ``lock_timeout``: a core reset during a lock with bit 5 pending, then
-       ``IRQ_STATUS`` reads 0 and ``irq`` stays low; the same on the ECO's netlist
-       (planned).
+       ``IRQ_STATUS`` reads 0 and ``irq`` stays low (``make eco1-bench``). The same run on
+       the ECO's netlist (``gatesim``) waits for the ECO's whole sign-off run.
    * - E3
      - medium
      - A held-mask ECO routed by the plain incremental router rips up and reroutes
@@ -238,8 +238,15 @@ Findings
      - Via3 is held with Metal4 and above. The touched nets are routed in a session of
        their own from the DEF with every other net held as special wiring, on Metal1 to
        Metal3 alone, and their wires are joined back.
-     - The ECO's ``signoff`` run with ``[frozen]`` keeping the base layers, clock tree,
-       ports, pins and outline, and holding Via3 to TopMetal2 (planned).
+     - The route stage's own checks (every other net's wire and every shape on Via3 and
+       above unchanged) passed on eco1-a, and the ECO's ``signoff`` run with ``[frozen]``
+       keeping the base layers, clock tree, ports, pins and outline and holding Via3 to
+       TopMetal2 passed ``frozen`` 15 of 15 on eco1-c to eco1-e (``runs/eco1.rst``). The branch
+       that ``u_core.request_data[5]`` needs is added on Metal1 to Metal3 from its own
+       Metal3, its Metal4 kept. The comparison of ``make eco1-upper``, run by hand on
+       eco1-a's GDS, found Via3 and every layer above it, fill included, equal to
+       release 1.2's. The ECO's whole sign-off run
+       has not been made, since its setup slack is still negative.
    * - E4
      - low
      - Release 1.2 is a new placement and clock tree. A result with 0.58 ns of skew and

@@ -42,12 +42,18 @@ $(ECO1)/1_synth.v: $(call stamp,eco/rtl.patch $(RTL_SOURCES) flow/config.mk cons
 # spare types, then checked by simulation and proof
 eco1-map: $(ECO1_MAP)/patch.json
 
-# nets wired on Via3 or above are kept out of the cuts, since a metal-only change can't route them again
-$(ECO1_MAP)/patch.json: $(ECO1)/1_synth.v $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,scripts/eco1_map.py)
+# nets wired on Via3 or above are kept out of the cuts, since a metal-only change can't route them again, and so
+# are the nets on the setup paths that release 1.2's sign-off run reports with under 1 ns of slack, whose paths
+# can't take a patch load. a list from the slack of every net's driver, at 1.5 ns, kept 6,869 nets out and took
+# the patch to 197 gates (eco1-f), so only the reported paths are kept out
+$(ECO1_MAP)/patch.json: $(ECO1)/1_synth.v $(FLOW_BUILD_DIR)/6_final.odb $(HANDOFF_REPORT) \
+    $(call stamp,scripts/eco1_map.py scripts/eco1_slow_nets.py)
 	mkdir -p $(ECO1_MAP)
 	python3 scripts/eco1_map.py upper $(FLOW_BUILD_DIR)/6_final.odb --out $(ECO1_MAP)/upper.txt
+	python3 scripts/eco1_slow_nets.py $(HANDOFF_RUN) $(FLOW_BUILD_DIR)/6_final.v $(ECO1_MAP)/slow.txt
+	cat $(ECO1_MAP)/upper.txt $(ECO1_MAP)/slow.txt > $(ECO1_MAP)/avoid.txt
 	python3 scripts/eco1_map.py map --base $(FLOW_BUILD_DIR)/6_final.odb --patched $(ECO1)/1_synth.v \
-	    --synthesis $(FLOW_BUILD_DIR)/1_synth.v --avoid $(ECO1_MAP)/upper.txt > $(ECO1_MAP)/map.log 2>&1 \
+	    --synthesis $(FLOW_BUILD_DIR)/1_synth.v --avoid $(ECO1_MAP)/avoid.txt > $(ECO1_MAP)/map.log 2>&1 \
 	    || (tail -40 $(ECO1_MAP)/map.log; exit 1)
 	python3 scripts/eco1_map.py check --patch $@ --work $(ECO1_MAP)/check > $(ECO1_MAP)/check.log 2>&1 \
 	    || (tail -40 $(ECO1_MAP)/check.log; exit 1)

@@ -78,10 +78,25 @@ Four figures end worse than release 1.1's:
 ECO 1 adds the lock timeout interrupt (`IRQ_STATUS` and `IRQ_MASK` bit 5) and `ID`
 0x52415202 in metal on release 1.2's spares. Its patches are in `eco/`, its sign-off
 configuration is `signoff/ingleton_rar_eco1.toml`, and `make eco1-bench` passes the
-patched bench (design 14 of 14, bench 17 of 17). The patch maps on 31 spare gates and
-3 spare flops, but two nets that it must touch are wired on Metal4, so the metal-only
-route and the ECO's sign-off have not been run (`runs/eco1.rst`). ECO 1 is not signed
-off.
+patched bench (design 14 of 14, bench 17 of 17). ECO 1 is not signed off: setup misses.
+
+- The patch is 21 spare gates and 3 spare flops (eco1-e). The mapper moves `irq`'s change onto
+  the input of the gate that drives its Metal4 D net, and the route adds a Metal1 to
+  Metal3 branch to `u_core.request_data[5]`, whose wire reaches Metal4, from its own
+  Metal3 (`runs/eco1.rst`).
+- In eco1-e, the best attempt, the route passed every check of the stage: every other
+  net's wire and every shape on Via3 and above unchanged, the touched nets connected, and
+  no design-rule or antenna fault. `[frozen]` passed 15 of 15 (ports, pins, pin order,
+  outline, base layers, clock tree, Via3 to TopMetal2), with 72 nets rerouted, no cell
+  moved or resized, and the three renamed spare flops counted as 3 cells removed and 3
+  added.
+- Setup misses by 1.335 ns on four endpoints in eco1-e (`read_data[1]`, `read_data[5]`,
+  `read_data[0]` and the scheduler's `active_centres[22]` at -0.001 ns), against
+  +0.097 ns in release 1.2; hold is +0.039 ns. The register file's read registers get
+  their patch from spares 100 to 300 um away, since the one cluster beside them can't
+  hold the patch. Six attempts and what each changed are in `runs/eco1.rst`.
+- Not run: the ECO's whole sign-off run, its gate-level bench, DRC and LVS of its GDS, and
+  the project's checks on its database.
 
 ## Changes in release 1.1
 
@@ -164,7 +179,7 @@ What stays open:
   four clusters added for the reach take the spares to 1.69% of the standard-cell area.
   The clock root and first trunk buffer lie 399 and 328 um from the nearest cluster and
   are reported apart from the reach.
-- ECO 1 is not routed or signed off (`runs/eco1.rst`).
+- ECO 1 is routed in metal with its masks held, but misses setup and is not signed off (`runs/eco1.rst`).
 - whole-2 failed the equivalence check on the two `scan_out` stage registers, which
   record-1, release-7, release-8 and the check run alone (equiv-1) passed on equal
   databases. It ran beside another sign-off run and ended its proof with a lower
@@ -190,7 +205,7 @@ kept its old value in six of eight `adc_clk` phases, which the `reset_core` benc
 | `tests/cases/` | generated vectors (`make model-vectors`) and the checks' bad inputs |
 | `constraints/` | SDC for the modes `func`, `scan`, `capture` and `bist` (`SIGNOFF_MODE`) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the floorplan, clock, spare cell, reset, scan shift and supply electromigration checks, the pinout table, the hand-off reports, the hold cell count, the GDS steps and the ECO 1 mapping |
+| `scripts/` | the floorplan, clock, spare cell, reset, scan shift and supply electromigration checks, the pinout table, the hand-off reports, the hold cell count, the GDS steps and their layer comparison, and the ECO 1 mapping, slow-net list and patch-and-route attempts |
 | `eco/` | ECO 1's RTL, bench and document patches, its design file and the generator of its bench case |
 | `signoff/` | sign-off configurations of release 1.2 and ECO 1, their common part, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |
@@ -206,20 +221,21 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, then synthesis, floorplan, grid and placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the design and bench checks of ECO 1's patched copy, then synthesis, floorplan, grid and placement, `signoff run --early` on the placed database and the floorplan check |
 | `make model-vectors` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make route`, `make eco` | the flow through placement, the clock tree, routing or the post-route eco into `build/flow/`; a stage is rebuilt when the content of its sources changes |
 | `make timing` | placed timing per mode at the slow corner |
 | `make check-clock` | insertion delay, skew and the trunk rule on the clock tree |
 | `make reset-xcheck` | the four-state reset check in Icarus |
-| `make` | the hand-off: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off) |
-| `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make` | the hand-off: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off), for release 1.2 in `build/flow/` and for ECO 1 in `build/eco1/` |
+| `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports, for release 1.2 and then for ECO 1; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make hold-cells` | the delay cells of the final database by endpoint class and inserting stage |
 | `make spares` | the spare clusters of the final database: contents, ties, clocks, reach, area and the list by cluster |
 | `make eco1-source`, `eco1-bench` | the ECO 1 copy with `eco/*.patch` applied, and the sign-off design and bench checks of `signoff/ingleton_rar_eco1.toml` on it |
-| `make eco1-synth`, `eco1-map`, `eco1-patch`, `eco1-route` | ECO 1's reference synthesis, the patch mapped on the spares and checked, the spares rewired on the final database, and the metal-only route of the touched nets |
+| `make eco1-synth`, `eco1-map`, `eco1-patch`, `eco1-route` | ECO 1's reference synthesis, the patch mapped on the spares and checked, the spares rewired on the final database, and the patch and metal-only route of the touched nets in up to three attempts |
+| `make eco1-final`, `eco1-gds`, `eco1-views`, `eco1-signoff`, `eco1-checks` | ECO 1's final database and netlist, its stream, its hand-off views, its sign-off run, and the project's checks on it (Via3 and above against release 1.2's GDS, scan shift, reset check, clock tree, supply electromigration and the hand-off reports) |
 | `make route-correlation`, `make layer-rc` | the nets of the 50 worst routed setup paths from placement to the wires, and the layer values fitted to the slow-corner extraction |
 | `make pinout-doc` | copies the built pinout table over `doc/pinout.rst`, which the sign-off run holds equal to it |
-| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `spares-bad`, `eco1-map-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
+| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `spares-bad`, `eco1-map-bad`, `eco1-upper-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
 
 `build/` holds every result and is not committed.
