@@ -64,7 +64,7 @@ eco1-a     -       eco1        -5.412    -97.070  -          -        0     ECO 
 eco1-b     -       eco1        -2.013    -28.910  +0.039     -        1     a short at a spare's pin
 eco1-c     -       eco1        -1.821    -26.510  +0.039     -        1     cut spacing at the branch pin
 eco1-d     2052837 eco1        -1.664    -25.930  +0.039     -        0     frozen 15 of 15, setup missed
-eco1-e     -       eco1        -1.335    -1.597   +0.039     -        0     4 endpoints miss
+eco1-e     62e6ac5 eco1        -1.335    -1.597   +0.039     -        0     4 endpoints miss
 eco1-f     -       eco1-map    -         -        -          -        -     197 gates, stopped
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
@@ -84,7 +84,7 @@ cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
-and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-e ran on working states of the scripts, each described there). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
