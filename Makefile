@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/ingleton_rar.toml
 
 .PHONY: ci bench signoff-function signoff model-vectors
 
-ci: signoff-function eco1-bench ci-flow
+ci: signoff-function ci-flow
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -12,7 +12,6 @@ signoff-function:
 # SIGNOFF_FLAGS=--release makes it the release run
 SIGNOFF_JOBS = 8
 
-# release 1.2 first, then ECO 1 on its final database
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
@@ -20,8 +19,6 @@ signoff: views
 	    handoff-reports; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 model-vectors:
@@ -43,4 +40,3 @@ $(STAMPS)/%.sha1: % FORCE
 -include flow/route.mk
 -include flow/handoff.mk
 -include flow/holds.mk
--include flow/eco1.mk

@@ -72,7 +72,7 @@
       "+test=ordering",
       "+test=centre",
       "+test=message",
-      "+test=lock",
+      "+test=lock +then=lock_timeout",
       "+test=writeback",
       "+test=bist +sram_fault_after=5"
     ]

@@ -78,13 +78,14 @@ and writes to them or to read-only fields are ignored.
 ======= ==================== ==== ============================================ ===========
 address name                 type fields                                       reset
 ======= ==================== ==== ============================================ ===========
-0x0000  ``ID``               RO   31:0 0x52415201                              0x52415201
+0x0000  ``ID``               RO   31:0 0x52415202                              0x52415202
 0x0001  ``RESET``            W    0 core (self-clearing), 1 capture (level)    0
 0x0002  ``STATUS``           RO   0 init busy, 1 locked, 2 overrun, 3 active   0
                                   bank, 4 message summing, 15:8 dwell count
 0x0003  ``IRQ_STATUS``       W1C  0 dwell done, 1 unique word, 2 message       0
-                                  complete, 3 overrun, 4 BIST done
-0x0004  ``IRQ_MASK``         RW   4:0, 1 enables the interrupt                 0
+                                  complete, 3 overrun, 4 BIST done, 5 lock
+                                  timeout
+0x0004  ``IRQ_MASK``         RW   5:0, 1 enables the interrupt                 0
 0x0005  ``CONTROL``          W    0 swap message buffers (self-clearing)       0
 0x0006  ``DWELL_BLOCKS``     RW   7:0, 0 is taken as 1                         4
 0x0007  ``FSTEP``            RW   15:0 fine frequency step                     0x0400
@@ -118,6 +119,20 @@ address name                 type fields                                       r
 0x2000  ``MESSAGE_BUFFER``   RO   readout buffer, address 0x2000 + symbol:     unknown
                                   31:16 I sum, 15:0 Q sum
 ======= ==================== ==== ============================================ ===========
+
+``ID`` reads 0x52415202 in release 1.3, which adds the lock timeout interrupt in metal to
+the base layers of release 1.2. Release 1.2 reads 0x52415201, and bit 5 of its
+``IRQ_STATUS`` and ``IRQ_MASK`` reads 0 and ignores writes.
+
+Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. An event in
+the cycle of the clearing write leaves the bit set. ``irq`` is high while a set bit is
+enabled in ``IRQ_MASK``, and in ``bist`` also once the BIST is done.
+
+The lock timeout bit is set when a lock ends at a dwell start because ``LOCK_DWELLS``
+dwells have passed with no detection and no message being summed. A lock that ends
+because its message completed sets the message complete bit alone. This includes a
+message that completes on the dwell start at which the lock would have expired. A
+core reset during a lock sets neither bit.
 
 The block span runs from the cycle in which the sample reader accepts a block to the
 cycle after the last lane has written back its last slot state word. Slot updates count

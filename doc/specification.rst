@@ -231,6 +231,15 @@ summed, the dwell in which the lock formed included. A lock that ends at a dwell
 is not replaced at that same dwell start. While a lock is held, ``LOCK`` gives its
 frequency and timing, and otherwise these fields read 0.
 
+A lock that expires sets the lock timeout interrupt, ``IRQ_STATUS`` bit 5. The scheduler
+decides the expiry at a dwell start at which the lock is held, the expiry condition above
+is met and no message completes. A completed message ends the lock in the cycle after it
+completes, at any point in a dwell, and sets the message complete interrupt alone. A
+message that completes on the expiring dwell start therefore counts as a message, and
+bit 5 stays clear. The bit is taken from the scheduler's expiry decision and not from the
+fall of ``locked``, which both causes share. A core reset during a lock ends it and sets
+neither interrupt.
+
 A set of repeats ends on a host swap command. The active and readout buffers then swap,
 and the next message starts a new set. The swap moves the active repeat count to the
 readout count and clears the active count. A swap requested while a message is being

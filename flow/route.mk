@@ -84,4 +84,4 @@ $(VIEWS)/ingleton_rar_%.sdc: $(FLOW_BUILD_DIR)/6_final.odb $(call stamp,flow/vie
 views: gds lef liberty netlist spef sdc pinout
 
 # the views and the reports of the whole sign-off run on them
-handoff: views handoff-reports eco1-views eco1-reports
+handoff: views handoff-reports

@@ -464,6 +464,7 @@ module rar_core #(
     wire [21:0]         lock_centre;
     wire [8*64-1:0]     candidates;
     wire                dwell_done_pulse;
+    wire                lock_timeout_pulse;
     wire [7:0]          dwell_count;
 
     wire block_drained = ~block_busy & ~(|lane_busy) & combiner_idle;
@@ -471,41 +472,42 @@ module rar_core #(
     rar_scheduler #(
         .LANES(LANES)
     ) u_scheduler (
-        .clk             (core_clk),
-        .reset_n         (receiver_reset_n),
-        .init_busy       (init_busy),
-        .block_start     (block_start),
-        .block_drained   (block_drained),
-        .dwell_blocks    (dwell_blocks),
-        .fstep           (fstep),
-        .tstep           (tstep),
-        .frame_symbols   (frame_symbols),
-        .bin_symbols     (bin_symbols),
-        .centre_threshold(centre_threshold),
-        .lock_threshold  (lock_threshold),
-        .lock_dwells     (lock_dwells),
-        .search_centres  (search_centres),
-        .uw_detect       (uw_detect_pulse),
-        .summing         (summing),
-        .message_complete(message_complete_pulse),
-        .metric_read     (metric_read),
-        .metric_address  (metric_address),
-        .metric_done     (metric_done),
-        .metric_data     (metric_data),
-        .bank_enable     (walk_enable),
-        .bank_write      (walk_write),
-        .bank_address    (walk_address),
-        .bank_wdata      (walk_wdata),
-        .bank_mask       (walk_mask),
-        .bank_rdata      (walk_rdata),
-        .active_bank     (active_bank),
-        .active_centres  (active_centres),
-        .lane_clear      (lane_clear),
-        .locked          (locked),
-        .lock_centre     (lock_centre),
-        .candidates      (candidates),
-        .dwell_done_pulse(dwell_done_pulse),
-        .dwell_count     (dwell_count)
+        .clk               (core_clk),
+        .reset_n           (receiver_reset_n),
+        .init_busy         (init_busy),
+        .block_start       (block_start),
+        .block_drained     (block_drained),
+        .dwell_blocks      (dwell_blocks),
+        .fstep             (fstep),
+        .tstep             (tstep),
+        .frame_symbols     (frame_symbols),
+        .bin_symbols       (bin_symbols),
+        .centre_threshold  (centre_threshold),
+        .lock_threshold    (lock_threshold),
+        .lock_dwells       (lock_dwells),
+        .search_centres    (search_centres),
+        .uw_detect         (uw_detect_pulse),
+        .summing           (summing),
+        .message_complete  (message_complete_pulse),
+        .metric_read       (metric_read),
+        .metric_address    (metric_address),
+        .metric_done       (metric_done),
+        .metric_data       (metric_data),
+        .bank_enable       (walk_enable),
+        .bank_write        (walk_write),
+        .bank_address      (walk_address),
+        .bank_wdata        (walk_wdata),
+        .bank_mask         (walk_mask),
+        .bank_rdata        (walk_rdata),
+        .active_bank       (active_bank),
+        .active_centres    (active_centres),
+        .lane_clear        (lane_clear),
+        .locked            (locked),
+        .lock_centre       (lock_centre),
+        .candidates        (candidates),
+        .dwell_done_pulse  (dwell_done_pulse),
+        .lock_timeout_pulse(lock_timeout_pulse),
+        .dwell_count       (dwell_count)
     );
 
     // soft combiner and message buffers
@@ -687,6 +689,7 @@ module rar_core #(
         .uw_detect_pulse       (uw_detect_pulse),
         .message_complete_pulse(message_complete_pulse),
         .overrun_pulse         (overrun_pulse),
+        .lock_timeout_pulse    (lock_timeout_pulse),
         .irq                   (irq),
         .metric_read           (metric_read),
         .metric_address        (metric_address),

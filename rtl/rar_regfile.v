@@ -54,6 +54,7 @@ module rar_regfile #(
     input  wire                uw_detect_pulse,
     input  wire                message_complete_pulse,
     input  wire                overrun_pulse,
+    input  wire                lock_timeout_pulse,
     output reg                 irq,
 
     output reg                 metric_read,
@@ -67,7 +68,7 @@ module rar_regfile #(
     input  wire [31:0]         message_data
 );
 
-    localparam [31:0] CHIP_ID = 32'h52415201;
+    localparam [31:0] CHIP_ID = 32'h52415202;
 
     localparam [15:0] ADDRESS_ID = 16'h0000;
     localparam [15:0] ADDRESS_RESET = 16'h0001;
@@ -98,8 +99,8 @@ module rar_regfile #(
 
     reg        request_reference;
     reg [1:0]  settle_count;
-    reg [4:0]  irq_status;
-    reg [4:0]  irq_mask;
+    reg [5:0]  irq_status;
+    reg [5:0]  irq_mask;
     reg        overrun;
     reg        bist_done_previous;
     reg [7:0]  dwell_blocks_value;
@@ -146,7 +147,7 @@ module rar_regfile #(
     // configuration registers
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            irq_mask <= 5'd0;
+            irq_mask <= 6'd0;
             dwell_blocks_value <= 8'd4;
             fstep <= 16'h0400;
             tstep <= 6'd7;
@@ -161,7 +162,7 @@ module rar_regfile #(
             fe_ctrl_core <= 7'd0;
         end else if (write) begin
             case (request_address)
-                ADDRESS_IRQ_MASK: irq_mask <= request_data[4:0];
+                ADDRESS_IRQ_MASK: irq_mask <= request_data[5:0];
                 ADDRESS_DWELL_BLOCKS: dwell_blocks_value <= request_data[7:0];
                 ADDRESS_FSTEP: fstep <= request_data[15:0];
                 ADDRESS_TSTEP: tstep <= request_data[5:0];
@@ -222,13 +223,14 @@ module rar_regfile #(
     end
 
     // interrupt status, a new event wins over a clear in the same cycle
-    wire [4:0] irq_clear = (write & (request_address == ADDRESS_IRQ_STATUS)) ? request_data[4:0] : 5'd0;
+    wire [5:0] irq_clear = (write & (request_address == ADDRESS_IRQ_STATUS)) ? request_data[5:0] : 6'd0;
     wire       bist_done_rise = bist_done & ~bist_done_previous;
-    wire [4:0] irq_events = {bist_done_rise, overrun_pulse, message_complete_pulse, uw_detect_pulse, dwell_done_pulse};
+    wire [5:0] irq_events = {lock_timeout_pulse, bist_done_rise, overrun_pulse, message_complete_pulse, uw_detect_pulse,
+                             dwell_done_pulse};
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            irq_status <= 5'd0;
+            irq_status <= 6'd0;
             bist_done_previous <= 1'b0;
             overrun <= 1'b0;
             irq <= 1'b0;
@@ -248,8 +250,8 @@ module rar_regfile #(
             ADDRESS_ID: register_value = CHIP_ID;
             ADDRESS_RESET: register_value = {30'd0, ~capture_reset_n, 1'b0};
             ADDRESS_STATUS: register_value = {16'd0, dwell_count, 3'd0, summing, active_bank, overrun, locked, init_busy};
-            ADDRESS_IRQ_STATUS: register_value = {27'd0, irq_status};
-            ADDRESS_IRQ_MASK: register_value = {27'd0, irq_mask};
+            ADDRESS_IRQ_STATUS: register_value = {26'd0, irq_status};
+            ADDRESS_IRQ_MASK: register_value = {26'd0, irq_mask};
             ADDRESS_DWELL_BLOCKS: register_value = {24'd0, dwell_blocks_value};
             ADDRESS_FSTEP: register_value = {16'd0, fstep};
             ADDRESS_TSTEP: register_value = {26'd0, tstep};

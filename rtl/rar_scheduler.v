@@ -35,6 +35,7 @@ module rar_scheduler #(
     output wire [21:0]         lock_centre,
     output wire [8*64-1:0]     candidates,
     output reg                 dwell_done_pulse,
+    output reg                 lock_timeout_pulse,
     output reg  [7:0]          dwell_count
 );
 
@@ -158,6 +159,9 @@ module rar_scheduler #(
     wire lock_kept = locked & ~lock_expired & ~message_complete;
     wire lock_taken = ~locked & lock_offer;
 
+    // a message that completes on the expiring dwell start ends the lock as a message, not as a timeout
+    wire lock_timeout = locked & lock_expired & ~message_complete;
+
     reg [LANES*34-1:0] next_centres;
     reg [LANES-1:0]    centre_changed;
     reg [LANES-1:0]    entry_qualified;
@@ -206,9 +210,11 @@ module rar_scheduler #(
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             locked <= 1'b0;
+            lock_timeout_pulse <= 1'b0;
             idle_dwells <= 8'd0;
             detect_seen <= 1'b0;
         end else begin
+            lock_timeout_pulse <= dwell_start & lock_timeout;
             if (dwell_start) begin
                 locked <= lock_kept | lock_taken;
                 idle_dwells <= (lock_taken | detect_seen | uw_detect | summing) ? 8'd0 : idle_dwells + 8'd1;
