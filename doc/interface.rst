@@ -79,29 +79,35 @@ and writes to them or to read-only fields are ignored.
 address name                 type fields                                       reset
 ======= ==================== ==== ============================================ ===========
 0x0000  ``ID``               RO   31:0 0x52415202                              0x52415202
-0x0001  ``RESET``            W    0 core (self-clearing), 1 capture (level)    0
+0x0001  ``RESET``            RW   0 core (self-clearing, reads 0), 1 capture   0
+                                  (level, reads back)
 0x0002  ``STATUS``           RO   0 init busy, 1 locked, 2 overrun, 3 active   0
-                                  bank, 4 message summing, 15:8 dwell count
+                                  bank, 4 message summing, 15:8 dwells
+                                  completed since the last reset, modulo 256
 0x0003  ``IRQ_STATUS``       W1C  0 dwell done, 1 unique word, 2 message       0
                                   complete, 3 overrun, 4 BIST done, 5 lock
                                   timeout
 0x0004  ``IRQ_MASK``         RW   5:0, 1 enables the interrupt                 0
 0x0005  ``CONTROL``          W    0 swap message buffers (self-clearing)       0
-0x0006  ``DWELL_BLOCKS``     RW   7:0, 0 is taken as 1                         4
+0x0006  ``DWELL_BLOCKS``     RW   7:0, 0 is taken as 1; a dwell ends once it   4
+                                  holds at least ``DWELL_BLOCKS`` blocks
 0x0007  ``FSTEP``            RW   15:0 fine frequency step                     0x0400
 0x0008  ``TSTEP``            RW   5:0 timing step in samples, below 60         7
 0x0009  ``FRAME_SYMBOLS``    RW   11:0, at least 8                             2048
 0x000A  ``BIN_SYMBOLS``      RW   10:0                                         64
-0x000B  ``UW``               RW   31:0 unique word, symbol k in 2k+1:2k        0
+0x000B  ``UW``               RW   31:0 unique word, symbol k in 2k+1:2k;       0
+                                  takes effect from the next correlation
+                                  result
 0x000C  ``UW_THRESHOLD``     RW   5:0                                          28
 0x000D  ``CENTRE_THRESHOLD`` RW   31:0                                          0xFFFFFFFF
 0x000E  ``LOCK_THRESHOLD``   RW   31:0                                          0xFFFFFFFF
-0x000F  ``MSG_SYMBOLS``      RW   8:0, 1 to 256                                256
+0x000F  ``MSG_SYMBOLS``      RW   8:0, 1 to 256, read at each detection        256
 0x0010  ``FE_CTRL``          RW   6:0                                          0
-0x0011  ``LOCK_DWELLS``      RW   7:0                                          8
+0x0011  ``LOCK_DWELLS``      RW   7:0, 0 is taken as 1                         8
 0x0012  ``LOCK``             RO   15:0 frequency, 21:16 timing, 31 locked      0
 0x0013  ``MESSAGE``          RO   7:0 repeats in active set, 15:8 repeats in   0
-                                  readout set, 24:16 symbols summed
+                                  readout set, each count saturating at 255;
+                                  24:16 symbols summed
 0x0014  ``BIST``             RO   9:0 fail per SRAM, 31 done                   0
 0x0015  ``BLOCK_STATS``      RO   14:0 longest block span in cycles, 25:16     0
                                   slot updates in the last processed block
@@ -120,9 +126,16 @@ address name                 type fields                                       r
                                   31:16 I sum, 15:0 Q sum
 ======= ==================== ==== ============================================ ===========
 
-``ID`` reads 0x52415202 in release 1.3, which adds the lock timeout interrupt in metal to
-the base layers of release 1.2. Release 1.2 reads 0x52415201, and bit 5 of its
+``ID`` reads 0x52415202 in release 1.3, which adds the lock timeout interrupt to release
+1.2. Release 1.2 reads 0x52415201, and bit 5 of its
 ``IRQ_STATUS`` and ``IRQ_MASK`` reads 0 and ignores writes.
+
+``FSTEP``, ``TSTEP``, ``FRAME_SYMBOLS`` and ``BIN_SYMBOLS`` take effect at the next dwell
+start, and the walk of a dwell reports its candidates with the values that the dwell
+searched (Ingleton-RAR specification, Search grid). ``DWELL_BLOCKS`` is read as each block
+is accepted and ``MSG_SYMBOLS`` at each detection. A window start at or above
+``FRAME_SYMBOLS`` is taken modulo ``FRAME_SYMBOLS``, and ``ACTIVE_CENTRE`` reads the
+reduced value.
 
 Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. An event in
 the cycle of the clearing write leaves the bit set. ``irq`` is high while a set bit is
@@ -149,7 +162,9 @@ Shared resources
 requests that meet              outcome
 =============================== ==================================================
 sample write and read on one    cannot happen outside an overrun; in an overrun the
-buffer                          block is skipped and ``overrun`` is set
+buffer                          next block is skipped and ``overrun`` is set; the
+                                block being read may take samples of the next one,
+                                so its results are not defined
 two lane results, one bank      round robin between lanes; each waits in its
 port                            two-entry queue; a grant never takes a write cycle
 walk and SPI read, finished     the SPI read goes first and the walk stalls one
@@ -158,7 +173,8 @@ bank clear and SPI read         the SPI read goes first; a row read after its cl
                                 returns 0
 message swap and readout        a read returns the buffer that is the readout buffer
                                 in the cycle it executes
-swap during a message           the swap waits until the message completes
+swap during a message           the swap waits until the message completes; further
+                                requests meanwhile merge into that one swap
 SPI access during core reset    writes are lost, reads return 0
 SPI access during BIST          registers work; ``METRIC`` and ``MESSAGE_BUFFER``
                                 return 0

@@ -26,7 +26,8 @@ clock        period         source       contents
 The three clocks are asynchronous to each other. One sample lasts 80 ``core_clk``
 cycles, so a block of 256 samples lasts 20,480 cycles. Each lane processes one sample
 of one hypothesis per cycle and needs 64 x 256 = 16,384 cycles for a block. The
-remaining 4,096 cycles hold the pipeline drain, the metric bank clear and idle time.
+remaining 4,096 cycles hold the 16 cycles before the reads start, the pipeline drain,
+the metric bank clear and idle time.
 
 Sample capture
 --------------
@@ -53,7 +54,11 @@ reader keeps two block bases that advance on every delivered block:
 
 - ``base60``, which is ``n mod 60`` at sample 0, advances by 16 modulo 60;
 - ``base_symbol``, the frame symbol at sample 0, advances by 4, plus 1 when
-  ``base60 + 16`` reaches 60, modulo ``FRAME_SYMBOLS``.
+  ``base60 + 16`` reaches 60, modulo the ``FRAME_SYMBOLS`` in use.
+
+An accepted block's ``base_symbol`` is first reduced modulo the ``FRAME_SYMBOLS`` of its
+dwell (Search grid), and the next base advances from the reduced value. A lower
+``FRAME_SYMBOLS`` therefore applies in full to the first block of the dwell that takes it.
 
 Both restart at 0 on a core reset.
 
@@ -61,7 +66,9 @@ Sample reader
 -------------
 
 For an accepted block the reader reads the completed buffer through port B 64 times in
-a row, once for each slot ``h`` = 0 to 63, at one address per cycle. Each sample is
+a row, once for each slot ``h`` = 0 to 63, at one address per cycle. The reads start 16
+cycles after the block is accepted. In these cycles the base symbol and the window
+starts of a new dwell are reduced modulo ``FRAME_SYMBOLS``, one bit a cycle. Each sample is
 broadcast to every lane with its slot, its index ``s``, its phase in the symbol grid
 ``position = (base60 + s) mod 60``, its frame symbol
 ``frame_symbol = (base_symbol + floor((base60 + s) / 60)) mod FRAME_SYMBOLS`` and the low
@@ -76,9 +83,18 @@ Slot ``h`` of lane ``L`` is one hypothesis. With the lane's active centre
 - frequency ``f = F_L + (h[5:3] - 4) * FSTEP``, a signed 16-bit phase increment per
   sample in units of 1/65,536 cycle, with wrap-around;
 - timing ``tau = (T_L + (h[2:0] - 4) * TSTEP) mod 60``, in samples;
-- frame window start ``W_L``, in symbols.
+- frame window start ``W_L``, in symbols, taken modulo ``FRAME_SYMBOLS``.
 
 Slot 36 (``h[5:3] = 4``, ``h[2:0] = 4``) lies exactly on the centre.
+
+Search grid
+~~~~~~~~~~~
+
+``FSTEP``, ``TSTEP``, ``FRAME_SYMBOLS`` and ``BIN_SYMBOLS`` form the search grid. The
+scheduler takes them when the first block of a dwell is accepted, and the reader, the
+lanes and the walk of that dwell use these values throughout, so a write takes effect
+at the next dwell start. The window start of every active centre is reduced modulo the
+new ``FRAME_SYMBOLS`` at each dwell start, and ``ACTIVE_CENTRE`` reads the reduced value.
 
 Lane processing
 ---------------
@@ -122,7 +138,9 @@ hard symbol they form 16 symbols ``d[0]`` (oldest) to ``d[15]`` (current), which
 compared with the unique word ``u[k] = UW[2k+1:2k]``. Each term ``(d[k] - u[k]) mod 4``
 adds +1 to ``re`` (0), +1 to ``im`` (1), -1 to ``re`` (2) or -1 to ``im`` (3). The
 magnitude is ``2 max(|re|, |im|) + min(|re|, |im|)``, from 0 to 32, and a perfect match
-gives 32. A correlation result is produced when the symbol count was 15 before the
+gives 32. The quadrant of the correlation ``re + j im`` is 0 when ``|re| >= |im|`` and
+``re >= 0``, 1 when ``|im| > |re|`` and ``im > 0``, 2 when ``|re| >= |im|`` and ``re < 0``,
+and 3 when ``|im| > |re|`` and ``im < 0``. A correlation result is produced when the symbol count was 15 before the
 symbol. The count then saturates at 15. After a state clear the first hard symbol is
 taken against quadrant 0.
 
@@ -143,7 +161,8 @@ bits   field                 reset
 
 The word for slot ``h+1`` is read while slot ``h`` runs, and the word for slot ``h`` is
 written back when it ends. The word for slot 0 is read at the start of each block. A
-lane whose centre changed at a dwell start reads every word of its first block as zero.
+lane whose states are cleared at a dwell start (Search scheduler) reads every word of
+its first block as zero.
 The lane clock gate closes only after the last write-back and the last result have left
 the pipeline.
 
@@ -158,8 +177,10 @@ window go to the metric combiner.
 Metric combiner
 ---------------
 
-Two 512x64 metric banks alternate by dwell, a dwell being ``DWELL_BLOCKS`` accepted
-blocks. The lanes accumulate into the active bank. Row ``{lane[2:0], slot[5:0]}``
+Two 512x64 metric banks alternate by dwell. ``DWELL_BLOCKS`` is read when a block is
+accepted, and the dwell ends with that block when it then holds at least
+``DWELL_BLOCKS`` blocks. The banks swap when the first block of the next dwell is
+accepted. The lanes accumulate into the active bank. Row ``{lane[2:0], slot[5:0]}``
 holds bin 0 in bits 31:0 and bin 1 in bits 63:32, and each result adds its magnitude to
 its bin, saturating at 2^32 - 1. The write-back takes this fixed sequence with no
 contention:
@@ -193,29 +214,44 @@ parallel, and the list shifts down below the first entry that it beats. A candid
 equal to a kept entry goes below it, so equal metrics keep the walk order. An entry
 with metric 0 is empty. Each entry holds the metric, lane, slot and bin, and the
 candidate's absolute frequency ``f``, timing ``tau`` and window
-``(W_L + bin * BIN_SYMBOLS) mod FRAME_SYMBOLS``, taken from the centres that were active
-in the walked dwell.
+``(W_L + bin * BIN_SYMBOLS) mod FRAME_SYMBOLS``, taken from the centres and the search
+grid of the walked dwell.
 
-When the walk ends the scheduler prepares the centres for the next dwell start. Lane
+When the walk ends the scheduler prepares the centres for the next dwell start. The
+walk runs during the first block of the next dwell, so its centres and lock take effect
+at the dwell start after that one. A dwell that no block follows is not walked. Both
+thresholds are compared when the walk ends, and a programmed search centre is read at
+the dwell start that uses it. Lane
 ``L`` takes entry ``L`` when its metric is at least ``CENTRE_THRESHOLD``, and
 otherwise its programmed search centre. The best entry becomes the lock when its
 metric is at least ``LOCK_THRESHOLD`` and no lock is held. While a lock is held, lane
 0 is centred on it and its centre and states are kept unchanged. A lane whose centre
-changes (frequency, timing or window) has its states cleared for its first block. An
+changes (frequency, timing or reduced window start) has its states cleared for its first
+block. A change of ``FSTEP`` or ``TSTEP`` at a dwell start clears the states of every
+lane in the same way, apart from lane 0 while a lock is kept. An
 empty entry reads 0 in both words and never qualifies for a centre or the lock,
 whatever the thresholds. The centres of the first dwell after a core reset are the
 programmed search centres. The finished bank is cleared in one
 pass of 512 writes in the idle cycles of the last block of the next dwell, just before
-it becomes active again.
+it becomes active again. The clear starts when that block, whose end of dwell was decided
+at its acceptance, has left the lanes, so a later write to ``DWELL_BLOCKS`` neither
+starts nor stops it.
 
 Lock and soft combining
 -----------------------
 
 The locked slot is slot 36 of lane 0 during a lock. A unique-word detection is a
-correlation result of that slot with magnitude at least ``UW_THRESHOLD``. After a
-detection the soft combiner takes the following ``MSG_SYMBOLS`` soft symbols of the
-slot and adds symbol ``k`` (``k`` = 0 first) into row ``k`` of the active message
-buffer, I in bits 31:16 and Q in bits 15:0, each sum saturating at -32,768 and +32,767.
+correlation result of that slot with magnitude at least ``UW_THRESHOLD``. At a
+detection the soft combiner takes the message length from ``MSG_SYMBOLS`` (0 and values
+above 256 give 256), so a write during a message applies from the next detection. It
+then takes the following soft symbols of the slot, up to the message length, and adds
+symbol ``k`` (``k`` = 0 first) into row ``k`` of the active message buffer, I in bits
+31:16 and Q in bits 15:0, each sum saturating at -32,768 and +32,767. Each symbol is
+first turned by -90 degrees as many times as the quadrant of the detection's
+correlation, where one turn maps ``(i, q)`` to ``(q, -i)``. A hypothesis a quarter of
+the symbol rate from the signal turns every differential symbol by one quadrant and
+gives the same magnitude, so this turn restores the sent symbols on whichever
+hypothesis holds the lock.
 The first message of a set writes instead of adding. When the last symbol is written
 the message is complete, the set's repeat count increments and the lock ends.
 
@@ -223,7 +259,7 @@ A detection does not depend on the frame window. While a message is summed, the
 results of the locked slot are message symbols and are not tested for detection, and
 the symbol that gave the detection is not written. ``MESSAGE`` bits 24:16 count the
 symbols written for the current message. They restart at 0 on a detection and hold
-``MSG_SYMBOLS`` once the message completes.
+the message length once the message completes.
 
 A lock is taken only at a dwell start at which no lock is held. It ends after
 ``LOCK_DWELLS`` consecutive dwells that end with no detection and no message being
@@ -243,7 +279,8 @@ neither interrupt.
 A set of repeats ends on a host swap command. The active and readout buffers then swap,
 and the next message starts a new set. The swap moves the active repeat count to the
 readout count and clears the active count. A swap requested while a message is being
-summed waits until that message completes. The readout buffer keeps the last completed
+summed waits until that message completes. Further requests meanwhile merge into that
+one swap. The readout buffer keeps the last completed
 set for SPI readout.
 
 SPI
@@ -259,7 +296,8 @@ write   0x01     56     16-bit address, 32-bit data
 read    0x02     64     16-bit address, 8 dummy bits, 32-bit data on ``spi_miso``
 ======= ======== ====== ==================================
 
-Other commands are ignored. The SPI request toggle and the held address and data are
+Other commands are ignored, and further bits before ``spi_cs_n`` rises are ignored. The
+SPI request toggle and the held address and data are
 loaded on the rising edge that completes the address (read) or the data (write). They
 are cleared by ``rst_n`` alone, so the end of a frame can never clear or repeat a
 request. While ``spi_cs_n`` is high only the bit counter and shift register are held in
@@ -275,8 +313,8 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in
 ``core_clk`` and in ``adc_clk``. It clears everything.
 
-Writing 1 to ``RESET.core`` resets the core domain alone for 16 cycles. The bit
-reads back 0, and its timer is cleared by ``rst_n`` alone. The core domain holds the
+Writing 1 to ``RESET.core`` resets the core domain alone for 16 cycles. Bit 0 reads
+back 0, and bit 1 reads back its level. The core reset's timer is cleared by ``rst_n`` alone. The core domain holds the
 reader, lanes, combiners, scheduler and the register file apart from ``RESET``. After
 the reset the request detector takes the synchronized SPI toggle as its reference, so
 the command that caused the reset is not executed again. SPI writes during the core
