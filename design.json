@@ -13,6 +13,7 @@
     "rtl/rar_mbist.v",
     "rtl/rar_mbist_collar.v",
     "rtl/rar_metric_combiner.v",
+    "rtl/rar_modulo.v",
     "rtl/rar_regfile.v",
     "rtl/rar_reset_ctrl.v",
     "rtl/rar_reset_sync.v",

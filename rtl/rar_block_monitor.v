@@ -14,6 +14,7 @@ module rar_block_monitor #(
 );
 
     reg        measuring;
+    reg        lanes_started;
     reg [14:0] span_count;
     reg [9:0]  update_count;
     reg [3:0]  writebacks;
@@ -27,22 +28,27 @@ module rar_block_monitor #(
     end
 
     // block span and slot updates
-    // the lanes raise busy one cycle after block_start, so the span ends only once busy has been seen
+    // the lanes raise busy only when the reads start, 16 cycles after block_start, so the span ends
+    // only once busy has been seen
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             measuring <= 1'b0;
+            lanes_started <= 1'b0;
             span_count <= 15'd0;
             update_count <= 10'd0;
             block_span <= 15'd0;
             slot_updates <= 10'd0;
         end else if (block_start) begin
             measuring <= 1'b1;
+            lanes_started <= 1'b0;
             span_count <= 15'd1;
             update_count <= 10'd0;
         end else if (measuring) begin
             span_count <= span_count + 15'd1;
             update_count <= update_count + {6'd0, writebacks};
-            if (span_count > 15'd2 && lane_busy == {LANES{1'b0}}) begin
+            if (lane_busy != {LANES{1'b0}})
+                lanes_started <= 1'b1;
+            if (lanes_started && lane_busy == {LANES{1'b0}}) begin
                 measuring <= 1'b0;
                 slot_updates <= update_count + {6'd0, writebacks};
                 if (span_count > block_span)

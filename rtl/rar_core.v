@@ -219,7 +219,9 @@ module rar_core #(
 
     // sample reader
     wire [11:0] frame_symbols;
+    wire [11:0] grid_frame;
     wire        block_start;
+    wire        read_start;
     wire        sample_valid;
     wire [7:0]  sample_i;
     wire [7:0]  sample_q;
@@ -236,12 +238,13 @@ module rar_core #(
         .reset_n            (receiver_reset_n),
         .block_flag_sync    (block_flag_sync),
         .init_busy          (init_busy),
-        .frame_symbols      (frame_symbols),
+        .frame_symbols      (grid_frame),
         .read_enable        (read_enable),
         .read_address       (read_address),
         .read_data0         (read_data0),
         .read_data1         (read_data1),
         .block_start        (block_start),
+        .read_start         (read_start),
         .sample_valid       (sample_valid),
         .sample_i           (sample_i),
         .sample_q           (sample_q),
@@ -258,6 +261,9 @@ module rar_core #(
     wire [15:0]         fstep;
     wire [5:0]          tstep;
     wire [10:0]         bin_symbols;
+    wire [15:0]         grid_fstep;
+    wire [5:0]          grid_tstep;
+    wire [10:0]         grid_bin;
     wire [31:0]         uw;
     wire [LANES*34-1:0] active_centres;
     wire [LANES-1:0]    lane_clear;
@@ -273,6 +279,7 @@ module rar_core #(
     wire [13:0]         symbol_soft_q;
     wire                symbol_correlated;
     wire [5:0]          symbol_magnitude;
+    wire [1:0]          symbol_quadrant;
 
     genvar lane;
     generate
@@ -288,6 +295,7 @@ module rar_core #(
             wire [13:0] lane_symbol_soft_q;
             wire        lane_symbol_correlated;
             wire [5:0]  lane_symbol_magnitude;
+            wire [1:0]  lane_symbol_quadrant;
 
             rar_lane #(
                 .LANE(lane)
@@ -296,7 +304,7 @@ module rar_core #(
                 .reset_n            (receiver_reset_n),
                 .scan_en            (scan_en),
                 .init_busy          (init_busy),
-                .block_start        (block_start),
+                .block_start        (read_start),
                 .sample_valid       (sample_valid),
                 .sample_i           (sample_i),
                 .sample_q           (sample_q),
@@ -309,10 +317,10 @@ module rar_core #(
                 .centre_timing      (active_centres[lane*34+16 +: 6]),
                 .centre_window      (active_centres[lane*34+22 +: 12]),
                 .clear_states       (lane_clear[lane]),
-                .fstep              (fstep),
-                .tstep              (tstep),
-                .frame_symbols      (frame_symbols),
-                .bin_symbols        (bin_symbols),
+                .fstep              (grid_fstep),
+                .tstep              (grid_tstep),
+                .frame_symbols      (grid_frame),
+                .bin_symbols        (grid_bin),
                 .uw                 (uw),
                 .state_enable       (state_enable),
                 .state_write        (state_write),
@@ -329,6 +337,7 @@ module rar_core #(
                 .symbol_soft_q      (lane_symbol_soft_q),
                 .symbol_correlated  (lane_symbol_correlated),
                 .symbol_magnitude   (lane_symbol_magnitude),
+                .symbol_quadrant    (lane_symbol_quadrant),
                 .busy               (lane_busy[lane])
             );
 
@@ -359,6 +368,7 @@ module rar_core #(
                 assign symbol_soft_q = lane_symbol_soft_q;
                 assign symbol_correlated = lane_symbol_correlated;
                 assign symbol_magnitude = lane_symbol_magnitude;
+                assign symbol_quadrant = lane_symbol_quadrant;
             end
         end
     endgenerate
@@ -501,6 +511,10 @@ module rar_core #(
         .bank_rdata        (walk_rdata),
         .active_bank       (active_bank),
         .active_centres    (active_centres),
+        .grid_fstep        (grid_fstep),
+        .grid_tstep        (grid_tstep),
+        .grid_frame        (grid_frame),
+        .grid_bin          (grid_bin),
         .lane_clear        (lane_clear),
         .locked            (locked),
         .lock_centre       (lock_centre),
@@ -538,6 +552,7 @@ module rar_core #(
         .symbol_soft_q         (symbol_soft_q),
         .symbol_correlated     (symbol_correlated),
         .symbol_magnitude      (symbol_magnitude),
+        .symbol_quadrant       (symbol_quadrant),
         .locked                (locked),
         .uw_threshold          (uw_threshold),
         .msg_symbols           (msg_symbols),

@@ -40,6 +40,7 @@ module rar_lane #(
     output reg [13:0] symbol_soft_q,
     output reg        symbol_correlated,
     output reg  [5:0] symbol_magnitude,
+    output reg  [1:0] symbol_quadrant,
     output reg        busy
 );
 
@@ -83,6 +84,7 @@ module rar_lane #(
     wire        correlation_valid;
     wire        correlated;
     wire  [5:0] magnitude;
+    wire  [1:0] quadrant;
     wire [29:0] final_history;
     wire  [3:0] final_count;
 
@@ -231,6 +233,7 @@ module rar_lane #(
         .correlation_valid(correlation_valid),
         .correlated       (correlated),
         .magnitude        (magnitude),
+        .quadrant         (quadrant),
         .final_history    (final_history),
         .final_count      (final_count)
     );
@@ -281,6 +284,7 @@ module rar_lane #(
         symbol_soft_q <= soft_q_9;
         symbol_correlated <= correlated;
         symbol_magnitude <= magnitude;
+        symbol_quadrant <= quadrant;
         result_bin <= bin_pipe[9];
     end
 

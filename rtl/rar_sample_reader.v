@@ -9,6 +9,7 @@ module rar_sample_reader (
     input  wire [15:0] read_data0,
     input  wire [15:0] read_data1,
     output reg         block_start,
+    output wire        read_start,
     output reg         sample_valid,
     output reg  [7:0]  sample_i,
     output reg  [7:0]  sample_q,
@@ -30,15 +31,35 @@ module rar_sample_reader (
     reg [11:0] base_symbol;
     reg [5:0]  stream_base60;
     reg [11:0] stream_base_symbol;
+    reg [4:0]  start_wait;
 
     // block flag edges
     wire block_delivered = (block_flag_sync ^ flag_reference) & ~init_busy;
     wire block_accept = block_delivered & ~block_busy;
 
+    // reads start 16 cycles after the acceptance, once the base symbol is reduced
+    assign read_start = start_wait == 5'd1;
+    wire   reduce_step = start_wait > 5'd3;
+    wire   base_reduced = start_wait == 5'd3;
+    wire [11:0] reduced_base_symbol;
+
+    rar_modulo base_modulo (
+        .clk      (clk),
+        .load     (block_start),
+        .step     (reduce_step),
+        .value    ({1'b0, stream_base_symbol}),
+        .modulus  (frame_symbols),
+        .remainder(reduced_base_symbol)
+    );
+
     // next block bases
+    // a skipped block advances the base at once, an accepted one from its reduced base
     wire        base60_carry = base60 >= 6'd44;
     wire [5:0]  base60_next = base60_carry ? base60 - 6'd44 : base60 + 6'd16;
-    wire [12:0] base_symbol_sum = {1'b0, base_symbol} + {12'd0, base60_carry} + 13'd4;
+    wire        stream_carry = stream_base60 >= 6'd44;
+    wire [11:0] advance_from = base_reduced ? reduced_base_symbol : base_symbol;
+    wire        advance_carry = base_reduced ? stream_carry : base60_carry;
+    wire [12:0] base_symbol_sum = {1'b0, advance_from} + {12'd0, advance_carry} + 13'd4;
     wire [12:0] base_symbol_wrapped = base_symbol_sum - {1'b0, frame_symbols};
     wire [11:0] base_symbol_next = base_symbol_wrapped[12] ? base_symbol_sum[11:0] : base_symbol_wrapped[11:0];
 
@@ -66,11 +87,23 @@ module rar_sample_reader (
             next_block_index <= 8'd0;
             base60 <= 6'd0;
             base_symbol <= 12'd0;
-        end else if (block_delivered) begin
-            next_block_index <= next_block_index + 8'd1;
-            base60 <= base60_next;
-            base_symbol <= base_symbol_next;
+        end else begin
+            if (block_delivered) begin
+                next_block_index <= next_block_index + 8'd1;
+                base60 <= base60_next;
+            end
+            if (base_reduced | (block_delivered & block_busy))
+                base_symbol <= base_symbol_next;
         end
+    end
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            start_wait <= 5'd0;
+        else if (block_start)
+            start_wait <= 5'd16;
+        else if (start_wait != 5'd0)
+            start_wait <= start_wait - 5'd1;
     end
 
     // accept or skip
@@ -105,6 +138,8 @@ module rar_sample_reader (
             block_index <= next_block_index;
             stream_base60 <= base60;
             stream_base_symbol <= base_symbol;
+        end else if (base_reduced) begin
+            stream_base_symbol <= reduced_base_symbol;
         end
     end
 
@@ -114,7 +149,7 @@ module rar_sample_reader (
             read_enable <= 2'b00;
             read_address <= 8'd0;
             read_slot <= 6'd0;
-        end else if (block_start) begin
+        end else if (read_start) begin
             read_enable <= {read_buffer, ~read_buffer};
             read_address <= 8'd0;
             read_slot <= 6'd0;
@@ -152,11 +187,11 @@ module rar_sample_reader (
             sample_index <= 8'd0;
             sample_position <= 6'd0;
             sample_frame_symbol <= 12'd0;
-        end else if (block_accept) begin
+        end else if (read_start) begin
             sample_slot <= 6'd0;
             sample_index <= 8'd0;
-            sample_position <= base60;
-            sample_frame_symbol <= base_symbol;
+            sample_position <= stream_base60;
+            sample_frame_symbol <= stream_base_symbol;
         end else if (sample_valid) begin
             sample_index <= sample_index + 8'd1;
             if (slot_end) begin

@@ -30,6 +30,10 @@ module rar_scheduler #(
     input  wire [63:0]         bank_rdata,
     output reg                 active_bank,
     output reg  [LANES*34-1:0] active_centres,
+    output reg  [15:0]         grid_fstep,
+    output reg  [5:0]          grid_tstep,
+    output reg  [11:0]         grid_frame,
+    output reg  [10:0]         grid_bin,
     output reg  [LANES-1:0]    lane_clear,
     output reg                 locked,
     output wire [21:0]         lock_centre,
@@ -42,8 +46,17 @@ module rar_scheduler #(
     localparam [9:0] LAST_CANDIDATE = LANES * 128 - 1;
 
     reg                 dwell_running;
+    reg                 dwell_ending;
     reg  [7:0]          block_count;
     reg  [LANES*34-1:0] walked_centres;
+    reg  [LANES*12-1:0] active_bin1_windows;
+    reg  [LANES*12-1:0] walked_bin1_windows;
+    reg  [15:0]         walked_fstep;
+    reg  [5:0]          walked_tstep;
+    reg  [3:0]          setup_wait;
+    reg  [LANES-1:0]    setup_changed;
+    reg                 setup_step_changed;
+    reg                 setup_lock_kept;
     reg  [LANES-1:0]    take_entry;
     reg                 lock_offer;
     reg  [7:0]          idle_dwells;
@@ -69,6 +82,7 @@ module rar_scheduler #(
     reg                 fetched_zero;
     reg                 fetched_bin;
     reg  [33:0]         fetched_centre;
+    reg  [11:0]         fetched_bin1_window;
     reg  [15:0]         fetched_frequency_offset;
     reg  [9:0]          fetched_timing_offset;
     reg  [5:0]          fetched_slot;
@@ -79,9 +93,11 @@ module rar_scheduler #(
     reg  [8*76-1:0]     list;
 
     // dwell boundaries
+    // the end of a dwell is decided once, when its last block is accepted, and both the bank clear
+    // and the swap follow that decision
     wire [7:0] dwell_length = (dwell_blocks == 8'd0) ? 8'd1 : dwell_blocks;
-    wire       dwell_full = block_count >= dwell_length;
-    wire       new_dwell = ~dwell_running | dwell_full;
+    wire       new_dwell = ~dwell_running | dwell_ending;
+    wire [7:0] block_count_next = new_dwell ? 8'd1 : block_count + 8'd1;
     wire       dwell_start = block_start & new_dwell;
     wire       swap = dwell_start & dwell_running;
 
@@ -110,21 +126,17 @@ module rar_scheduler #(
     wire [5:0]         issued_slot = issued_row[5:0];
     wire signed [2:0]  frequency_steps = {~issued_slot[5], issued_slot[4:3]};
     wire signed [2:0]  timing_steps = {~issued_slot[2], issued_slot[1:0]};
-    wire [15:0]        frequency_offset = {{13{frequency_steps[2]}}, frequency_steps} * fstep;
-    wire signed [9:0]  timing_offset = timing_steps * $signed({1'b0, tstep});
+    wire [15:0]        frequency_offset = {{13{frequency_steps[2]}}, frequency_steps} * walked_fstep;
+    wire signed [9:0]  timing_offset = timing_steps * $signed({4'd0, walked_tstep});
 
     wire [15:0] candidate_frequency = fetched_centre[15:0] + fetched_frequency_offset;
 
-    // timing offset is at least -236, so 240 keeps the sum positive before the modulo 60 steps
-    wire [9:0]  timing_biased = {4'd0, fetched_centre[21:16]} + fetched_timing_offset + 10'd240;
-    wire [9:0]  timing_240 = (timing_biased >= 10'd240) ? timing_biased - 10'd240 : timing_biased;
-    wire [9:0]  timing_120 = (timing_240 >= 10'd120) ? timing_240 - 10'd120 : timing_240;
-    wire [5:0]  timing_60 = (timing_120 >= 10'd60) ? timing_120[5:0] - 6'd60 : timing_120[5:0];
+    // the offset lies within -252 to 189, so 360 keeps the sum positive, and 64 a + b is 4 a + b modulo 60
+    wire [9:0]  timing_sum = {4'd0, fetched_centre[21:16]} + fetched_timing_offset + 10'd360;
+    wire [6:0]  timing_fold = {1'b0, timing_sum[9:6], 2'b00} + {1'b0, timing_sum[5:0]};
+    wire [5:0]  timing_60 = (timing_fold >= 7'd60) ? timing_fold[5:0] - 6'd60 : timing_fold[5:0];
 
-    wire [12:0] window_sum = {1'b0, fetched_centre[33:22]} + {2'd0, bin_symbols};
-    wire [12:0] window_wrapped = window_sum - {1'b0, frame_symbols};
-    wire [11:0] window_bin1 = window_wrapped[12] ? window_sum[11:0] : window_wrapped[11:0];
-    wire [11:0] candidate_window = fetched_bin ? window_bin1 : fetched_centre[33:22];
+    wire [11:0] candidate_window = fetched_bin ? fetched_bin1_window : fetched_centre[33:22];
 
     // parallel insertion, a tie goes below
     reg [8*76-1:0] list_inserted;
@@ -163,7 +175,7 @@ module rar_scheduler #(
     wire lock_timeout = locked & lock_expired & ~message_complete;
 
     reg [LANES*34-1:0] next_centres;
-    reg [LANES-1:0]    centre_changed;
+    reg [LANES-1:0]    timing_frequency_changed;
     reg [LANES-1:0]    entry_qualified;
     integer            lane;
 
@@ -175,33 +187,110 @@ module rar_scheduler #(
                 next_centres[lane*34 +: 34] = search_centres[lane*34 +: 34];
             if (lane == 0 && lock_kept)
                 next_centres[lane*34 +: 34] = active_centres[lane*34 +: 34];
-            centre_changed[lane] = next_centres[lane*34 +: 34] != active_centres[lane*34 +: 34];
+            timing_frequency_changed[lane] = next_centres[lane*34 +: 22] != active_centres[lane*34 +: 22];
             entry_qualified[lane] = (list[lane*76 +: 32] != 32'd0) && (list[lane*76 +: 32] >= centre_threshold);
         end
     end
 
     assign lock_centre = locked ? active_centres[21:0] : 22'd0;
 
-    // dwell control and centres
+    // window reduction
+    // the windows of a new dwell are taken modulo its FRAME_SYMBOLS in the 13 cycles after the
+    // dwell start, before the sample reader starts the block
+    wire               setup_step = setup_wait >= 4'd2;
+    wire               setup_done = setup_wait == 4'd1;
+    wire [LANES*12-1:0] reduced_windows;
+    wire [LANES*12-1:0] reduced_bin1_windows;
+    reg  [LANES-1:0]    window_changed;
+    reg  [LANES-1:0]    setup_clear;
+
+    genvar reducer;
+    generate
+        for (reducer = 0; reducer < LANES; reducer = reducer + 1) begin : windows
+            rar_modulo bin0_modulo (
+                .clk      (clk),
+                .load     (dwell_start),
+                .step     (setup_step),
+                .value    ({1'b0, next_centres[reducer*34 + 22 +: 12]}),
+                .modulus  (grid_frame),
+                .remainder(reduced_windows[reducer*12 +: 12])
+            );
+
+            rar_modulo bin1_modulo (
+                .clk      (clk),
+                .load     (dwell_start),
+                .step     (setup_step),
+                .value    ({1'b0, next_centres[reducer*34 + 22 +: 12]} + {2'b00, bin_symbols}),
+                .modulus  (grid_frame),
+                .remainder(reduced_bin1_windows[reducer*12 +: 12])
+            );
+        end
+    endgenerate
+
+    always @* begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            window_changed[lane] = reduced_windows[lane*12 +: 12] != active_centres[lane*34 + 22 +: 12];
+            setup_clear[lane] = setup_changed[lane] | window_changed[lane] |
+                                (setup_step_changed & ~(lane == 0 && setup_lock_kept));
+        end
+    end
+
+    // dwell control, grid and centres
+    // frequency and timing take effect at the dwell start, the windows once they are reduced
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             dwell_running <= 1'b0;
+            dwell_ending <= 1'b0;
             block_count <= 8'd0;
             active_bank <= 1'b0;
             dwell_count <= 8'd0;
             walked_centres <= {LANES*34{1'b0}};
+            walked_bin1_windows <= {LANES*12{1'b0}};
+            walked_fstep <= 16'd0;
+            walked_tstep <= 6'd0;
             active_centres <= {LANES*34{1'b0}};
+            active_bin1_windows <= {LANES*12{1'b0}};
+            grid_fstep <= 16'd0;
+            grid_tstep <= 6'd0;
+            grid_frame <= 12'd0;
+            grid_bin <= 11'd0;
+            setup_wait <= 4'd0;
+            setup_changed <= {LANES{1'b0}};
+            setup_step_changed <= 1'b0;
+            setup_lock_kept <= 1'b0;
             lane_clear <= {LANES{1'b0}};
         end else if (block_start) begin
             dwell_running <= 1'b1;
-            block_count <= new_dwell ? 8'd1 : block_count + 8'd1;
-            lane_clear <= new_dwell ? centre_changed : {LANES{1'b0}};
-            if (new_dwell)
-                active_centres <= next_centres;
+            block_count <= block_count_next;
+            dwell_ending <= block_count_next >= dwell_length;
+            lane_clear <= {LANES{1'b0}};
+            if (new_dwell) begin
+                for (lane = 0; lane < LANES; lane = lane + 1)
+                    active_centres[lane*34 +: 22] <= next_centres[lane*34 +: 22];
+                grid_fstep <= fstep;
+                grid_tstep <= tstep;
+                grid_frame <= frame_symbols;
+                grid_bin <= bin_symbols;
+                setup_wait <= 4'd14;
+                setup_changed <= timing_frequency_changed;
+                setup_step_changed <= (fstep != grid_fstep) | (tstep != grid_tstep);
+                setup_lock_kept <= lock_kept;
+            end
             if (swap) begin
                 active_bank <= ~active_bank;
                 dwell_count <= dwell_count + 8'd1;
                 walked_centres <= active_centres;
+                walked_bin1_windows <= active_bin1_windows;
+                walked_fstep <= grid_fstep;
+                walked_tstep <= grid_tstep;
+            end
+        end else if (setup_wait != 4'd0) begin
+            setup_wait <= setup_wait - 4'd1;
+            if (setup_done) begin
+                for (lane = 0; lane < LANES; lane = lane + 1)
+                    active_centres[lane*34 + 22 +: 12] <= reduced_windows[lane*12 +: 12];
+                active_bin1_windows <= reduced_bin1_windows;
+                lane_clear <= setup_clear;
             end
         end
     end
@@ -275,6 +364,7 @@ module rar_scheduler #(
             fetched_zero <= 1'b0;
             fetched_bin <= 1'b0;
             fetched_centre <= 34'd0;
+            fetched_bin1_window <= 12'd0;
             fetched_frequency_offset <= 16'd0;
             fetched_timing_offset <= 10'd0;
             fetched_slot <= 6'd0;
@@ -293,6 +383,7 @@ module rar_scheduler #(
             fetched_zero <= issued_zero;
             fetched_bin <= issued_bin;
             fetched_centre <= walked_centres[issued_lane*34 +: 34];
+            fetched_bin1_window <= walked_bin1_windows[issued_lane*12 +: 12];
             fetched_frequency_offset <= frequency_offset;
             fetched_timing_offset <= timing_offset;
             fetched_slot <= issued_slot;
@@ -350,7 +441,7 @@ module rar_scheduler #(
             clear_armed <= 1'b1;
             clear_running <= 1'b0;
         end else begin
-            if (clear_armed & block_drained & dwell_running & dwell_full) begin
+            if (clear_armed & block_drained & dwell_running & dwell_ending) begin
                 clear_pending <= 1'b1;
                 clear_armed <= 1'b0;
             end

@@ -8,6 +8,7 @@ module rar_soft_combiner (
     input  wire [13:0] symbol_soft_q,
     input  wire        symbol_correlated,
     input  wire [5:0]  symbol_magnitude,
+    input  wire [1:0]  symbol_quadrant,
     input  wire        locked,
     input  wire [5:0]  uw_threshold,
     input  wire [8:0]  msg_symbols,
@@ -33,6 +34,8 @@ module rar_soft_combiner (
     reg        active_buffer;
     reg        swap_pending;
     reg  [8:0] init_row;
+    reg  [8:0] message_length;
+    reg  [1:0] message_quadrant;
 
     reg        read_stage;
     reg        capture_stage;
@@ -54,7 +57,32 @@ module rar_soft_combiner (
     wire message_symbol = locked_symbol & summing;
     wire first_message = repeats_active == 8'd0;
     wire [8:0] symbols_next = symbols_summed + 9'd1;
-    wire message_last = (symbols_next == msg_symbols) | symbols_next[8];
+    wire message_last = (symbols_next == message_length) | symbols_next[8];
+
+    // a symbol turned back by the quadrant of the detection's correlation, -90 degrees a turn
+    reg [13:0] turned_i;
+    reg [13:0] turned_q;
+
+    always @* begin
+        case (message_quadrant)
+            2'd0: begin
+                turned_i = symbol_soft_i;
+                turned_q = symbol_soft_q;
+            end
+            2'd1: begin
+                turned_i = symbol_soft_q;
+                turned_q = -symbol_soft_i;
+            end
+            2'd2: begin
+                turned_i = -symbol_soft_i;
+                turned_q = -symbol_soft_q;
+            end
+            default: begin
+                turned_i = -symbol_soft_q;
+                turned_q = symbol_soft_i;
+            end
+        endcase
+    end
 
     // the first message of a set reads nothing and writes its symbols
     wire sum_read = message_symbol & ~first_message;
@@ -79,6 +107,8 @@ module rar_soft_combiner (
         if (!reset_n) begin
             summing <= 1'b0;
             symbols_summed <= 9'd0;
+            message_length <= 9'd0;
+            message_quadrant <= 2'd0;
             uw_detect_pulse <= 1'b0;
             message_complete_pulse <= 1'b0;
             repeats_active <= 8'd0;
@@ -92,6 +122,8 @@ module rar_soft_combiner (
             if (detection & ~summing) begin
                 summing <= 1'b1;
                 symbols_summed <= 9'd0;
+                message_length <= msg_symbols;
+                message_quadrant <= symbol_quadrant;
             end else if (message_symbol) begin
                 symbols_summed <= symbols_next;
             end else if (add_stage & held_last) begin
@@ -124,8 +156,8 @@ module rar_soft_combiner (
             capture_stage <= read_stage;
             add_stage <= capture_stage;
             if (message_symbol) begin
-                held_i <= symbol_soft_i;
-                held_q <= symbol_soft_q;
+                held_i <= turned_i;
+                held_q <= turned_q;
                 held_row <= symbols_summed[7:0];
                 held_last <= message_last;
             end

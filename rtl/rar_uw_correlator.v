@@ -11,6 +11,7 @@ module rar_uw_correlator (
     output reg        correlation_valid,
     output reg        correlated,
     output reg  [5:0] magnitude,
+    output reg  [1:0] quadrant,
     output reg [29:0] final_history,
     output reg  [3:0] final_count
 );
@@ -62,6 +63,9 @@ module rar_uw_correlator (
     wire [4:0] larger = (abs_re > abs_im) ? abs_re : abs_im;
     wire [4:0] smaller = (abs_re > abs_im) ? abs_im : abs_re;
 
+    // quadrant of re + j im, ties on the real axis
+    wire [1:0] nearest_axis = (abs_re >= abs_im) ? (re[5] ? 2'd2 : 2'd0) : (im[5] ? 2'd3 : 2'd1);
+
     always @(posedge clk) begin
         history <= next_history;
         count <= next_count;
@@ -71,8 +75,10 @@ module rar_uw_correlator (
             minus_re_8 <= minus_re;
             minus_im_8 <= minus_im;
         end
-        if (valid_8)
+        if (valid_8) begin
             magnitude <= {larger, 1'b0} + {1'b0, smaller};
+            quadrant <= nearest_axis;
+        end
     end
 
     always @(posedge clk or negedge reset_n) begin
