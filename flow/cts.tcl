@@ -213,12 +213,6 @@ foreach net [concat $trunk_nets $quadrant_nets $early_nets] {
     puts [format "%-20s fanout %d" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
 }
 
-# trunk rule
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net [concat $trunk_nets $quadrant_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
 # sram columns
 set sram_boxes {}
 foreach inst [find_srams] {
@@ -338,6 +332,29 @@ foreach inst [$block getInsts] {
 foreach net $group_nets {
     puts [format "%-20s fanout %d" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
 }
+
+# trunk rule
+# the lane trees' trunks run from the first trunk net to their zone buffers: the gates buffer's net, each
+# lane gate's gated clock and the net of the lane buffer on it
+set rule_nets [concat $trunk_nets $quadrant_nets]
+set lane_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *lane_gate* [$inst getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    lappend rule_nets [[$inst findITerm CLK] getNet] $gated
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+            lappend rule_nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    incr lane_gates
+}
+set rule_nets [lsort -unique $rule_nets]
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+foreach net $rule_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "trunk rule on [llength $rule_nets] nets, $lane_gates lane gates: [join [lsort [lmap net $rule_nets {$net getName}]] {, }]"
 
 # leaves
 # every group, the bist gate and every clock mux is listed, because the builder leaves unlisted nets alone
