@@ -66,15 +66,15 @@
     "plusargs": [
       "+test=workload",
       "+test=spi +verilator+rand+reset+2",
-      "+test=reset_core",
-      "+test=reset_capture",
-      "+test=overrun",
-      "+test=fullscale",
-      "+test=ordering",
-      "+test=centre",
+      "+test=reset_core +then=dwell_write",
+      "+test=reset_capture +then=window_modulo",
+      "+test=overrun +then=quarter_offset",
+      "+test=fullscale +then=frame_lowered",
+      "+test=ordering +then=grid_write",
+      "+test=centre +then=timing_sum",
       "+test=message",
       "+test=lock +then=lock_timeout",
-      "+test=writeback",
+      "+test=writeback +then=message_length",
       "+test=bist +sram_fault_after=5"
     ]
   },

@@ -298,6 +298,13 @@ module rar_tb;
   endtask
 
   // model vectors
+  // An action word holds the block (63:48), the address (47:32) and the data (31:0). A read's value must equal
+  // the data, and address bit 15 makes the action a write of the data. Address 7FFF is a marker of the kind in
+  // data 15:0: 1 and 2 print the peak load window, 3 ends the run, and 4 starts the following actions of the
+  // block at the sample in data 31:16. Each block's actions start at sample 32 otherwise.
+  localparam logic [15:0] ACTION_MARKER = 16'h7FFF;
+  localparam int ACTION_START = 32;
+
   logic [47:0] register_words [0:1023];
   logic [63:0] action_words [0:16383];
 
@@ -357,22 +364,30 @@ module rar_tb;
 
   task automatic play_actions();
     int block;
+    int start;
     logic [15:0] address;
     logic [31:0] data;
     logic [31:0] value;
+    block = -1;
     for (int k = 0; k < $size(action_words); k++) begin
       if (action_words[k] == '1)
         break;
+      if (int'(action_words[k][63:48]) != block)
+        start = ACTION_START;
       block = int'(action_words[k][63:48]);
       address = action_words[k][47:32];
       data = action_words[k][31:0];
-      wait_sample(BLOCK_SAMPLES * block + 32);
-      if (address == 16'h7FFF) begin
+      if (address == ACTION_MARKER && data[15:0] == 16'd4) begin
+        start = int'(data[31:16]);
+        continue;
+      end
+      wait_sample(BLOCK_SAMPLES * block + start);
+      if (address == ACTION_MARKER) begin
         case (data)
           32'd1: $display("FIGURE peak_start_ns %0d", $time);
           32'd2: $display("FIGURE peak_end_ns %0d", $time);
           32'd3: return;
-          default: fail($sformatf("unknown marker %0d in block %0d", data, block));
+          default: fail($sformatf("unknown marker %08h in block %0d", data, block));
         endcase
       end else if (address[15]) begin
         spi_write({1'b0, address[14:0]}, data);
@@ -387,12 +402,13 @@ module rar_tb;
   endtask
 
   // unique-word interrupt latency
-  // The first detection of the message run ends on sample 93 of slot 36 in block 13. Sample 0 of slot 0 reaches
-  // the lanes 7 cycles after the adc_clk edge that completes the block, that sample 36 x 256 + 93 cycles later,
-  // and lane 0, the soft combiner and the interrupt register take 13 more. Lane 0 alone feeds the detection, so
-  // a lane that runs out of step with the others moves the interrupt by whole cycles and no metric shows it.
+  // The first detection of the message run ends on sample 93 of slot 36 in block 13. The reads of a block start
+  // 16 cycles after its acceptance, so sample 0 of slot 0 reaches the lanes 7 + 16 cycles after the adc_clk edge
+  // that completes the block, that sample 36 x 256 + 93 cycles later, and lane 0, the soft combiner and the
+  // interrupt register take 13 more. Lane 0 alone feeds the detection, so a lane that runs out of step with the
+  // others moves the interrupt by whole cycles and no metric shows it.
   localparam int UW_IRQ_BLOCK = 13;
-  localparam int UW_IRQ_CYCLES = 7 + 36 * BLOCK_SAMPLES + 93 + 13;
+  localparam int UW_IRQ_CYCLES = 7 + 16 + 36 * BLOCK_SAMPLES + 93 + 13;
 
   bit uw_irq_seen = 1'b0;
 
@@ -513,6 +529,8 @@ module rar_tb;
 
   task automatic test_spi();
     logic [31:0] value;
+    logic [31:0] window;
+    int pattern_block;
     start_watchdog(8.0 * BLOCK_SAMPLES * ADC_PERIOD);
     adc_source = SOURCE_RANDOM;
     start_chip(2'b00);
@@ -587,12 +605,18 @@ module rar_tb;
     check_read(REG_CANDIDATE, 32'h0, "CANDIDATE 0 metric after the first dwell");
 
     // writes with the earliest spi_cs_n rise, then read-back of every register
+    pattern_block = completed_blocks;
     write_all_registers(1);
     check_all_registers(1, "first pattern");
     write_all_registers(2);
     check_all_registers(2, "second pattern");
 
     // read-only words ignore writes
+    // The first block accepted with the first pattern's DWELL_BLOCKS starts a dwell of 90 blocks on the centres
+    // written by then, so the centres in use hold still once a block has completed after that write.
+    if (completed_blocks <= pattern_block + 1)
+      fail("no block was accepted after the first pattern, so the centres in use may still change");
+    spi_read(REG_ACTIVE_CENTRE + 16'h0001, window);
     spi_write(REG_ID, 32'hFFFFFFFF);
     spi_write(REG_LOCK, 32'hFFFFFFFF);
     spi_write(REG_BIST, 32'hFFFFFFFF);
@@ -602,7 +626,7 @@ module rar_tb;
     check_read(REG_LOCK, 32'h0, "LOCK after a write");
     check_read(REG_BIST, 32'h0, "BIST after a write");
     check_read(REG_CANDIDATE, 32'h0, "CANDIDATE after a write");
-    check_read(REG_ACTIVE_CENTRE + 16'h0001, 32'h0, "ACTIVE_CENTRE after a write");
+    check_read(REG_ACTIVE_CENTRE + 16'h0001, window, "ACTIVE_CENTRE after a write");
     check_all_registers(2, "second pattern after read-only writes");
 
     // fe_ctrl follows FE_CTRL through the adc_clk synchronizer
@@ -683,7 +707,7 @@ module rar_tb;
   // holds a symbol end of slot 0 two stages into its tag pipeline. The constant samples at frequency 0 give
   // that slot count 15 and zero history, so a result that outlived the reset would add 32 to a slot 0 row.
   localparam int PULSE_BLOCK = 11;
-  localparam int PULSE_CYCLES = 111;
+  localparam int PULSE_CYCLES = 127;
 
   task automatic chip_reset_pulse_pass();
     adc_source = SOURCE_CONSTANT;
@@ -945,7 +969,7 @@ module rar_tb;
     logic [31:0] data;
     logic [31:0] value;
     int due;
-    while (action_words[next_action] != '1 && action_words[next_action][47:32] != 16'h7FFF) begin
+    while (action_words[next_action] != '1 && action_words[next_action][47:32] != ACTION_MARKER) begin
       due = BLOCK_SAMPLES * int'(action_words[next_action][63:48]) + 32;
       if (due > BLOCK_SAMPLES * block + sample)
         break;
@@ -1182,7 +1206,7 @@ module rar_tb;
     rises = irq_rises;
     second_timeout_pass(latency, clear_latency, rises);
     reset_lock_pass();
-    if (action_words[next_action][47:32] != 16'h7FFF)
+    if (action_words[next_action][47:32] != ACTION_MARKER)
       fail("the case's actions were not all played");
     finish_run();
   endtask
@@ -1262,7 +1286,8 @@ module rar_tb;
   task automatic run_test();
     $display("test %s, core_clk period %0.3f ns", test_name, core_period);
     case (test_name)
-      "workload", "fullscale", "ordering", "centre", "message", "lock":
+      "workload", "fullscale", "ordering", "centre", "message", "lock", "window_modulo", "frame_lowered",
+      "timing_sum", "grid_write", "quarter_offset", "message_length", "dwell_write":
         run_vectors(test_name);
       "spi":
         test_spi();
