@@ -15,7 +15,7 @@ SIGNOFF_JOBS = 8
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-floorplan check-chains check-clock spares scan-shift-final reset-xcheck reset-xcheck-final supply-em \
+	for check in check-floorplan check-chains check-clock check-clock-final spares scan-shift-final reset-xcheck reset-xcheck-final supply-em \
 	    handoff-reports; do \
 	    $(MAKE) $$check || status=1; \
 	done; \

@@ -397,21 +397,26 @@ TopMetal1 and east-west on Metal5.
 The ``core_clk`` pad drives a root buffer at the core's northeast corner. A trunk of
 large buffers runs to the core centre, and a two-level H-tree feeds 16 branch buffers,
 below which the tree builder makes the leaves with at most eight sinks a buffer, the
-kit's fanout limit. The trunk and H-tree are routed with a double-width, double-spacing
-rule. The insertion delay budget from the pad is 0.3 ns for the pad, 1.1 ns for the
-trunk, 0.7 ns for the H-tree and 0.6 ns for the leaves, which leaves 0.8 ns of the
-3.5 ns limit. Skew must stay under 0.6 ns over every ``core_clk`` register and SRAM
-clock pin. The SRAM clock pins are tapped early and held about 0.5 ns ahead of the
-registers that write them, but never more than 0.55 ns ahead of the latest register,
-which shortens the read paths and eases the SRAM input hold times (0.85 ns on addresses
-and 1.0 ns on data at the slow corner). ``adc_clk`` and ``spi_sck`` have small trees
-near their pads. The registers that take the ADC pins, and the sample buffers' write
-clocks, hang on buffers of their own behind one ``sg13g2_buf_16`` at the ``adc_clk``
-test clock mux, so that they see a short clock path from the pad while the mux drives
-only that buffer and the root of the ``adc_clk`` tree. In
-scan the test clock muxes take ``core_clk`` from the last trunk net or the nearest
-H-tree quadrant net rather than from a branch buffer, so that the port registers behind
-them are clocked close to the others.
+kit's fanout limit. The lane registers are clocked behind the four lane clock gates,
+which an ``sg13g2_buf_16`` on the first trunk net feeds. Each gate drives an
+``sg13g2_buf_16`` lane buffer, and that buffer drives one zone buffer for each group of
+the lane's registers between the same SRAMs. The trunk, the H-tree and the lane trunks
+(every net from the first trunk net to the zone buffers) are routed with a double-width,
+double-spacing rule. The insertion delay budget from the pad is 0.3 ns for the pad,
+1.1 ns for the trunk, 0.7 ns for the H-tree and 0.6 ns for the leaves, which leaves
+0.8 ns of the 3.5 ns limit. Skew must stay under 0.6 ns over every ``core_clk`` register and
+SRAM clock pin, on the tree stage's database and on the final routed database with its
+slow-corner extraction. The SRAM clock pins are tapped early and held about 0.5 ns ahead
+of the registers that write them, but never more than 0.55 ns ahead of the latest
+register, which shortens the read paths and eases the SRAM input hold times (0.85 ns on
+addresses and 1.0 ns on data at the slow corner). ``adc_clk`` and ``spi_sck`` have small
+trees near their pads. The registers that take the ADC pins, and the sample buffers'
+write clocks, hang on buffers of their own behind one ``sg13g2_buf_16`` at the
+``adc_clk`` test clock mux, so that they see a short clock path from the pad while the
+mux drives only that buffer and the root of the ``adc_clk`` tree. In scan the test clock
+muxes take ``core_clk`` from the last trunk net or the nearest H-tree quadrant net
+rather than from a branch buffer, so that the port registers behind them are clocked
+close to the others.
 
 Each reset net with more than 32 reset pins is distributed by a buffer tree of its
 own, built after global placement: an ``sg13g2_buf_4`` drives each group of at most

@@ -6,7 +6,7 @@ OPENROAD = openroad -no_init -threads 4 -exit
 STAGE_LOG = build/flow/logs
 
 .PHONY: synth floorplan place timing picture excerpt stitch cts ci-flow check-floorplan check-floorplan-bad check-scan-bad \
-        check-clock check-clock-bad spares spares-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
+        check-clock check-clock-bad check-clock-lane-bad check-clock-final check-clock-final-bad spares spares-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
@@ -112,6 +112,17 @@ reset-xcheck-bad:
 check-clock: build/flow/cts.odb
 	$(OPENROAD) scripts/check_clock.tcl
 
+# the same on the final database, timed on the slow-corner extraction of the hand-off views
+CLOCK_FINAL = CLOCK_DB=build/flow/6_final.odb CLOCK_SPEF=build/flow/views/ingleton_rar_slow.spef
+
+check-clock-final: build/flow/6_final.odb build/flow/views/ingleton_rar_slow.spef
+	$(CLOCK_FINAL) $(OPENROAD) scripts/check_clock.tcl
+
+# the final check must refuse a leaf clock net under 2 pF
+check-clock-final-bad: build/flow/6_final.odb build/flow/views/ingleton_rar_slow.spef
+	! $(CLOCK_FINAL) CLOCK_CASE=tests/cases/clock_leaf_load.tcl $(OPENROAD) scripts/check_clock.tcl > build/clock_final_bad.txt 2>&1
+	grep '^MISS insertion_delay\|^MISS skew' build/clock_final_bad.txt
+
 # spare clusters: contents, ties, clocks, reach and area, with the inventory of the final database
 SPARES_DB ?= build/flow/6_final.odb
 
@@ -127,6 +138,11 @@ spares-bad: build/flow/place.odb
 # the check must refuse a trunk segment without the wide rule
 check-clock-bad: build/flow/cts.odb
 	! CLOCK_CASE=tests/cases/clock_trunk_bare.tcl $(OPENROAD) scripts/check_clock.tcl
+
+# and a lane gate's gated clock without it, a net that only the trace from the gate finds
+check-clock-lane-bad: build/flow/cts.odb
+	! CLOCK_CASE=tests/cases/clock_lane_bare.tcl $(OPENROAD) scripts/check_clock.tcl > build/clock_lane_bad.txt 2>&1
+	grep '^MISS trunk_rule .*u_lane' build/clock_lane_bad.txt
 
 # two balanced chains that hold every scan flop, on the stitched database
 check-chains: build/flow/stitch.odb
