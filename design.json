@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spi +verilator+rand+reset+2",
+      "+test=spi +verilator+rand+reset+2 +then=reset_states",
       "+test=reset_core +then=dwell_write",
       "+test=reset_capture +then=window_modulo",
       "+test=overrun +then=quarter_offset",

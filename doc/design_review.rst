@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 given only the requirements and the plan. A second reading of the plan and the
 requirements added the cases S1 to S4, and a reading of the routed design's constraints,
 run records and layout added L1 to L8. The plan of release 1.2 and ECO 1 was reviewed
-in the same way, which added E1 to E5. Each fault below is fixed in the specification,
+in the same way, which added E1 to E5. Runs at the chip's ports of release 1.2 with the
+lock timeout added F1 to F7, and a reading of the clock tree stage and its check added
+C1 and C2. Each fault below is fixed in the specification,
 and each needs the test or run in the last column. The bench runs are those of
 ``rar_tb``, selected by ``+test=NAME``. Where the column says "planned", the test is not
 yet written or has not yet passed. The state of each run is in the runs table.
@@ -52,7 +54,9 @@ Findings
      - An initialization pass zeros every state word, both banks and both message
        buffers in 512 cycles before the first block is accepted.
      - ``reset_core``, and the gate-level starts from random SRAM contents, each
-       followed by a correct first dwell.
+       followed by a correct first dwell. ``reset_states``: a core reset after four
+       dwells of traffic, then a first dwell on the reset centres with ``FSTEP`` and
+       ``TSTEP`` at 0, which must report no metric.
    * - R5
      - medium
      - Clearing the finished bank during the walk made SPI reads of it return zeros, and
@@ -217,7 +221,7 @@ Findings
      - Bit 5 is set by the scheduler's own expiry decision (a dwell start, the lock held,
        the expiry condition true and no message complete), never by the fall of
        ``locked``.
-     - ECO bench, run ``lock`` then ``lock_timeout``: a lock ended by a message in
+     - Bench, run ``lock`` then ``lock_timeout``: a lock ended by a message in
        mid-dwell and one ended across the expiring dwell start (bit 2 alone in both), and
        a lock that expires (bit 5 alone, on that dwell start). A message can't complete
        on a dwell start itself, so the second case is the nearest that the ports reach.
@@ -226,9 +230,9 @@ Findings
      - A new flop on a reset other than the scheduler's: a core reset in mid-lock drops
        ``locked`` while the flop keeps its value, and bit 5 rises with no timeout.
      - The new flops are on the core reset, like ``locked``.
-     - ECO bench, ``lock_timeout``: a core reset during a lock with bit 5 pending, then
-       ``IRQ_STATUS`` reads 0 and ``irq`` stays low (``make eco1-bench``). The same run on
-       the ECO's netlist (``gatesim``) waits for the ECO's whole sign-off run.
+     - Bench, ``lock_timeout``: a core reset during a lock with bit 5 pending, then
+       ``IRQ_STATUS`` reads 0 and ``irq`` stays low. The same run on release 1.3's final
+       netlist is part of the sign-off run's ``gatesim``.
    * - E3
      - medium
      - A held-mask ECO routed by the plain incremental router rips up and reroutes
@@ -245,8 +249,9 @@ Findings
        that ``u_core.request_data[5]`` needs is added on Metal1 to Metal3 from its own
        Metal3, its Metal4 kept. The comparison of ``make eco1-upper``, run by hand on
        eco1-a's GDS, found Via3 and every layer above it, fill included, equal to
-       release 1.2's. The ECO's whole sign-off run
-       has not been made, since its setup slack is still negative.
+       release 1.2's. The ECO's whole sign-off run was not made, since its setup slack
+       stayed negative. Release 1.3 is a new layout with the change in its RTL, and the
+       ECO's scripts run at commit 3b4df0c only.
    * - E4
      - low
      - Release 1.2 is a new placement and clock tree. A result with 0.58 ns of skew and
@@ -266,3 +271,85 @@ Findings
      - ``make check-chains`` and the scan shift on release 1.2's final netlist, with the
        spare flops counted in the chains; ``make spares``; the ECO's hold slack at the
        fast corner (planned).
+   * - F1
+     - high
+     - Window starts at or above ``FRAME_SYMBOLS`` (37, with starts 1, 38, 3997 and 4071)
+       lost results: the frame window stage added ``FRAME_SYMBOLS`` once to a negative
+       ``fs - W_L``, and the scheduler formed bin 1's window with one subtraction and
+       reported bin 0's unreduced. Lanes 1 to 3 differed from lane 0 in 126 of 384
+       metrics.
+     - Every new window start and bin-1 window is reduced modulo ``FRAME_SYMBOLS`` before
+       the block's reads, and ``ACTIVE_CENTRE`` reads the reduced start (specification,
+       Search scheduler).
+     - Bench, run ``reset_capture`` then ``window_modulo``: equal metrics in every lane
+       and every candidate read back after the second dwell.
+   * - F2
+     - high
+     - ``FRAME_SYMBOLS`` written 20 while the next block's base symbol was 29: the reader
+       started the block's frame symbols unreduced and stepped the base down by one
+       subtraction, so that block's results fell in other bins.
+     - Each accepted block's base symbol is reduced modulo ``FRAME_SYMBOLS``, and the next
+       base is formed from the reduced one (specification, Sample reader).
+     - Bench, run ``fullscale`` then ``frame_lowered``: the metrics and candidates of the
+       block with base 29, after the write.
+   * - F3
+     - medium
+     - A timing sum of 240 (centre 63, ``TSTEP`` 59, ``h[2:0]`` 7) read timing 60, since
+       the walk reduced sums up to 479 only.
+     - The timing is reduced modulo 60 for every sum the registers allow.
+     - Bench, run ``centre`` then ``timing_sum``: candidates of those slots read timing 0.
+   * - F4
+     - high
+     - ``FSTEP`` written between two blocks: the walk of the block searched with the old
+       step listed its candidates with the new one, and lanes and the lock were set on
+       hypotheses that nothing measured.
+     - ``FSTEP``, ``TSTEP``, ``FRAME_SYMBOLS`` and ``BIN_SYMBOLS`` are taken at each dwell
+       start, the walk reports the walked dwell's grid, and a new ``FSTEP`` or ``TSTEP``
+       clears the lane states (specification, Search grid).
+     - Bench, run ``ordering`` then ``grid_write``: a step change between blocks and a
+       bin and frame change during a block, with the candidate list read back after each.
+   * - F5
+     - high
+     - A lock on a hypothesis four frequency steps (89.6 degrees a symbol) below the alert
+       scored like the alert, took the lock, and every combined symbol decided one
+       quadrant off.
+     - The correlator gives the quadrant of its correlation, and the soft combiner turns
+       each message symbol back by the detection's quadrant (specification, Lock and soft
+       combining).
+     - Bench, run ``overrun`` then ``quarter_offset``: the ten combined symbols decide to
+       the sent alert after two repeats and a swap.
+   * - F6
+     - medium
+     - ``MSG_SYMBOLS`` written 6 with 12 symbols summed: the message ran on to 256
+       symbols and held the lock meanwhile, since it ended on an equal count.
+     - The message length is taken at each detection, and later writes act from the next
+       detection (specification, Lock and soft combining).
+     - Bench, run ``writeback`` then ``message_length``: the first message ends at 47
+       symbols, the next at 6, with ``MESSAGE`` and ``LOCK`` read after each.
+   * - F7
+     - high
+     - ``DWELL_BLOCKS`` written just before a block's arrival cut short the clear of the
+       finished bank, or cleared it while it was still to be read, since the clear and the
+       swap read the register at different times.
+     - The dwell end is decided once, at a block's acceptance, and both the clear and the
+       swap follow that decision (specification, Search scheduler).
+     - Bench, run ``reset_core`` then ``dwell_write``: writes of 2 and 4 beside the clear,
+       with the metric rows read during the following blocks.
+   * - C1
+     - medium
+     - Insertion delay and skew were measured only on the clock tree stage's database with
+       placement estimates, while the post-route eco and the detailed route change the tree.
+     - The clock check also runs on the final routed database, timed on its slow-corner
+       extraction, and fails above 3.5 ns or 0.6 ns.
+     - ``make check-clock-final``, and ``make check-clock-final-bad`` with 2 pF on one leaf
+       net.
+   * - C2
+     - medium
+     - The lane trees' trunks (the clock gates buffer's net, each lane gate's gated clock
+       and each lane buffer's net) ran on the default rule, and the check looked only for
+       the trunk and H-tree nets by name.
+     - The tree stage gives the double-width, double-spacing rule to every net from the
+       trunk to the lanes' zone buffers, found by query from the lane gates, and the check
+       traces them from the ``core_clk`` pad and counts them.
+     - ``make check-clock`` and ``make check-clock-final`` (21 nets), and
+       ``make check-clock-lane-bad`` with one gated clock bare.

@@ -217,25 +217,24 @@ candidate's absolute frequency ``f``, timing ``tau`` and window
 ``(W_L + bin * BIN_SYMBOLS) mod FRAME_SYMBOLS``, taken from the centres and the search
 grid of the walked dwell.
 
-When the walk ends the scheduler prepares the centres for the next dwell start. The
-walk runs during the first block of the next dwell, so its centres and lock take effect
-at the dwell start after that one. A dwell that no block follows is not walked. Both
+When the walk ends the scheduler prepares the centres for the next dwell start. The walk
+runs during the first block of the next dwell, so its centres and lock take effect at
+the dwell start after that one. A dwell that no block follows is not walked. Both
 thresholds are compared when the walk ends, and a programmed search centre is read at
-the dwell start that uses it. Lane
-``L`` takes entry ``L`` when its metric is at least ``CENTRE_THRESHOLD``, and
-otherwise its programmed search centre. The best entry becomes the lock when its
-metric is at least ``LOCK_THRESHOLD`` and no lock is held. While a lock is held, lane
-0 is centred on it and its centre and states are kept unchanged. A lane whose centre
-changes (frequency, timing or reduced window start) has its states cleared for its first
-block. A change of ``FSTEP`` or ``TSTEP`` at a dwell start clears the states of every
-lane in the same way, apart from lane 0 while a lock is kept. An
-empty entry reads 0 in both words and never qualifies for a centre or the lock,
+the dwell start that uses it. Lane ``L`` takes entry ``L`` when its metric is at least
+``CENTRE_THRESHOLD``, and otherwise its programmed search centre. The best entry becomes
+the lock when its metric is at least ``LOCK_THRESHOLD`` and no lock is held. While a
+lock is held, lane 0 is centred on it and its centre and states are kept unchanged. A
+lane whose centre changes (frequency, timing or reduced window start) has its states
+cleared for its first block. A change of ``FSTEP`` or ``TSTEP`` at a dwell start clears
+the states of every lane in the same way, apart from lane 0 while a lock is kept. The
+first dwell after a core reset judges both changes against centres, windows and steps of
+zero. An empty entry reads 0 in both words and never qualifies for a centre or the lock,
 whatever the thresholds. The centres of the first dwell after a core reset are the
-programmed search centres. The finished bank is cleared in one
-pass of 512 writes in the idle cycles of the last block of the next dwell, just before
-it becomes active again. The clear starts when that block, whose end of dwell was decided
-at its acceptance, has left the lanes, so a later write to ``DWELL_BLOCKS`` neither
-starts nor stops it.
+programmed search centres. The finished bank is cleared in one pass of 512 writes in the
+idle cycles of the last block of the next dwell, just before it becomes active again.
+The clear starts when that block, whose end of dwell was decided at its acceptance, has
+left the lanes, so a later write to ``DWELL_BLOCKS`` neither starts nor stops it.
 
 Lock and soft combining
 -----------------------
@@ -313,14 +312,15 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in
 ``core_clk`` and in ``adc_clk``. It clears everything.
 
-Writing 1 to ``RESET.core`` resets the core domain alone for 16 cycles. Bit 0 reads
-back 0, and bit 1 reads back its level. The core reset's timer is cleared by ``rst_n`` alone. The core domain holds the
-reader, lanes, combiners, scheduler and the register file apart from ``RESET``. After
-the reset the request detector takes the synchronized SPI toggle as its reference, so
-the command that caused the reset is not executed again. SPI writes during the core
-reset are lost, and reads return 0. ``FE_CTRL`` returns to 0, and ``fe_ctrl`` follows it
-within five ``adc_clk`` periods of the reset's end, because the front-end update toggle is
-cleared by ``rst_n`` alone and changes once after every reset.
+Writing 1 to ``RESET.core`` resets the core domain alone for 16 cycles. Bit 0 reads back
+0, and bit 1 reads back its level. The core reset's timer is cleared by ``rst_n`` alone.
+The core domain holds the reader, lanes, combiners, scheduler and the register file
+apart from ``RESET``. After the reset the request detector takes the synchronized SPI
+toggle as its reference, so the command that caused the reset is not executed again. SPI
+writes during the core reset are lost, and reads return 0. ``FE_CTRL`` returns to 0, and
+``fe_ctrl`` follows it within five ``adc_clk`` periods of the reset's end, because the
+front-end update toggle is cleared by ``rst_n`` alone and changes once after every
+reset.
 
 After every core reset an initialization pass writes zeros to every lane state word,
 both metric banks and both message buffers in 512 cycles. No block is accepted before

@@ -104,3 +104,56 @@ after it must report zero metrics in every lane. It passes on the RTL, and it fa
 copy of the RTL in which ``dump_pipe`` keeps its value through reset (metric 0x20 in
 every lane). It does not catch mutant 31. In the whole sign-off run on eco-5 it also
 passed on both netlists in the gatesim check.
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 changes the draw, so the mutants are numbered anew. The run fn1
+(``signoff run signoff/ingleton_rar.toml --only lock,design,bench,mutants,coverage``
+on commit 771895d) caught 26 of 30 over all modules (bar 26) and 18 of 20 in control
+logic (bar 14). Four survivors were the earlier ones under new numbers, and two were new.
+
+=== ======== ==================================================================== ==============
+no. draw     change                                                               earlier number
+=== ======== ==================================================================== ==============
+2   all      ``u_block_monitor.measuring`` stuck at 1 in the ``update_count`` logic new
+5   all      ``u_sample_reader.sample_frame_symbol`` never reset                  4
+29  all      ``!init_count[6]`` inverted in lane 3's initialization pass          108
+31  all      lane 1 ``dump_pipe`` never reset                                     31
+90  control  lane 0 ``started`` stuck at 1 as the enable of ``clear_block``       new
+98  control  ``detect_seen`` stuck at 0 in the ``idle_dwells`` update             98
+=== ======== ==================================================================== ==============
+
+Mutant 29 writes the initialization pass's zero word only to state address 0, so the
+other 63 state words keep their contents through a reset. Every bench run escaped it,
+because the first dwell after a reset clears the lane states whenever a programmed
+centre or ``FSTEP`` or ``TSTEP`` differs from zero. The ``spi`` run is now followed by
+``reset_states``: four one-block dwells of random samples fill every state word with a
+saturated count, ``RESET.core`` is written, ``FSTEP`` and ``TSTEP`` are written 0, and
+the first dwell on the zero centres must report no metric. With the inversion applied by
+hand to lane 3 the run fails with::
+
+    BENCH FAIL CANDIDATE 0 metric after the first dwell past the core reset (address 0040): expected 00000000, read 0000004f (at 2117874 ns)
+
+and the same on lane 0. fn2, the same run on the commit that adds ``reset_states``,
+caught 27 of 30 over all modules and 18 of 20 in control logic, with mutant 29 caught
+by that run, line coverage 98.9% and branch coverage 98.5%.
+
+Mutant 2 lets ``update_count`` add state writebacks while no span is measured.
+``update_count`` is read only into ``slot_updates``, and only while ``measuring`` is
+set. ``measuring`` is set only by ``block_start``, which also loads ``update_count``
+with 0, so every value that the mutant adds is overwritten before it can be read. No
+port differs, and no test can catch it.
+
+Mutant 90 loads ``clear_block`` from the scheduler's ``lane_clear`` in every cycle
+rather than one cycle after a block's read start. ``lane_clear`` changes only at a
+block's acceptance (to 0) and 14 cycles later (to the lane's clear decision), both
+before the reads start 16 cycles after the acceptance, and it then holds until the next
+acceptance. ``clear_block`` is used only as a slot's state word is read, which happens
+between the read start and the reader's last sample, and the next acceptance comes after
+that sample. In that span the mutant's ``clear_block`` equals the design's, so it is
+not observable at the ports.
+
+The reasons for 5, 31 and 98 are those given above for 4, 31 and 98. For mutants 2 and
+90 the argument above was made from the RTL, and the port traces with and without them
+were not compared.

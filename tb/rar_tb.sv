@@ -760,6 +760,50 @@ module rar_tb;
     finish_run();
   endtask
 
+  // core reset over counted lane states
+  // Four one-block dwells of random samples give every slot at least 16 symbols, so each state word holds a
+  // saturated count. After the core reset the first dwell keeps the reset centres with FSTEP and TSTEP at 0,
+  // which leaves its start nothing to clear the lanes for, so their states come from the initialization pass
+  // alone. No slot has 16 symbols in that dwell's single block, and any metric it reports comes from a state
+  // word that outlived the reset.
+  localparam int STATES_RESET_BLOCK = 5;
+
+  task automatic test_reset_states();
+    logic [31:0] value;
+    start_watchdog(10.0 * BLOCK_SAMPLES * ADC_PERIOD);
+    adc_source = SOURCE_RANDOM;
+    start_chip(2'b00);
+    spi_write(REG_DWELL_BLOCKS, 32'd1);
+
+    // walk of dwell 3, the first with correlation results
+    wait_sample(BLOCK_SAMPLES * STATES_RESET_BLOCK + 32);
+    check_read(REG_STATUS, 32'h00000400, "STATUS before the core reset over counted states");
+    spi_read(REG_CANDIDATE, value);
+    if (value == 32'h0)
+      fail("CANDIDATE 0 metric is 0 before the core reset, so the lane states may hold no saturated count");
+
+    spi_write(REG_RESET, 32'h00000001);
+    spi_write(REG_FSTEP, 32'h0);
+    spi_write(REG_TSTEP, 32'h0);
+    spi_write(REG_DWELL_BLOCKS, 32'd1);
+    check_read(REG_FSTEP, 32'h0, "FSTEP after the core reset over counted states");
+    check_read(REG_TSTEP, 32'h0, "TSTEP after the core reset over counted states");
+    check_read(REG_DWELL_BLOCKS, 32'd1, "DWELL_BLOCKS after the core reset over counted states");
+    check_read(REG_STATUS, 32'h0, "STATUS once the initialization pass over counted states has ended");
+    if (presented >= BLOCK_SAMPLES * (STATES_RESET_BLOCK + 1))
+      fail("grid writes after the core reset ran past the first complete block");
+
+    // walk of the first dwell after the reset
+    wait_sample(BLOCK_SAMPLES * (STATES_RESET_BLOCK + 2) + 32);
+    check_read(REG_STATUS, 32'h00000108, "STATUS after the first dwell past the core reset over counted states");
+    check_read(REG_CANDIDATE, 32'h0, "CANDIDATE 0 metric after the first dwell past the core reset");
+    check_read(REG_CANDIDATE + 16'h0001, 32'h0, "CANDIDATE 0 hypothesis after the first dwell past the core reset");
+    for (int k = 0; k < 2 * LANES; k++)
+      check_read(REG_ACTIVE_CENTRE + 16'(k), 32'h0, "ACTIVE_CENTRE past the core reset over counted states");
+    check_no_overrun("core reset over counted states");
+    finish_run();
+  endtask
+
   // sample capture reset in mid-block
   task automatic test_reset_capture();
     logic [31:0] value;
@@ -1295,6 +1339,8 @@ module rar_tb;
         test_reset_core();
       "reset_capture":
         test_reset_capture();
+      "reset_states":
+        test_reset_states();
       "overrun":
         test_overrun();
       "writeback":
@@ -1310,10 +1356,14 @@ module rar_tb;
     endcase
   endtask
 
+  // the spi run ends on a slowed core clock, so a second test starts again at the command line's period
+  real command_period;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("period_ns=%f", core_period));
+    command_period = core_period;
     run_test();
 
     // second test
@@ -1322,6 +1372,7 @@ module rar_tb;
     if (errors == 0 && then_name != "") begin
       disable fork;
       rst_n = 1'b0;
+      core_period = command_period;
       test_name = then_name;
       then_name = "";
       run_test();
