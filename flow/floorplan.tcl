@@ -12,13 +12,14 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # die and core, at LANES 4
 # srams, um2: 2 x 419.95 x 136.97 + 4 x 784.48 x 64.36 + 2 x 784.48 x 191.34 + 2 x 416.64 x 118.78 = 716,179
-# cells, um2: 552,625 measured after buffer removal (plan 500,000)
-# scan flops, um2: 5,160 x (16.80 - 12.96) x 3.78 = 74,898 to come, with 10 flops left plain
+# cells, um2: 594,526 measured after buffer removal (plan 500,000)
+# scan flops, um2: 81,213 to come, with 10 flops left plain
 # core width, um: 2 x 784.48 + 3 x 40 channels = 1,689
-# core height at 53%, um: (716,179 + 552,625 + 74,898) / 0.53 / 1,689 = 1,501
+# core height at 53%, um: (716,179 + 594,526 + 81,213) / 0.53 / 1,689 = 1,555
 # core offset, um: 70 seal ring + 70 bond pad + 180 pad + 20 core ring = 340
 # core height for 19 west pads, um: 19 x (80 + 1 filler) + 2 x 180 corners + 2 x 140 - 2 x 340 = 1,499
-# core, um: 1,689 x 1,504 in 398 rows; 49.9% before scan, 52.9% after
+# core height for the die limit of 5,175,300 um2, um: 5,175,300 / 2,369.12 - 2 x 340 = 1,504
+# core, um: 1,689 x 1,504 in 398 rows; 51.6% before scan, 54.8% after
 # die, um: 2,369 x 2,184, aspect 1.08
 proc master_area {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -83,6 +84,14 @@ set core_height [expr {($macro_area + $cell_area + $scan_area) / $utilization / 
 set core_height [expr {max($core_height, [row_span {IO_WEST IO_EAST}])}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# the die limit caps the core height, and the utilization rises above its starting value instead
+set height_limit [expr {floor(([setting DIE_AREA_LIMIT] / ($core_width + 2 * $core_offset) - 2 * $core_offset) \
+    / $row_height) * $row_height}]
+if {$height_limit < [row_span {IO_WEST IO_EAST}]} {
+    error "the die limit leaves the core $height_limit um high, under the pad rows' span"
+}
+set core_height [expr {min($core_height, $height_limit)}]
 set die_width [expr {$core_width + 2 * $core_offset}]
 set die_height [expr {$core_height + 2 * $core_offset}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]

@@ -6,7 +6,7 @@ OPENROAD = openroad -no_init -threads 4 -exit
 STAGE_LOG = build/flow/logs
 
 .PHONY: synth floorplan place timing picture excerpt stitch cts ci-flow check-floorplan check-floorplan-bad check-scan-bad \
-        check-clock check-clock-bad check-clock-lane-bad check-clock-final check-clock-final-bad spares spares-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
+        check-clock check-clock-bad check-clock-lane-bad check-clock-final check-clock-final-bad check-clock-spef-bad spares spares-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
@@ -122,6 +122,15 @@ check-clock-final: build/flow/6_final.odb build/flow/views/ingleton_rar_slow.spe
 check-clock-final-bad: build/flow/6_final.odb build/flow/views/ingleton_rar_slow.spef
 	! $(CLOCK_FINAL) CLOCK_CASE=tests/cases/clock_leaf_load.tcl $(OPENROAD) scripts/check_clock.tcl > build/clock_final_bad.txt 2>&1
 	grep '^MISS insertion_delay\|^MISS skew' build/clock_final_bad.txt
+
+# and an extraction that lost one core_clk leaf net
+check-clock-spef-bad: build/flow/6_final.odb build/flow/views/ingleton_rar_slow.spef
+	awk 'NR == FNR { if (lost == "" && $$2 ~ /^clknet_.*clock_tap/) lost = $$1; next } \
+	    $$1 == "*D_NET" && $$2 == lost { skip = 1 } !skip { print } $$1 == "*END" { skip = 0 }' \
+	    build/flow/views/ingleton_rar_slow.spef build/flow/views/ingleton_rar_slow.spef > build/clock_spef_bad.spef
+	! CLOCK_DB=build/flow/6_final.odb CLOCK_SPEF=build/clock_spef_bad.spef $(OPENROAD) scripts/check_clock.tcl \
+	    > build/clock_spef_bad.txt 2>&1
+	grep '^MISS parasitics .* [1-9][0-9]* on wired nets' build/clock_spef_bad.txt
 
 # spare clusters: contents, ties, clocks, reach and area, with the inventory of the final database
 SPARES_DB ?= build/flow/6_final.odb

@@ -35,7 +35,8 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 # a routed database is timed on its own slow-corner extraction, and the tree stage's on placement estimates.
-# a driver that the extraction left out would be timed on a bare pin, so every one must be annotated.
+# the extraction leaves out drivers whose nets have no wire (ports and pads joined by abutment, unused spare
+# and sram outputs), and any other driver that it left out would be timed on a bare pin
 set timed 1
 if {[info exists ::env(CLOCK_SPEF)]} {
     set spef $::env(CLOCK_SPEF)
@@ -45,14 +46,40 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     } else {
         read_spef $spef
         sta::redirect_string_begin
-        report_parasitic_annotation
+        report_parasitic_annotation -report_unannotated
         set annotation [sta::redirect_string_end]
-        if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare] && \
-                [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-            verdict parasitics [expr {$bare == 0 && $partial == 0}] \
-                "[file tail $spef], $bare unannotated and $partial partially annotated drivers"
-        } else {
+        set lines [split $annotation "\n"]
+        set bare_at [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
+        set partial_at [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+        if {$bare_at < 0 || $partial_at < $bare_at} {
             verdict parasitics 0 "no annotation summary for [file tail $spef]"
+        } else {
+            set unwired 0
+            set wired {}
+            foreach line [lrange $lines [expr {$bare_at + 1}] [expr {$partial_at - 1}]] {
+                set name [string trim $line]
+                if {$name eq ""} continue
+                set port [get_ports -quiet $name]
+                set pin [get_pins -quiet $name]
+                if {$port ne ""} {
+                    set db_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+                } elseif {$pin ne ""} {
+                    set db_net [[sta::sta_to_db_pin $pin] getNet]
+                } else {
+                    lappend wired $name
+                    continue
+                }
+                if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} {
+                    incr unwired
+                } else {
+                    lappend wired $name
+                }
+            }
+            regexp {^Found (\d+) partially} [lindex $lines $partial_at] -> partial
+            verdict parasitics [expr {[llength $wired] == 0 && $partial == 0}] \
+                [format "%s, %d unannotated drivers without a wired net, %d on wired nets or not found%s, %d partially annotated" \
+                    [file tail $spef] $unwired [llength $wired] \
+                    [expr {[llength $wired] ? " ([join [lrange $wired 0 4] {, }])" : ""}] $partial]
         }
     }
 } else {
