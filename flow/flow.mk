@@ -5,7 +5,7 @@ RTL_SOURCES = $(wildcard rtl/*.v)
 OPENROAD = openroad -no_init -threads 4 -exit
 STAGE_LOG = build/flow/logs
 
-.PHONY: synth floorplan place timing picture excerpt stitch cts ci-flow check-floorplan check-floorplan-bad check-scan-bad \
+.PHONY: synth floorplan place timing picture excerpt stitch cts ci-flow check-floorplan check-floorplan-bad check-utilization-bad check-scan-bad \
         check-clock check-clock-bad check-clock-lane-bad check-clock-final check-clock-final-bad check-clock-spef-bad spares spares-bad reset-xcheck reset-xcheck-final reset-xcheck-bad check-chains check-chains-bad scan-shift scan-shift-final scan-shift-bad
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
@@ -91,6 +91,11 @@ check-floorplan: build/flow/place.odb
 # the check must refuse a rotated macro that crowds its neighbour
 check-floorplan-bad: build/flow/place.odb
 	! FLOORPLAN_CASE=tests/cases/floorplan_rotated_macro.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# and a starting utilization outside the band
+check-utilization-bad: build/flow/place.odb build/flow/scan.odb
+	! FLOORPLAN_CASE=tests/cases/floorplan_low_target.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/utilization_bad.txt 2>&1
+	grep -q '^MISS utilization' build/utilization_bad.txt
 
 # and a flop that scan replacement missed
 check-scan-bad: build/flow/place.odb

@@ -46,20 +46,37 @@ verdict scan_replaced [expr {[llength $unreplaced] == 0}] \
         [expr {[llength $unreplaced] ? ", first [lindex $unreplaced 0]" : ""}]]
 
 # utilization: cells, srams and scan growth over the core, pads and fill aside
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used $pending_area
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isPad] || [$master isFiller] || [$master getType] eq "COVER"} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+# the target is the starting utilization, which the floorplan after scan replacement gives. the placed figure
+# adds the spares, ties and repair buffers and is reported beside it.
+proc utilization {block pending_area} {
+    set core [$block getCoreArea]
+    set used $pending_area
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isPad] || [$master isFiller] || [$master getType] eq "COVER"} continue
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 }
-set utilization [expr {100.0 * $used / $core_area}]
+
+set core [$block getCoreArea]
+set placed [utilization $block $pending_area]
+set starting_database $build_dir/scan.odb
+if {[info exists ::env(STARTING_DB)]} {
+    set starting_database $::env(STARTING_DB)
+}
 set target [setting CORE_UTILIZATION]
 set band [setting UTILIZATION_BAND]
-verdict utilization [expr {abs($utilization - $target) <= $band}] \
-    [format "%.1f%% (%s +- %s), scan flops %.0f um2, still to replace %.0f um2" \
-        $utilization $target $band $scan_area $pending_area]
+if {![file exists $starting_database]} {
+    verdict utilization 0 "$starting_database is missing"
+} else {
+    set starting_db [odb::dbDatabase_create]
+    odb::read_db $starting_db $starting_database
+    set starting [utilization [[$starting_db getChip] getBlock] 0.0]
+    verdict utilization [expr {abs($starting - $target) <= $band}] \
+        [format "%.1f%% at the start (%s +- %s), %.1f%% placed, scan flops %.0f um2, still to replace %.0f um2" \
+            $starting $target $band $placed $scan_area $pending_area]
+}
 
 # srams: count, orientation, inside the core, channels between neighbours
 set srams [find_srams]
