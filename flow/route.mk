@@ -11,7 +11,7 @@ OPENROAD_VIEW = $(OPENROAD_STAGE) flow/views.tcl
 STREAM_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD_DIR)) NUM_CORES=4
 
 .DEFAULT_GOAL := handoff
-.PHONY: route eco final gds lef liberty netlist spef sdc views handoff
+.PHONY: route eco sram-clock final gds lef liberty netlist spef sdc views handoff
 
 route: $(FLOW_BUILD_DIR)/route.odb
 
@@ -45,9 +45,15 @@ layer-rc-bad: $(FLOW_BUILD_DIR)/route.odb
 	! python3 scripts/layer_rc.py tests/cases/layer_lengths_bad.txt $(FLOW_BUILD_DIR)/route_slow.spef 1.12 > build/layer_rc_bad.txt 2>&1
 	grep -q '^FAIL unknown layer Metal9' build/layer_rc_bad.txt
 
+# sram clock pins over the slew limit after the eco get a buffer of their own, routed on the eco's database
+sram-clock: $(FLOW_BUILD_DIR)/sram_clock.odb
+
+$(FLOW_BUILD_DIR)/sram_clock.odb: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/sram_clock.tcl)
+	$(OPENROAD_ROUTE) flow/sram_clock.tcl > $(ROUTE_LOG)/sram_clock.log 2>&1 || (tail -40 $(ROUTE_LOG)/sram_clock.log; exit 1)
+
 final: $(FLOW_BUILD_DIR)/6_final.odb
 
-$(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/finish.tcl)
+$(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/sram_clock.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD_STAGE) flow/finish.tcl > $(ROUTE_LOG)/finish.log 2>&1 || (tail -40 $(ROUTE_LOG)/finish.log; exit 1)
 
 # stream with the kit's cells, pads, bond pads and srams, then pins, seal ring, front-end fill and metal fill
