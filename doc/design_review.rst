@@ -342,7 +342,8 @@ Findings
      - The clock check also runs on the final routed database, timed on its slow-corner
        extraction, and fails above 3.5 ns or 0.6 ns.
      - ``make check-clock-final``, and ``make check-clock-final-bad`` with 2 pF on one leaf
-       net.
+       net. On release-10 it reads 3.050 ns of insertion and 0.821 ns of skew, a miss that
+       comes from the SRAM clock pins' early taps.
    * - C2
      - medium
      - The lane trees' trunks (the clock gates buffer's net, each lane gate's gated clock

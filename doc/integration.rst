@@ -105,7 +105,7 @@ mode, so it must be held high during shift and capture, and changed only while
 Spare cells
 -----------
 
-The base layers of release 1.2 hold 40 spare clusters for changes made in metal alone.
+The base layers hold 40 spare clusters for changes made in metal alone.
 Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
 one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
 ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``,
@@ -118,58 +118,57 @@ two scan flip-flops and two ``sg13g2_antennanp``, with four ``sg13g2_tielo`` and
 
 A spare gate is kept from every repair, with its inputs on the cluster's ``tielo`` nets
 and its output open, so it is free while it carries dont_touch. A spare flip-flop is a
-``sg13g2_sdfrbpq_1`` (``spare_21_flop_1`` was upsized to ``sg13g2_sdfrbpq_2`` by a
-repair) on the nearest ungated ``core_clk`` leaf, with D tied low and RESET_B tied high.
-It sits on a scan chain, so a change that takes it must keep its SCD, SCE and Q links.
-12 of the 200 tie nets are wired on Metal4, and a change in Metal1 to Metal3 alone must
-pass over the spares on them. ``make spares`` checks the clusters on the final database
-and prints this list. The sites below are the clusters' mean cell positions on
-release-7's database, and "beside" means within 60 um of one of the unit's
-flip-flops.
+``sg13g2_sdfrbpq_1`` on the nearest ungated ``core_clk`` leaf, with D tied low and
+RESET_B tied high. It sits on a scan chain, so a change that takes it must keep its SCD,
+SCE and Q links. A tie net wired on Metal4 or above can't be freed by a change in Metal1
+to Metal3 alone, and these nets were not counted on release 1.3's database. ``make
+spares`` checks the clusters on the final database and prints this list. The sites below
+are the clusters' mean cell positions on release-10's database, and "beside" means
+within 60 um of one of the unit's flip-flops.
 
 ========== ======== ======== ========== ========================
 cluster    x (um)   y (um)   region     beside
 ========== ======== ======== ========== ========================
-spare_00   1606.6   1027.0   southeast  register file and scheduler
-spare_01   1223.0   931.3    southeast  register file and scheduler
-spare_02   1685.2   711.5    southeast  register file
-spare_03   1245.2   1030.7   southeast  scheduler
-spare_04   1868.3   873.4    southeast  scheduler
-spare_05   527.6    449.5    southwest
-spare_06   521.4    1714.7   northwest
-spare_07   661.6    1091.9   northwest
-spare_08   1004.3   1751.9   northwest
-spare_09   904.0    449.8    southwest
-spare_10   1503.0   1472.1   northeast
-spare_11   925.5    869.9    southwest
-spare_12   885.7    1354.4   northwest
-spare_13   1846.6   1330.2   northeast  register file and scheduler
-spare_14   1744.7   574.2    southeast  register file and scheduler
-spare_15   1181.5   1372.3   northwest
-spare_16   567.2    808.7    southwest
-spare_17   445.7    1391.6   northwest
-spare_18   1103.6   450.7    southwest
-spare_19   783.7    1728.7   northwest
-spare_20   664.5    1390.4   northwest
-spare_21   723.6    428.7    southwest
-spare_22   1400.8   1348.1   northeast  scheduler
-spare_23   902.9    1090.0   southwest
-spare_24   1379.6   687.4    southeast
-spare_25   1624.0   1331.9   northeast  register file and scheduler
-spare_26   1102.7   809.8    southwest  register file and scheduler
-spare_27   1087.8   1066.8   southwest  scheduler
-spare_28   402.8    809.3    southwest
-spare_29   1044.0   1292.1   northwest
-spare_30   1926.7   651.2    southeast  scheduler
-spare_31   1443.3   967.2    southeast  register file
-spare_32   1927.4   991.0    southeast  scheduler
-spare_33   746.5    809.3    southwest
-spare_34   1305.3   1489.8   northeast
-spare_35   421.5    1114.1   northwest
-spare_36   1278.1   431.8    southeast
-spare_37   1666.8   508.9    southeast  register file
-spare_38   1667.7   1472.3   northeast
-spare_39   1803.0   1468.2   northeast  scheduler
+spare_00   1723.0   949.5    southeast  register file and scheduler
+spare_01   1204.5   691.9    southeast  register file
+spare_02   1683.9   608.6    southeast  register file and scheduler
+spare_03   1548.6   1284.9   northeast  scheduler
+spare_04   1883.6   733.7    southeast  scheduler
+spare_05   459.6    1708.9   northwest
+spare_06   424.6    809.6    southwest
+spare_07   1064.5   1751.0   northwest
+spare_08   905.4    1087.6   southwest
+spare_09   685.3    431.4    southwest
+spare_10   1804.2   1469.9   northeast  scheduler
+spare_11   819.5    827.5    southwest
+spare_12   624.5    1387.4   northwest
+spare_13   1080.1   1211.0   northwest
+spare_14   1324.8   990.0    southeast  scheduler
+spare_15   1403.3   1410.1   northeast  scheduler
+spare_16   983.2    1372.0   northwest
+spare_17   862.4    447.2    southwest
+spare_18   1942.1   528.2    southeast  scheduler
+spare_19   685.8    1728.0   northwest
+spare_20   1204.1   449.3    southeast  register file
+spare_21   1927.0   950.5    southeast  register file and scheduler
+spare_22   685.1    1092.9   northwest
+spare_23   505.3    448.8    southwest
+spare_24   1584.7   1476.3   northeast  scheduler
+spare_25   1102.9   994.1    southwest  scheduler
+spare_26   623.6    808.2    southwest
+spare_27   1446.6   711.8    southeast  scheduler
+spare_28   465.8    1087.8   southwest
+spare_29   1285.1   1811.1   northeast
+spare_30   1046.1   450.0    southwest
+spare_31   424.7    1387.4   northwest
+spare_32   983.7    850.5    southwest
+spare_33   806.2    1353.4   northwest
+spare_34   885.0    1746.7   northwest
+spare_35   1222.9   1410.5   northeast
+spare_36   1726.5   1348.8   northeast  scheduler
+spare_37   1527.5   971.5    southeast  register file and scheduler
+spare_38   1743.0   490.5    southeast  register file and scheduler
+spare_39   1904.0   1333.8   northeast  scheduler
 ========== ======== ======== ========== ========================
 
 Peak load
@@ -185,6 +184,8 @@ Ingleton-RAR specification asks.
 Status
 ------
 
-The README states the release, the verdict of its sign-off run and what stays open. The
-open items, each with its figure, are the rows of ``signoff/pending``, and
-``runs/runs.rst`` names the run that gave each figure.
+The README states the release, the verdict of its sign-off run and what stays open, each
+item with its figure, and ``runs/runs.rst`` names the run that gave each figure.
+``signoff/pending`` lists the sign-off checks left open, and is empty for release 1.3:
+its open items are misses of the project's own checks (clock skew on the final database,
+the spare clusters' reach) and of the utilization target.

@@ -47,7 +47,7 @@ Each centre then moves to the nearest 20 um bin that is at least a third full of
 and clear of SRAM halos and channel blockages, and the cluster's 17 cells and 5 tie cells
 are laid out in rows about 26 um wide round it. Legalization moved them with the rest of
 the placement, and the furthest cell lay 239.3 um from its cluster on place-3. The
-placed clusters are drawn in ``spares.png``.
+placed clusters were drawn in ``spares.png`` for this release.
 
 The density weighting leaves the sparse edges furthest from a cluster, so four of the 40
 clusters (12.4k um2 in all, 1.69% of the final standard-cell area) are there for the

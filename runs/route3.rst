@@ -172,7 +172,7 @@ where the west VSS pad's strap on TopMetal2 meets the VDD pad strap that the gri
 adds. The DRC markers are on the TopMetal1 jumpers and TopVia2 patches of the same pad
 connections. None of these could be rebuilt before this record.
 
-``route.png`` shows eco-3 as routed. It is drawn by ``flow/picture.tcl`` with
+``route.png`` then showed eco-3 as routed. It was drawn by ``flow/picture.tcl`` with
 ``PICTURE_DB`` set to the eco database and ``PICTURE=runs/route.png``. The TopMetal1 wires
 (light blue) are the north-south crossings of the SRAM strips.
 

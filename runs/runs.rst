@@ -66,6 +66,21 @@ eco1-c     -       eco1        -1.821    -26.510  +0.039     -        1     cut 
 eco1-d     2052837 eco1        -1.664    -25.930  +0.039     -        0     frozen 15 of 15, setup missed
 eco1-e     62e6ac5 eco1        -1.335    -1.597   +0.039     -        0     4 endpoints miss
 eco1-f     -       eco1-map    -         -        -          -        -     197 gates, stopped
+synth-7    4c12a2c synthesis   -         -        -          -        -     47,701 cells
+place-5    4c12a2c placement   +0.977    0.000    -0.720     -        -     die 2,369.1 x 2,237.4 um
+cts-12     4c12a2c clock tree  +0.822    0.000    +0.107     -        -     500 hold cells, skew 0.551 ns
+route-11   4c12a2c routing     -0.046    -0.054   -0.065     0        0     1,505,966 um2, 57%
+eco-14     4c12a2c eco         +0.120    0.000    +0.055     0        0     die over the limit, skew 0.813
+record-2   0dd68aa signoff     -         -        -          -        -     stopped, equiv failed under load
+synth-8    1aea372 synthesis   -         -        -          -        -     47,701 cells
+place-6    1aea372 placement   +0.834    0.000    -0.721     -        -     1,436,048 um2, 57%
+cts-13     1aea372 clock tree  +0.689    0.000    +0.097     -        -     523 hold cells, skew 0.516 ns
+route-12   1aea372 routing     +0.154    0.000    -0.028     0        0     1,508,299 um2, 60%
+eco-15     1aea372 eco         +0.204    0.000    +0.054     0        0     1,509,709 um2, 60%, skew 0.832
+record-3   1aea372 signoff     +0.204    0.000    +0.044     -        -     793,530 um2 of cells, electrical failed
+release-9  5ede975 synthesis   -         -        -          -        -     cut by the machine's restart
+release-10 5ede975 signoff     +0.211    0.000    +0.032     0        0     SIGNOFF PASS, skew 0.821 ns
+skew-1     61d8e61 sram clock  +0.307    0.000    +0.035     -        0     1,511,210 um2, 60%, skew 0.476 ns
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -84,7 +99,7 @@ cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
-and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run and the SRAM clock trial). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2

@@ -1,0 +1,266 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with the lock timeout interrupt (``IRQ_STATUS`` and
+``IRQ_MASK`` bit 5, ``ID`` 0x52415202), seven mends of the receiver's RTL and a clock
+tree whose lane trunks carry the trunk rule, laid out anew from synthesis. The limits
+are those of release 1.2. ECO 1, the metal-only form of the lock timeout on release
+1.2's spares, was not signed off (``eco1.rst``), and its scripts run at commit 3b4df0c.
+
+========== ======= ======================================================================
+run        commit  change
+========== ======= ======================================================================
+bench-1    0eedc8a the new bench runs on the RTL before the mends: 9 of 17 items
+fn1        771895d the same runs on the mended RTL, with mutants and coverage
+fn2        0dd68aa ``reset_states`` added after ``spi``
+synth-7    4c12a2c the mended RTL through release 1.2's flow, to eco-14: the die over
+                   its limit
+record-2   0dd68aa sign-off on eco-14 beside two layout runs, stopped
+synth-8    1aea372 the die held at its limit, through place-6, cts-13, route-12, eco-15
+record-3   1aea372 the timing, power, size and bench checks with ``--record`` on eco-15:
+                   lane 3's SRAM clock over the slew limit
+release-9  5ede975 the release run, with the SRAM clock stage after the eco: cut when the
+                   machine restarted, during synthesis
+release-10 5ede975 the release run again, from an empty build folder
+skew-1     61d8e61 a trial on release-10's eco database: the SRAM clock pins held within
+                   0.5 ns of the latest register
+========== ======= ======================================================================
+
+RTL mends
+---------
+
+Each mend has a bench run that fails on the RTL before it (bench-1, the testbench of
+commit 771895d on the RTL of commit 0eedc8a) and passes after it (fn1 and fn2). The new
+runs are chained after existing ones, so the bench keeps twelve runs.
+
+====================================== ========================================================
+run                                    bench-1, before the mend
+====================================== ========================================================
+``reset_capture``, ``window_modulo``   block 5 address 0033: expected 00000001, read 00000026
+``fullscale``, ``frame_lowered``       block 9 address 101a: expected 00000000, read 00000020
+``centre``, ``timing_sum``             block 8 address 0041: expected bc003544, read bc3c3544
+``ordering``, ``grid_write``           block 5 address 0041: expected 8933b3c7, read 892bb3c7
+``overrun``, ``quarter_offset``        block 33 address 2000: expected ef18eb13, read 14edef18
+``writeback``, ``message_length``      block 18 address 0013: expected 002f0001, read 00330000
+``reset_core``, ``dwell_write``        block 10 address 1000: expected 0000006e, read 00000045
+====================================== ========================================================
+
+The ``message`` run also fails in bench-1, on the unique-word interrupt latency
+(9,329 cycles against 9,345), because the mended reader starts a block's reads 16
+cycles after its acceptance, once the base symbol and window starts are reduced. The
+block span grows by the same 16 cycles, from 16,398 to 16,414 (fn2, ``workload``).
+
+- Window starts and bin-1 windows are reduced modulo ``FRAME_SYMBOLS`` by a 13-step
+  restoring remainder (``rar_modulo``), one for each lane and for the reader's base
+  symbol, in the 16 cycles before a block's reads.
+- Candidate timing is reduced modulo 60 for every sum the registers allow.
+- ``FSTEP``, ``TSTEP``, ``FRAME_SYMBOLS`` and ``BIN_SYMBOLS`` are taken at each dwell
+  start, the walk reports the walked dwell's grid, and a change of either step clears the
+  lane states.
+- The correlator gives the quadrant of its correlation, and the soft combiner turns each
+  message symbol back by the detection's quadrant.
+- The message length is taken at each detection.
+- The dwell end is decided once at a block's acceptance, and both the swap and the clear
+  of the finished bank follow it.
+
+fn2 passed lock 3 of 3, design 14 of 14, bench 17 of 17 (86 s of runs), coverage with
+98.9% of lines and 98.5% of branches, and mutants with 27 of 30 and 18 of 20
+(``mutants.rst``).
+
+Die limit
+---------
+
+synth-7 to eco-14 laid out the mended RTL with release 1.2's flow. Synthesis gave
+47,701 cells, and the floorplan, which sizes the core at 53% utilization after scan
+replacement, found 594,526 um2 of cells against release 1.2's 552,625::
+
+    srams 716179 um2, cells 594526 um2, scan flops 81213 um2, core 1689.1 x 1557.4 um, die 2369.1 x 2237.4 um, aspect 1.059
+
+The die of 5,300,574 um2 is over the specification's limit of 5,175,300 um2. The
+floorplan now caps the core height at the limit
+(``DIE_AREA_LIMIT``), so synth-8 onwards keep release 1.2's outline of 2,369.12 x
+2,184.44 um, and the utilization starts above its target instead::
+
+    srams 716179 um2, cells 594526 um2, scan flops 81213 um2, core 1689.1 x 1504.4 um, die 2369.1 x 2184.4 um, aspect 1.085
+    utilization 51.6% before scan, 54.8% after
+
+The floorplan check held the placed utilization, spares, ties and repair buffers
+included, to 53 +- 3% and read 56.7% on place-6. It now holds the starting utilization
+of the floorplan after scan replacement, which is the requirement's figure, and reports
+the placed one beside it::
+
+    ok   utilization              54.9% at the start (53 +- 3), 56.7% placed, scan flops 360400 um2, still to replace 0 um2
+
+The placement at 57% routed with no overflow and no fault. The second antenna round of
+route-12 took 39 iterations to clear 13 faults, and eco-15's first repair round rerouted
+390 nets in 19 minutes and left setup at -0.805 ns (TNS -25.5 ns), which its second round
+repaired.
+
+========================================= =================== ===================
+figure                                    eco-14 (die 5.30)   eco-15 (die 5.18)
+========================================= =================== ===================
+routed setup before the eco, slow corner  -0.046 ns           +0.154 ns
+setup after the eco, slow                 +0.120 ns           +0.204 ns
+hold after the eco, fast                  +0.055 ns           +0.054 ns
+design area after the eco                 1,507,332 um2, 57%  1,509,709 um2, 60%
+========================================= =================== ===================
+
+Clock tree on the final database
+--------------------------------
+
+The tree stage's check (``make check-clock``) measures the tree on placement estimates,
+and ``make check-clock-final`` measures the final database on its slow-corner SPEF. On
+cts-13 and eco-15::
+
+    cts-13  ok   insertion_delay          2.841 ns (under 3.5) at u_core.u_soft_combiner.message_quadrant[0]$_DFFE_PN0P_/CLK
+            ok   skew                     0.516 ns (under 0.6), earliest u_core.lanes[1].u_state.macro/A_CLK
+    eco-15  ok   insertion_delay          3.050 ns (under 3.5) at u_core.lanes[0].u_state.rdata[1]$_DFF_P_/CLK
+            MISS skew                     0.832 ns (under 0.6), earliest u_core.u_metric_bank1.macro/A_CLK
+                 register arrivals 2.489 to 3.050 ns, mean 2.790; sram arrivals 2.219 to 2.612 ns, mean 2.381
+
+The registers alone span 0.561 ns. The miss comes from the SRAM clock pins, which the
+tree stage taps early and holds within 0.55 ns of the latest register on placement
+estimates: extracted, the earliest SRAM pin is 0.83 ns ahead of the latest register.
+The lane trunks now carry the wide rule, whose lower resistance the estimates don't
+see, and the post-route eco adds a buffer to the core_clk leaf nets whose register pins
+are slow (11 in eco-15). The tree itself was not changed; skew-1, below, tried a mend
+after the eco. The trunk rule holds on all 21 trunk nets
+from the ``core_clk`` pad to the 16 H-tree branch buffers and the lanes' 24 zone
+buffers, on both databases.
+
+The final check first failed on its own parasitic test: 618 drivers of eco-14 had no
+annotation. They are ports and pad pins joined by abutment and open outputs of spares
+and SRAM ports, none on a wired net, and the check now fails only on a driver of a
+wired net (``make check-clock-spef-bad`` drops one core_clk leaf net from the SPEF).
+
+SRAM clock slew
+---------------
+
+record-3 failed one check, on one pin in every mode and corner::
+
+    FAIL  electrical   25 of 37 items passed, 242 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.lanes[3].u_state.macro/A_CLK 0.6667 ns (at most 0.5952)
+            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_core.lanes[3].u_state.macro/A_CLK 0.5109 ns (at most 0.476)
+
+The tree stage's early tap ``clock_early_2_buffer``, an ``sg13g2_buf_8``, drives the
+clocks of lane 2's and lane 3's state SRAMs and of sample buffer 1 over 0.39 pF of
+wire, and lane 3's pin lies 280 um from it. The eco's buffering of slow clock pins
+leaves SRAM pins alone, so that they keep their early tap. A new stage after the eco,
+``flow/sram_clock.tcl``, gives every SRAM clock pin slower than 0.5 ns at the slow
+corner a ``sg13g2_buf_8`` beside it, routes the two nets on the eco's database and
+repairs the antennas of that route in a session of its own. On eco-15's database it
+buffered one pin::
+
+    start slow: setup wns 0.204 ns, tns 0.000 ns, hold wns 0.121 ns
+    start fast: setup wns 3.694 ns, tns 0.000 ns, hold wns 0.054 ns
+    sram clock pins given a buffer: 1
+    sram clock slow: setup wns 0.305 ns, tns 0.000 ns, hold wns 0.160 ns
+    sram clock fast: setup wns 3.432 ns, tns 0.000 ns, hold wns 0.044 ns
+    sram clock pin u_core.lanes\[3\].u_state.macro/A_CLK after: 0.046 ns
+
+That trial run left four nets over the antenna rule, which the committed stage repairs
+in its second session. The record was renewed by record-3 on eco-15, before the stage,
+and the release run compares its figures with it.
+
+SRAM clock lead after the eco
+-----------------------------
+
+skew-1 is a trial outside the build (``make sram-skew-trial``, ``flow/sram_skew_trial.tcl``)
+on a copy of release-10's eco database, whose figures equal eco-15's. It is the SRAM clock
+stage with one more rule: every func SRAM clock pin more than 0.5 ns ahead of the latest
+``core_clk`` register gets ``sg13g2_buf_8`` beside it, one behind the other, until the chain's
+delay brings it within 0.5 ns, and the holds that this costs are repaired before the
+incremental route. The session times func and bist together, so its latest register is a
+BIST collar's (3.107 ns), and the BIST clock pins are left alone::
+
+    latest core_clk register 3.107 ns at u_core.u_message_buffer0.collar.fail$_DFF_PN0_/CLK, sram clock target 2.607 ns
+    sram clock pin u_core.u_metric_bank0.macro/A_CLK: 4 buffers, 0.417 ns of chain, arrival about 2.636 ns
+    sram clock buffers: 23
+    [INFO RSZ-0032] Inserted 56 hold buffers.
+    nets routed again: 444
+    router markers: 0
+    antenna nets: 0
+    sram clock slow: setup wns 0.307 ns, tns 0.000 ns, hold wns 0.107 ns
+    sram clock fast: setup wns 3.690 ns, tns 0.000 ns, hold wns 0.035 ns
+
+The chains came out about 0.07 ns shorter once routed than the session's estimate, which
+times the new nets on wire-load models. The clock check on the result's own slow-corner
+extraction, in func::
+
+    ok   insertion_delay          2.966 ns (under 3.5) at u_core.lanes[0].u_state.rdata[1]$_DFF_P_/CLK
+    ok   skew                     0.476 ns (under 0.6), earliest u_core.lanes[2].u_state.macro/A_CLK
+         register arrivals 2.552 to 2.966 ns, mean 2.770; sram arrivals 2.490 to 2.706 ns, mean 2.580
+
+The release database, timed the same way on its SRAM clock stage's extraction, reads
+3.050 ns and 0.821 ns. The registers also came 0.08 ns earlier in the trial: the session
+routes the trunk nets again whole, and ``clock_trunk_6``'s net came out 0.05 pF lighter
+and the H-tree buffer behind it 0.07 ns faster (0.34 against 0.41 ns) on the path to the
+latest register. Every mode met setup and hold at both corners in the stage's reports (scan and capture
+setup +13.244 ns, hold +0.107 and +0.035 ns). The worst hold paths run from the soft
+combiner's address and data registers into the message buffers at the fast corner
+(+0.04 ns). The design area grew from 1,509,709 to 1,511,210 um2. The trial ran no
+sign-off check, and the build does not run it, so release 1.3's database keeps the
+skew of release-10.
+
+Release run
+-----------
+
+release-10 ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+5ede975 beside the locked limits, from an empty build folder, with no stage run by hand.
+Its stages repeated eco-15's figures (route +0.154 ns, eco +0.204 ns and +0.054 ns), and
+the SRAM clock stage buffered lane 3's state SRAM clock as in its trial. The sign-off
+run::
+
+    PASS  electrical   37 of 37 items passed, 628 s
+    PASS  slack        78 of 78 items passed, 637 s
+    PASS  bench        17 of 17 items passed, 680 s
+            note: the runs took 79 s in all; over 40 s makes gatesim and mutants slow
+    PASS  equiv        6 of 6 items passed, 1607 s
+    PASS  gatesim      24 of 24 items passed, 2006 s
+    PASS  mutants      2 of 2 items passed, 2291 s
+    PASS  drc          3 of 3 items passed, 2541 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
+
+The record, made by record-3 on eco-15 before the SRAM clock stage, held: setup moved
+from +0.204 to +0.211 ns and hold from +0.044 to +0.032 ns, within 2% of the period.
+The worst hold path is lane 0's ``last_pipe[4]`` to ``last_pipe[5]`` at the fast
+corner, alike in every mode. Then the project's checks::
+
+    ok   utilization              54.9% at the start (53 +- 3), 56.7% placed, scan flops 360400 um2, still to replace 0 um2
+    ok   chains_balanced          2838 and 2837
+    ok   skew                     0.516 ns (under 0.6), earliest u_core.lanes[1].u_state.macro/A_CLK
+    ok   insertion_delay          3.050 ns (under 3.5) at u_core.lanes[0].u_state.rdata[1]$_DFF_P_/CLK
+    MISS skew                     0.821 ns (under 0.6), earliest u_core.u_metric_bank1.macro/A_CLK
+         register arrivals 2.479 to 3.050 ns, mean 2.796; sram arrivals 2.229 to 2.682 ns, mean 2.387
+    MISS reach                    379.9 um (at most 250) from the cell at (1909 1835) to its nearest cluster
+    SCAN PASS
+    XCHECK PASS
+    XCHECK PASS
+    supply em: PASS
+    BIST register 0x80000000 of the fault-free march, as read back by the bench, after 5127 core_clk cycles
+    BIST register 0x80000152 with the planted faults, as read back by the bench, after 5127 core_clk cycles
+
+The first ``skew`` line is the tree stage's check, the second the final database's.
+Supply electromigration reads 22.6% of the LEF limit at worst, on the VDD Metal1 rails,
+and ``make hold-cells`` 708 delay cells (11,534 um2), as on eco-15. ``make`` ended with
+an error for the two misses. The equivalence check, which failed in record-2 beside two
+layout runs, passed here, with the skew-1 trial and a CI run sharing the machine at a
+lower priority for parts of the run.
+
+``route.png`` is release-10's final database, drawn by ``flow/picture.tcl`` with
+``PICTURE_DB`` set to it, and ``place.png`` and ``spares.png`` are place-6's placement
+(``make picture``), which release-10 repeated.
+
+Not checked
+-----------
+
+- The clock skew on the final database misses its limit (0.821 ns in release-10). The
+  mend tried in skew-1 had no sign-off run and is not in release 1.3's database.
+- Mutants 2 and 90 are argued unobservable from the RTL, and no trace comparison was
+  made for them.
+- The bench runs listed as unwritten in the README, and the rules that the mends' runs
+  do not reach, are not checked.
+- The Metal4 tie nets of the spares were not counted on release 1.3's database.
+- The kit's extra DRC rules were not run on release 1.3's database.

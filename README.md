@@ -9,190 +9,158 @@ SPI. The chip is one flat level, `ingleton_rar`, with a 64-pad ring and ten SRAM
 requirements count twelve for six lanes, and four lanes hold four lane state SRAMs
 instead of six.
 
-![routed layout of release 1.2](runs/route.png)
+![routed layout of release 1.3](runs/route.png)
 
 ## Releases
 
-Release 1.2 is the signed-off release. Its release run (release-8) was
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit b8ea112 beside the
+Release 1.3 is release 1.2 with the lock timeout interrupt (`IRQ_STATUS` and `IRQ_MASK`
+bit 5, `ID` 0x52415202) and seven mends of the receiver's rules, laid out anew from
+synthesis on release 1.2's outline. Its release run, release-10, was
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit 5ede975 beside the
 locked limits, from an empty build folder, with no stage run by hand
-(`runs/release12.rst`). It ends:
+(`runs/release13.rst`). The sign-off run ends:
 
     SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
 
-`make` ended without an error. The project's own checks (floorplan, chains, clock tree,
-spare clusters, scan shift, the reset check on the RTL and the final netlist, supply
-electromigration) passed on its database, and the hand-off reports were built. The first
-release run, release-7 at commit 2663d44, failed only on the record, whose committed
-figures were still release 1.1's; release-8's DEF equals release-7's byte for byte. The
-kit's extra DRC rules passed in whole-2, a whole sign-off run on a database whose DEF
-equals release-7's and whose GDS KLayout finds identical.
+Three targets that the sign-off command does not judge are missed, each with its figure
+under What stays open: the clock skew on the final database (0.821 ns against 0.6 ns),
+the reach of one repair buffer from the spare clusters (379.9 um against 250 um) and the
+starting utilization (54.9% against 53%). `make` ended with an error for the first two,
+whose checks fail. The other project checks (floorplan, chains, clock tree at its stage,
+scan shift, the reset check on the RTL and the final netlist, supply electromigration)
+passed, and the hand-off reports were built. The commits after 5ede975 change the
+documents and add a trial stage that the build does not run.
 
-Release 1.1 is built by commit 67e4784 (release-6,
-`runs/release11.rst`), and release 1.0
-by commit 8cd0894 (`runs/release10.rst`).
+Release 1.2 was signed off by its release run, release-8, at commit b8ea112
+(`runs/release12.rst`). Release 1.1 is built by commit 67e4784 (`runs/release11.rst`),
+and release 1.0 by commit 8cd0894 (`runs/release10.rst`). ECO 1, the lock timeout in
+metal on release 1.2's spares, missed setup by 1.335 ns and was not signed off. Its
+patches, scripts and make targets run at commit 3b4df0c (`runs/eco1.rst`), and release
+1.3 needs none of them.
 
-Release 1.2 holds 40 spare clusters, the ECO resource of the base layers: 480 gates,
-40 `sg13g2_dlygate4sd3_1`, 80 scan flops on the chains, 80 diodes and 200 tie cells,
-12,412 um2 or 1.69% of the standard-cell area, with every cell but the two clock trunk
-buffers at the core's corner within 239.9 um of a cluster (`make spares`; integration
-notes, Spare cells).
+## Changes in release 1.3
 
-## Changes in release 1.2
+The RTL mends, each with the bench run that fails before it and passes after it
+(Design review F1 to F7, `runs/release13.rst`):
 
-Release 1.2 keeps the RTL, the testbench, every limit and release 1.1's outline. Global
-placement is a stage of its own, and a new stage after it places the spare clusters
-ahead of the reset trees, scan stitching and the clock tree (specification, Floorplan
-and clocking). The sign-off configuration's common part moved to
-`signoff/ingleton_rar.common.toml`, which the ECO's configuration shares.
+- Window starts and bin-1 windows are reduced modulo `FRAME_SYMBOLS` before a block's
+  reads, and so is the reader's base symbol, so the reads of a block start 16 cycles
+  after its acceptance.
+- Candidate timing is reduced modulo 60 for every sum the registers allow.
+- `FSTEP`, `TSTEP`, `FRAME_SYMBOLS` and `BIN_SYMBOLS` are taken at each dwell start and
+  reported by that dwell's walk.
+- Message symbols are turned back by the quadrant of the detection's correlation.
+- The message length is taken at each detection.
+- The end of a dwell is decided at a block's acceptance, for both the swap and the clear.
 
-| figure | release 1.1 (release-6) | release 1.2 (release-8) |
+The specification and interface state when each register write takes effect. The clock
+tree gives the trunk rule to the lane trees' trunks too, and the clock check traces all
+21 trunk nets from the `core_clk` pad and also runs on the final database with its
+slow-corner extraction (Design review C1 and C2). The floorplan holds the die at the
+specification's limit of 5,175,300 um2, since release 1.3's cells would have grown it to
+5.30 mm2 at 53%.
+
+| figure | release 1.2 (release-8) | release 1.3 (release-10) |
 |---|---|---|
-| routed setup before the eco, slow corner | -0.296 ns (TNS -0.296 ns) | -0.432 ns (TNS -0.692 ns) |
-| setup, every mode and corner | +0.109 ns | +0.097 ns |
-| hold, every mode and corner | +0.040 ns | +0.039 ns |
-| delay cells (`make hold-cells`) | 692 (11,296 um2) | 677 (11,052 um2), spares aside |
-| insertion delay and skew | 2.861 ns, 0.564 ns | 2.871 ns, 0.558 ns |
-| port skew in `scan` and `capture` | 0.768 ns | 0.617 ns |
-| standard-cell area | 721,955 um2 | 733,320 um2 |
-| peak-load power | 49.43 mW | 49.95 mW |
-| IR drop | 0.294% (3.527 mV) | 0.296% (3.553 mV) |
-| supply EM, worst | 23.4% (VDD Metal1 rails) | 25.3% (VSS Metal1 rails) |
+| synthesized cells | 44,161 | 47,667 |
+| starting utilization, after scan replacement | 52.9% | 54.8% (floorplan), 54.9% (`make check-floorplan`) |
+| routed setup before the eco, slow corner | -0.432 ns | +0.154 ns |
+| setup, every mode and corner | +0.097 ns | +0.211 ns |
+| hold, every mode and corner | +0.039 ns | +0.032 ns |
+| delay cells (`make hold-cells`) | 677 (11,052 um2) | 708 (11,534 um2) |
+| insertion delay and skew, tree stage | 2.871 ns, 0.558 ns | 2.841 ns, 0.516 ns |
+| insertion delay and skew, final database | not measured | 3.050 ns, 0.821 ns |
+| port skew in `scan` and `capture` | 0.617 ns | 0.624 ns |
+| standard-cell area | 733,321 um2 | 793,597 um2 |
+| peak-load power | 49.95 mW | 53.58 mW |
+| IR drop | 0.296% (3.553 mV) | 0.271% (3.254 mV) |
+| supply EM, worst | 25.3% (VSS Metal1 rails) | 22.6% (VDD Metal1 rails) |
 
-Four figures end worse than release 1.1's:
-
-- Setup, by 12 ps. The worst path runs from the scheduler's `block_count[1]` to
-  `walked_centres[46]` through the swap enable of 136 registers, which the timing-driven
-  placer buffered as a chain of ten `sg13g2_buf_1` (3.9 ns of the path's 7.4 ns), and
-  the capturing register is clocked 0.42 ns before the launching one.
-- Hold, by 1 ps, on the BIST controller's `element[0]` to `flush[0]` at the fast corner
-  in `bist`, where the eco's hold repair stops near its margin.
-- IR drop, by 0.002 points, from the 0.5 mW that the spares add (their leakage and the
-  80 flops' clock pins).
-- Supply electromigration, 25.3% against 23.4%, on the VSS Metal1 rail beside
-  `clock_lane_1_buffer`, the `sg13g2_buf_16` that drives lane 1's gated clock, which
-  shares its rows with a second `sg13g2_buf_16` 13 um away in this placement.
-
-## ECO 1 (release 1.3, in progress)
-
-ECO 1 adds the lock timeout interrupt (`IRQ_STATUS` and `IRQ_MASK` bit 5) and `ID`
-0x52415202 in metal on release 1.2's spares. Its patches are in `eco/`, its sign-off
-configuration is `signoff/ingleton_rar_eco1.toml`, and `make eco1-bench` passes the
-patched bench (design 14 of 14, bench 17 of 17). ECO 1 is not signed off: setup misses.
-
-- The patch is 21 spare gates and 3 spare flops (eco1-e). The mapper moves `irq`'s change onto
-  the input of the gate that drives its Metal4 D net, and the route adds a Metal1 to
-  Metal3 branch to `u_core.request_data[5]`, whose wire reaches Metal4, from its own
-  Metal3 (`runs/eco1.rst`).
-- In eco1-e, the best attempt, the route passed every check of the stage: every other
-  net's wire and every shape on Via3 and above unchanged, the touched nets connected, and
-  no design-rule or antenna fault. `[frozen]` passed 15 of 15 (ports, pins, pin order,
-  outline, base layers, clock tree, Via3 to TopMetal2), with 72 nets rerouted, no cell
-  moved or resized, and the three renamed spare flops counted as 3 cells removed and 3
-  added.
-- Setup misses by 1.335 ns on four endpoints in eco1-e (`read_data[1]`, `read_data[5]`,
-  `read_data[0]` and the scheduler's `active_centres[22]` at -0.001 ns), against
-  +0.097 ns in release 1.2; hold is +0.039 ns. The register file's read registers get
-  their patch from spares 100 to 300 um away, since the one cluster beside them can't
-  hold the patch. Six attempts and what each changed are in `runs/eco1.rst`.
-- Not run: the ECO's whole sign-off run, its gate-level bench, DRC and LVS of its GDS, and
-  the project's checks on its database.
-
-## Changes in release 1.1
-
-Release 1.1 keeps the RTL, the testbench and every limit. The flow changed where the
-reports showed a cause (`runs/release11.rst`, Design review L4 to L8):
-
-- The wire estimates use layer values fitted to this design's extraction, with the
-  sign-off factors per corner, and the route stage repairs the global route that the
-  detailed router follows. The platform's values had put Metal5 at half its capacitance.
-- Each large reset net has a buffer tree of its own, built after global placement, and
-  `sg13g2_buf_1` is barred from the repairs after routing.
-- The scan chains walk the core flops one clock net at a time.
-- The SRAM clock lead is set against the registers that write the SRAMs, within the skew
-  limit.
-- The ADC capture registers take `adc_clk` from buffers behind one `sg13g2_buf_16` at its
-  test clock mux, and the tester holds its inputs 4 ns after the edge (Ingleton-RAR
-  interface, Ports).
-
-| figure | release 1.0 | release 1.1 (release-6) |
-|---|---|---|
-| routed setup before the eco, slow corner | -5.004 ns (TNS -141.5 ns) | -0.296 ns (TNS -0.296 ns) |
-| setup, every mode and corner | +0.111 ns | +0.109 ns |
-| hold, every mode and corner | +0.041 ns | +0.040 ns |
-| delay cells (`make hold-cells`) | 1,745 (28,248 um2) | 692 (11,296 um2) |
-| insertion delay and skew | 2.895 ns, 0.444 ns | 2.861 ns, 0.564 ns |
-| peak-load power | 49.70 mW | 49.43 mW |
-| IR drop | 0.263% | 0.294% (3.527 mV) |
-| supply EM, worst | 27.7% of the LEF limit | 23.4% (VDD Metal1 rails) |
+The worst setup path runs from the scheduler's `take_entry[2]` into its bin-1 window
+reducer for lane 2, one of the new paths. Hold ends 7 ps under release 1.2's, on the
+lane 0's `last_pipe[4]` to `last_pipe[5]` at the fast corner, alike in every mode.
+After the eco, a new stage gives an SRAM clock pin with a slow edge a buffer of its own
+(lane 3's state SRAM, 0.667 ns against the 0.595 ns limit before it).
 
 ## Targets and results
 
 Each figure names the run that gave it. The runs table (`runs/runs.rst`) gives each
-run's commit, and release-8 is the release run of release 1.2. Its figures equal those of
-release-7, the first release run, line for line.
+run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (an estimate) | 34,925 at four lanes, buffers and ties aside | release-8 (`logic_cells`) |
-| synthesized cells | at most 64,000 | 44,161, every cell counted | release-8 (`synth_cells`) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release-8, bench `workload` |
-| block span | 20,480 cycles | 16,398 cycles | release-8, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.097 ns, hold +0.039 ns, over every mode and corner | release-8 |
-| scan capture | 25 MHz, setup and hold met | setup +12.858 ns, hold +0.120 and +0.046 (slow, fast) ns | release-8 |
-| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-8 |
-| core utilization | 53% after scan replacement | 54.9%, the spares included | release-8, `make check-chains` |
-| insertion delay | under 3.5 ns | 2.871 ns | release-8, `make check-clock` |
-| clock skew | under 0.6 ns, SRAM clock pins included | 0.558 ns | release-8, `make check-clock` |
-| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.617 ns | release-8 |
-| delay cells | 1,000 budgeted (about 16,000 um2) | 677 (11,052 um2), the 40 spare delay cells aside | eco-13, `make hold-cells` (equal database) |
-| scan chains | two, balanced | 2,620 and 2,620 flops with the 80 spare flops, shift passes on the final netlist | release-8 |
-| peak-load power | from the workload run | 49.95 mW | release-8 |
-| IR drop | 1.6% at the peak load | 0.296% (3.553 mV) | release-8 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 25.3% at worst (VSS Metal1 rails) | release-8, `make supply-em` |
-| antennas, routing | none | none | release-8 |
-| LVS | clean | 28 of 28 | release-8 |
-| DRC | clean, main and density rules | no marker | release-8 |
-| DRC, the kit's extra rules | clean | no marker | whole-2 (equal database) |
-| bench | every run passes | 17 of 17 items | release-8 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release-8 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-8, bench `bist` |
-| equivalence and RTL match | proved | pass | release-8 |
-| clock-domain crossings | every one listed | 18 of 18 items | release-8 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-8 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | release-8 |
-| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.69%), 239.9 um at most | release-8, `make spares` |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release-8 |
+| logic cells | about 32,000 (an estimate) | 37,619 at four lanes, buffers and ties aside | release-10 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 47,667, every cell counted | release-10 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-10, bench `workload` |
+| block span | 20,480 cycles | 16,414 cycles | release-10, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.211 ns, hold +0.032 ns, over every mode and corner | release-10 |
+| scan capture | 25 MHz, setup and hold met | setup +13.174 ns, hold +0.156 and +0.032 ns (slow, fast) | release-10 |
+| die | aspect at most 1.2, at most 5,175,300 um2 | 1.085, 2,369.12 x 2,184.44 um, 5,175,200 um2 | release-10 |
+| core utilization | 53% at the start, after scan replacement | 54.9% at the start (missed), 56.7% placed with the spares | release-10, `make check-floorplan` |
+| insertion delay | under 3.5 ns | 3.050 ns on the final database, 2.841 ns at the tree stage | release-10, `make check-clock-final` and `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.821 ns on the final database (missed), 0.516 ns at the tree stage | release-10, `make check-clock-final` and `make check-clock` |
+| trunk rule | double width and spacing to the branch buffers | 21 of 21 trunk nets, lane trunks included | release-10, both clock checks |
+| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.624 ns | release-10 |
+| delay cells | 1,000 budgeted (about 16,000 um2) | 708 (11,534 um2), the 40 spare delay cells aside | release-10, `make hold-cells` |
+| scan chains | two, balanced | 2,838 and 2,837 flops with the 80 spare flops, shift passes on the final netlist | release-10, `make check-chains` and `make scan-shift-final` |
+| peak-load power | from the workload run | 53.58 mW | release-10 |
+| IR drop | 1.6% at the peak load | 0.271% (3.254 mV) | release-10 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 22.6% at worst (VDD Metal1 rails) | release-10, `make supply-em` |
+| antennas, routing | none | none | release-10 |
+| LVS | clean | 28 of 28 | release-10 |
+| DRC | clean, main and density rules | no marker | release-10 |
+| bench | every run passes | 17 of 17 items | release-10 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-10 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-10, bench `bist` |
+| equivalence and RTL match | proved | pass | release-10 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-10 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | release-10 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | release-10 |
+| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,410 um2 (1.56%); 379.9 um on the final database (missed), 222.1 um on the placed one | release-10 and place-6, `make spares` |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-10 |
 
 What stays open:
 
-- The lane state SRAMs hold their data 1.0 ns after the clock at the slow corner, and the
-  skew limit allows their clock a lead of about 0.5 ns, so their data pins keep about one
-  delay cell each (437 of the 677).
-- The worst setup path (+0.097 ns) is the scheduler's swap enable, buffered by the
-  timing-driven placer as a chain of ten `sg13g2_buf_1`.
-- Nets on the worst routed paths still detour round the SRAM strips on Metal4 and
-  Metal5. They are timed with their load before the detailed route, and no corridor
-  beside the strips was tried.
-- 12 of the 200 spare tie nets are wired on Metal4, so the spares on them (54 gates and
-  flops on eco-12's database) can't be freed by a change in Metal1 to Metal3 alone. The
-  four clusters added for the reach take the spares to 1.69% of the standard-cell area.
-  The clock root and first trunk buffer lie 399 and 328 um from the nearest cluster and
-  are reported apart from the reach.
-- ECO 1 is routed in metal with its masks held, but misses setup and is not signed off (`runs/eco1.rst`).
-- whole-2 failed the equivalence check on the two `scan_out` stage registers, which
-  record-1, release-7, release-8 and the check run alone (equiv-1) passed on equal
-  databases. It ran beside another sign-off run and ended its proof with a lower
-  conflict limit, and the cause was not found.
-- Mutants 4, 31, 98 and 108 survive, each with its reason in `runs/mutants.rst`.
+- Clock skew on the final database is 0.821 ns against the 0.6 ns limit (release-10,
+  `make check-clock-final`): registers 2.479 to 3.050 ns, SRAM clock pins 2.229 to
+  2.682 ns. The tree stage taps the SRAM clocks early and holds them within 0.55 ns of
+  the latest register on placement estimates, and once routed and extracted the earliest
+  is 0.82 ns ahead of it. A trial stage outside the build (`make sram-skew-trial`, run
+  skew-1 on release-10's eco database) gave the early SRAM clock pins chains of
+  `sg13g2_buf_8` and repaired the holds that this cost (23 buffers, 56 delay cells): its
+  clock check read 2.966 ns and 0.476 ns, and every mode met setup (+0.307 ns) and hold
+  (+0.035 ns) in the stage's own timing. It had no sign-off run, and release 1.3's
+  database does not contain it.
+- The starting utilization is 54.9% against the requirement's 53%, because the
+  specification's die limit holds release 1.2's outline while release 1.3 has 7.6% more
+  cell area. At 53% the die would have been 5,300,574 um2.
+- One repair buffer of the eco (`wire15754`, on a BIST address net at the core's
+  northeast corner, at 1,909 x 1,835 um) lies 379.9 um from the nearest spare cluster,
+  so `make spares` fails on the final database. The clock root and first trunk buffer,
+  397 and 330 um away, are reported apart from the reach as before.
+- Bench runs that the mends' rules need but that were not written: the lane-0 lock
+  exemption from a grid change's clear, a kept lock when `FRAME_SYMBOLS` drops below its
+  window, `MSG_SYMBOLS` of 0 or above 256, and a `UW` write in mid-block. No run reads
+  back a candidate's window after a `FRAME_SYMBOLS` change, and `window_modulo`'s lane 1
+  (start 38) gives the same metrics on the RTL before the mend.
+- The bench runs take 79 s in all (release-10), where the sign-off tool notes that over
+  40 s slows the gate-level bench and the mutants.
+- Mutants 2, 5, 31, 90 and 98 survive, each with its reason in `runs/mutants.rst`. For 2
+  and 90 the reason is an argument from the RTL, without a trace comparison.
+- record-2, run beside two layout runs, failed equivalence on the two `scan_out` stage
+  registers, as whole-2 did for release 1.2 on a loaded machine, and was stopped. The
+  cause was not found; release-10 passed it.
+- The kit's extra DRC rules were not run: the sign-off tool leaves them out of a release
+  run of over 10,000 cells, and no whole run was made on release 1.3's database.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
   values rest on one routed database, so every slow and fast timing figure is an
   estimate (integration notes, Corners).
 
-RTL freeze: the RTL of commit 88bfdaf is frozen. Later RTL changes need a reason from
-a report, a review finding or a failing test. One has been made since: the front-end update
-toggle is cleared by `rst_n` alone (commit 71776c4), because after a core reset `fe_ctrl`
-kept its old value in six of eight `adc_clk` phases, which the `reset_core` bench run shows.
+RTL freeze: the RTL of commit 88bfdaf is frozen, and later RTL changes need a reason
+from a report, a review finding or a failing test. Three have been made since: the
+front-end update toggle is cleared by `rst_n` alone (commit 71776c4, the `reset_core`
+run), the lock timeout interrupt (commit 34fd412, the `lock_timeout` run), and the seven
+mends of release 1.3 (commit 7f8749e, Design review F1 to F7).
 
 ## Layout of the repository
 
@@ -205,9 +173,9 @@ kept its old value in six of eight `adc_clk` phases, which the `reset_core` benc
 | `tests/cases/` | generated vectors (`make model-vectors`) and the checks' bad inputs |
 | `constraints/` | SDC for the modes `func`, `scan`, `capture` and `bist` (`SIGNOFF_MODE`) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the floorplan, clock, spare cell, reset, scan shift and supply electromigration checks, the pinout table, the hand-off reports, the hold cell count, the GDS steps and their layer comparison, and the ECO 1 mapping, slow-net list and patch-and-route attempts |
-| `eco/` | ECO 1's RTL, bench and document patches, its design file and the generator of its bench case |
-| `signoff/` | sign-off configurations of release 1.2 and ECO 1, their common part, the specification's limits and the pending list |
+| `scripts/` | the floorplan, clock, spare cell, reset, scan shift and supply electromigration checks, the pinout table, the hand-off reports, the hold cell count, the GDS steps and their layer comparison, and ECO 1's mapping, slow-net list and patch-and-route scripts |
+| `eco/` | ECO 1's patches and design file, and the generator of the `lock_timeout` bench case |
+| `signoff/` | the sign-off configuration, ECO 1's, their common part, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |
 
 ## Tools
@@ -221,21 +189,21 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the design and bench checks of ECO 1's patched copy, then synthesis, floorplan, grid and placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, then synthesis, floorplan, grid and placement, `signoff run --early` on the placed database, and the floorplan and spare cell checks |
 | `make model-vectors` | regenerates `tests/cases/` from the reference model |
-| `make place`, `make cts`, `make route`, `make eco` | the flow through placement, the clock tree, routing or the post-route eco into `build/flow/`; a stage is rebuilt when the content of its sources changes |
+| `make place`, `make cts`, `make route`, `make eco`, `make sram-clock` | the flow through placement, the clock tree, routing, the post-route eco or the SRAM clock stage after it into `build/flow/`; a stage is rebuilt when the content of its sources changes |
 | `make timing` | placed timing per mode at the slow corner |
-| `make check-clock` | insertion delay, skew and the trunk rule on the clock tree |
+| `make check-clock` | insertion delay, skew, and the trunk rule on every net from the `core_clk` pad to the branch and zone buffers, on the clock tree stage's database |
+| `make check-clock-final` | the same on the final database, timed on its slow-corner SPEF, every driver on a wired net annotated |
+| `make check-floorplan` | starting utilization, scan replacement, SRAM orientation and channels, pad sides and supply pads, routing layers |
 | `make reset-xcheck` | the four-state reset check in Icarus |
-| `make` | the hand-off: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off), for release 1.2 in `build/flow/` and for ECO 1 in `build/eco1/` |
-| `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports, for release 1.2 and then for ECO 1; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make` | the hand-off in `build/flow/`: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off) |
+| `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make sram-skew-trial` | a trial outside the build: buffer chains that hold the func SRAM clock pins within 0.5 ns of the latest register, with their hold repair, on a copy of the eco's database in `build/skew/`, then the clock check on it |
 | `make hold-cells` | the delay cells of the final database by endpoint class and inserting stage |
 | `make spares` | the spare clusters of the final database: contents, ties, clocks, reach, area and the list by cluster |
-| `make eco1-source`, `eco1-bench` | the ECO 1 copy with `eco/*.patch` applied, and the sign-off design and bench checks of `signoff/ingleton_rar_eco1.toml` on it |
-| `make eco1-synth`, `eco1-map`, `eco1-patch`, `eco1-route` | ECO 1's reference synthesis, the patch mapped on the spares and checked, the spares rewired on the final database, and the patch and metal-only route of the touched nets in up to three attempts |
-| `make eco1-final`, `eco1-gds`, `eco1-views`, `eco1-signoff`, `eco1-checks` | ECO 1's final database and netlist, its stream, its hand-off views, its sign-off run, and the project's checks on it (Via3 and above against release 1.2's GDS, scan shift, reset check, clock tree, supply electromigration and the hand-off reports) |
 | `make route-correlation`, `make layer-rc` | the nets of the 50 worst routed setup paths from placement to the wires, and the layer values fitted to the slow-corner extraction |
 | `make pinout-doc` | copies the built pinout table over `doc/pinout.rst`, which the sign-off run holds equal to it |
-| `make check-floorplan-bad`, `check-scan-bad`, `check-clock-bad`, `reset-xcheck-bad`, `supply-em-bad`, `spares-bad`, `eco1-map-bad`, `eco1-upper-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
+| `make check-floorplan-bad`, `check-utilization-bad`, `check-scan-bad`, `check-clock-bad`, `check-clock-lane-bad`, `check-clock-final-bad`, `check-clock-spef-bad`, `reset-xcheck-bad`, `supply-em-bad`, `spares-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
 
 `build/` holds every result and is not committed.
