@@ -53,13 +53,19 @@ $(FLOW_BUILD_DIR)/sram_clock.odb: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/sr
 
 # trial, outside the build: every func sram clock pin held within 0.5 ns of the latest register by a chain
 # of buffers beside it, and the holds that this costs repaired, on a copy of the eco's database in build/skew,
-# then the clock check on the result's slow-corner extraction
+# then the clock check on the stage's extraction, the final database, sign-off's layout timing checks on it
+# and the clock check on sign-off's slow-corner extraction
+SKEW_CHECKS = placement,parasitics,electrical,slack,corners,clocks,routing,antenna,constrained
+
 sram-skew-trial: $(FLOW_BUILD_DIR)/eco.odb
 	rm -rf build/skew && mkdir -p build/skew/reports
 	for file in eco.odb eco_slow.spef eco_fast.spef; do ln -s $(abspath $(FLOW_BUILD_DIR))/$$file build/skew/$$file; done
 	FLOW_BUILD=build/skew openroad -no_init -threads 8 -exit flow/sram_skew_trial.tcl > build/skew/sram_skew.log 2>&1 \
 	    || (tail -40 build/skew/sram_skew.log; exit 1)
 	CLOCK_DB=build/skew/sram_clock.odb CLOCK_SPEF=build/skew/sram_clock_slow.spef $(OPENROAD) scripts/check_clock.tcl
+	FLOW_BUILD=build/skew $(OPENROAD) flow/finish.tcl > build/skew/finish.log 2>&1 || (tail -40 build/skew/finish.log; exit 1)
+	signoff run signoff/ingleton_rar.toml -D layout=build/skew --only $(SKEW_CHECKS) -j 4 --out build/signoff/skew
+	CLOCK_DB=build/skew/6_final.odb CLOCK_SPEF=build/signoff/skew/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/check_clock.tcl
 
 final: $(FLOW_BUILD_DIR)/6_final.odb
 

@@ -24,6 +24,7 @@ release-9  5ede975 the release run, with the SRAM clock stage after the eco: cut
 release-10 5ede975 the release run again, from an empty build folder
 skew-1     61d8e61 a trial on release-10's eco database: the SRAM clock pins held within
                    0.5 ns of the latest register
+skew-2     78a96ff skew-1's database finished, and sign-off's layout timing checks on it
 ========== ======= ======================================================================
 
 RTL mends
@@ -198,9 +199,27 @@ and the H-tree buffer behind it 0.07 ns faster (0.34 against 0.41 ns) on the pat
 latest register. Every mode met setup and hold at both corners in the stage's reports (scan and capture
 setup +13.244 ns, hold +0.107 and +0.035 ns). The worst hold paths run from the soft
 combiner's address and data registers into the message buffers at the fast corner
-(+0.04 ns). The design area grew from 1,509,709 to 1,511,210 um2. The trial ran no
-sign-off check, and the build does not run it, so release 1.3's database keeps the
-skew of release-10.
+(+0.04 ns). The design area grew from 1,509,709 to 1,511,210 um2.
+
+skew-2 ran the finish stage on skew-1's database (``FLOW_BUILD=build/skew``), then the
+sign-off command's layout and timing checks on it with ``-D layout=build/skew`` and the
+clock check on the sign-off run's own slow-corner extraction; these steps now end
+``make sram-skew-trial``::
+
+    PASS  electrical   37 of 37 items passed, 399 s
+    PASS  slack        78 of 78 items passed, 400 s
+    PASS  corners      18 of 18 items passed, 401 s
+    PASS  constrained  33 of 33 items passed, 521 s
+    PASS  clocks       32 of 32 items passed, 521 s
+    figures: die_area_um2=5.1752e+06 core_area_um2=2.5341e+06 cell_area_um2=7.9503e+05 wire_length_um=3.2638e+06 period_ns=8.333 setup_slack_ns=0.30653 hold_slack_ns=0.056641 timed_endpoints=57317
+    SIGNOFF PARTIAL ingleton_rar (not signed off): 9 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, power, ir, drc, lvs, sdc, exceptions, rebuilt, levels, goals, faults, record
+    ok   insertion_delay          2.966 ns (under 3.5) at u_core.lanes[0].u_state.rdata[1]$_DFF_P_/CLK
+    ok   skew                     0.476 ns (under 0.6), earliest u_core.lanes[2].u_state.macro/A_CLK
+
+Placement, parasitics, routing and antenna passed too. Against release-10, setup is
++0.307 ns for +0.211 ns and hold +0.057 ns for +0.032 ns, with 1,433 um2 more cells.
+The function, equivalence, power, IR, DRC and LVS checks were not run on it, and the
+build does not run the trial, so release 1.3's database keeps the skew of release-10.
 
 Release run
 -----------
@@ -257,7 +276,8 @@ Not checked
 -----------
 
 - The clock skew on the final database misses its limit (0.821 ns in release-10). The
-  mend tried in skew-1 had no sign-off run and is not in release 1.3's database.
+  mend tried in skew-1 had only the layout timing checks of skew-2, and is not in
+  release 1.3's database.
 - Mutants 2 and 90 are argued unobservable from the RTL, and no trace comparison was
   made for them.
 - The bench runs listed as unwritten in the README, and the rules that the mends' runs

@@ -81,6 +81,7 @@ record-3   1aea372 signoff     +0.204    0.000    +0.044     -        -     793,
 release-9  5ede975 synthesis   -         -        -          -        -     cut by the machine's restart
 release-10 5ede975 signoff     +0.211    0.000    +0.032     0        0     SIGNOFF PASS, skew 0.821 ns
 skew-1     61d8e61 sram clock  +0.307    0.000    +0.035     -        0     1,511,210 um2, 60%, skew 0.476 ns
+skew-2     78a96ff signoff     +0.307    0.000    +0.057     -        0     skew-1 finished, 9 checks passed
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
