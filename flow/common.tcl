@@ -191,6 +191,21 @@ proc repair_antennas_kept {args} {
     }
 }
 
+# pins and placement of every net, to find the nets that a repair changed
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
 proc stage_time {name start} {
     puts [format "stage %s: %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
 }

@@ -95,19 +95,6 @@ foreach corner {slow fast} {
 report_stage "$step start"
 
 # pins of every net before the repairs
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
 set before [net_pins]
 
 # scan and capture hold

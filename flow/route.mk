@@ -11,7 +11,7 @@ OPENROAD_VIEW = $(OPENROAD_STAGE) flow/views.tcl
 STREAM_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD_DIR)) NUM_CORES=4
 
 .DEFAULT_GOAL := handoff
-.PHONY: route eco sram-clock sram-skew-trial final gds lef liberty netlist spef sdc views handoff
+.PHONY: route eco sram-clock final gds lef liberty netlist spef sdc views handoff
 
 route: $(FLOW_BUILD_DIR)/route.odb
 
@@ -45,27 +45,12 @@ layer-rc-bad: $(FLOW_BUILD_DIR)/route.odb
 	! python3 scripts/layer_rc.py tests/cases/layer_lengths_bad.txt $(FLOW_BUILD_DIR)/route_slow.spef 1.12 > build/layer_rc_bad.txt 2>&1
 	grep -q '^FAIL unknown layer Metal9' build/layer_rc_bad.txt
 
-# sram clock pins over the slew limit after the eco get a buffer of their own, routed on the eco's database
+# sram clock pins over the slew limit or far ahead of the latest register after the eco get buffers of their own,
+# with the hold repair that this costs, routed on the eco's database
 sram-clock: $(FLOW_BUILD_DIR)/sram_clock.odb
 
 $(FLOW_BUILD_DIR)/sram_clock.odb: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/sram_clock.tcl)
 	$(OPENROAD_ROUTE) flow/sram_clock.tcl > $(ROUTE_LOG)/sram_clock.log 2>&1 || (tail -40 $(ROUTE_LOG)/sram_clock.log; exit 1)
-
-# trial, outside the build: every func sram clock pin held within 0.5 ns of the latest register by a chain
-# of buffers beside it, and the holds that this costs repaired, on a copy of the eco's database in build/skew,
-# then the clock check on the stage's extraction, the final database, sign-off's layout timing checks on it
-# and the clock check on sign-off's slow-corner extraction
-SKEW_CHECKS = placement,parasitics,electrical,slack,corners,clocks,routing,antenna,constrained
-
-sram-skew-trial: $(FLOW_BUILD_DIR)/eco.odb
-	rm -rf build/skew && mkdir -p build/skew/reports
-	for file in eco.odb eco_slow.spef eco_fast.spef; do ln -s $(abspath $(FLOW_BUILD_DIR))/$$file build/skew/$$file; done
-	FLOW_BUILD=build/skew openroad -no_init -threads 8 -exit flow/sram_skew_trial.tcl > build/skew/sram_skew.log 2>&1 \
-	    || (tail -40 build/skew/sram_skew.log; exit 1)
-	CLOCK_DB=build/skew/sram_clock.odb CLOCK_SPEF=build/skew/sram_clock_slow.spef $(OPENROAD) scripts/check_clock.tcl
-	FLOW_BUILD=build/skew $(OPENROAD) flow/finish.tcl > build/skew/finish.log 2>&1 || (tail -40 build/skew/finish.log; exit 1)
-	signoff run signoff/ingleton_rar.toml -D layout=build/skew --only $(SKEW_CHECKS) -j 4 --out build/signoff/skew
-	CLOCK_DB=build/skew/6_final.odb CLOCK_SPEF=build/signoff/skew/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/check_clock.tcl
 
 final: $(FLOW_BUILD_DIR)/6_final.odb
 

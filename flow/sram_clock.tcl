@@ -55,6 +55,44 @@ proc slow_slew {iterm} {
     return [get_property [get_pins $name] slew_max_rise]
 }
 
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc sink_arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc core_clock_pin {iterm} {
+    set pin [get_pins -quiet [pin_name $iterm]]
+    return [expr {$pin ne "" && [lsearch [get_property $pin clocks] [get_clocks core_clk]] >= 0}]
+}
+
+# the latest core_clk register clock pin, as the clock check finds it
+proc latest_register_arrival {} {
+    set latest {0.0 none}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || ![core_clock_pin $iterm]} continue
+        set pin [get_pins [pin_name $iterm]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > [lindex $latest 0]} {
+            set latest [list $arrival [get_full_name $pin]]
+        }
+    }
+    return $latest
+}
+
 proc count_markers {report} {
     set markers 0
     set file [open $report]
@@ -97,12 +135,18 @@ if {$step eq "antennas"} {
     # timing on the new extraction, and the pins again
     extract sram_clock
     report_stage "sram clock"
+    set latest [latest_register_arrival]
+    puts [format "latest core_clk register after: %.3f ns at %s" {*}$latest]
     foreach iterm [sram_clock_pins] {
-        puts [format "sram clock pin %s/%s after: %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-            [slow_slew $iterm]]
+        puts [format "sram clock pin %s after: slew %.3f ns, arrival %.3f ns, %.3f ns ahead of the latest register" \
+            [pin_name $iterm] [slow_slew $iterm] [sink_arrival $iterm] [expr {[lindex $latest 0] - [sink_arrival $iterm]}]]
     }
     report_design_area
     stage_time sram_clock $start
+    foreach mode {func scan capture bist} {
+        exec env ROUTE_REPORT_MODE=$mode ROUTE_REPORT_STAGE=sram_clock openroad -no_init -threads 4 -exit flow/route.tcl \
+            >@ stdout 2>@ stderr
+    }
     exit
 }
 
@@ -111,42 +155,73 @@ foreach corner {slow fast} {
 }
 report_stage "start"
 
-# sram clock pins with slow edges
+# sram clock pins with slow edges or early taps
 # the early taps reach two or three srams over a few hundred um of wire, and on eco-15 lane 3's state sram
-# took its clock at 0.667 ns against the 0.595 ns limit at the slow corner. a pin slower than 0.5 ns gets a
-# buf_8 of its own beside it. its sram is then clocked later, which the sram's early lead allows.
-set slow_pins {}
+# took its clock at 0.667 ns against the 0.595 ns limit at the slow corner. the tree stage holds the sram clock
+# pins within 0.55 ns of the latest register on placement estimates, and extracted after the eco they were up
+# to 0.832 ns ahead of it on eco-15, against the skew limit of 0.6 ns. a pin slower than 0.5 ns, or a func
+# clock pin more than 0.5 ns ahead of the latest core_clk register, gets sg13g2_buf_8 beside it, one behind the
+# other, until its arrival with the chain's delay is within 0.5 ns. this session times func and bist together,
+# and the latest register here is a bist collar's, about 0.06 ns after func's latest, which leaves a margin for
+# the route of the new nets. the bist clock pins are left alone. the sram's inputs then hold less, and the hold
+# repair below gives them delay cells.
+set sram_lead 0.5
+set latest [latest_register_arrival]
+set target [expr {[lindex $latest 0] - $sram_lead}]
+puts [format "latest core_clk register %.3f ns at %s, sram clock target %.3f ns" {*}$latest $target]
+set early_pins {}
 foreach iterm [sram_clock_pins] {
     set slew [slow_slew $iterm]
-    puts [format "sram clock pin %s/%s: %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
-    if {$slew > 0.5} {
-        lappend slow_pins $iterm
+    set arrival [sink_arrival $iterm]
+    set core [core_clock_pin $iterm]
+    puts [format "sram clock pin %s: slew %.3f ns, arrival %.3f ns%s" [pin_name $iterm] $slew $arrival \
+        [expr {$core ? "" : ", not core_clk"}]]
+    if {$slew > 0.5 || ($core && ![string match *BIST* [pin_name $iterm]] && $arrival < $target)} {
+        lappend early_pins [list $iterm $arrival]
     }
 }
 
 remove_fillers
 global_route -start_incremental
-set touched {}
+set before [net_pins]
 set buffers 0
-foreach iterm $slow_pins {
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell sg13g2_buf_8 \
-        -location [list [um $x] [um $y]] -buffer_name sram_clock_$buffers -net_name sram_clock_${buffers}_net
-    lappend touched $net [$iterm getNet]
-    incr buffers
+foreach entry $early_pins {
+    lassign $entry iterm arrival
+    lassign [pin_location $iterm] x y
+    set chain {}
+    while {[llength $chain] < 6} {
+        set name sram_clock_$buffers
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list [pin_name $iterm]] -buffer_cell sg13g2_buf_8 \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        incr buffers
+        lappend chain [driver_inst [$iterm getNet]]
+        set delay [expr {[sink_arrival $iterm] - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}]
+        if {$arrival + $delay >= $target} break
+    }
+    puts [format "sram clock pin %s: %d buffers, %.3f ns of chain, arrival about %.3f ns" [pin_name $iterm] \
+        [llength $chain] $delay [expr {$arrival + $delay}]]
 }
-puts "sram clock pins given a buffer: $buffers"
+puts "sram clock buffers: $buffers"
+
+# hold
+# the later sram clocks leave the sram inputs less hold, which the eco's last round repaired with the same margin
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
+report_stage "sram clock before the route"
 
-foreach net $touched {
-    puts "routed again: [$net getName]"
+# the trunk nets are routed again whole, as in the eco, since the router leaves parts of their double-width
+# wires ripped up around new routes
+set touched 0
+dict for {name terms} [net_pins] {
+    set net [$block findNet $name]
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms && [$net getNonDefaultRule] eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    incr touched
 }
+puts "nets routed again: $touched"
 global_route -end_incremental -allow_congestion
 global_connect
 

@@ -125,8 +125,8 @@ What stays open:
   `make check-clock-final`): registers 2.479 to 3.050 ns, SRAM clock pins 2.229 to
   2.682 ns. The tree stage taps the SRAM clocks early and holds them within 0.55 ns of
   the latest register on placement estimates, and once routed and extracted the earliest
-  is 0.82 ns ahead of it. A trial stage outside the build (`make sram-skew-trial`, run
-  skew-1 on release-10's eco database) gave the early SRAM clock pins chains of
+  is 0.82 ns ahead of it. A trial on release-10's eco database (skew-1, commit 4f01bf6's
+  `make sram-skew-trial`, now the SRAM clock stage) gave the early SRAM clock pins chains of
   `sg13g2_buf_8` and repaired the holds that this cost (23 buffers, 56 delay cells). On
   its final database (skew-2) the clock check read 2.966 ns and 0.476 ns, and the
   sign-off command's layout, electrical and timing checks passed with setup +0.307 ns
@@ -200,7 +200,6 @@ in `$PDK_ROOT`.
 | `make reset-xcheck` | the four-state reset check in Icarus |
 | `make` | the hand-off in `build/flow/`: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off) |
 | `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make sram-skew-trial` | a trial outside the build: buffer chains that hold the func SRAM clock pins within 0.5 ns of the latest register, with their hold repair, on a copy of the eco's database in `build/skew/`, then its final database, the clock check and sign-off's layout timing checks on it |
 | `make hold-cells` | the delay cells of the final database by endpoint class and inserting stage |
 | `make spares` | the spare clusters of the final database: contents, ties, clocks, reach, area and the list by cluster |
 | `make route-correlation`, `make layer-rc` | the nets of the 50 worst routed setup paths from placement to the wires, and the layer values fitted to the slow-corner extraction |
