@@ -233,6 +233,31 @@ foreach region [lsort [dict keys $regions]] {
     puts [format "  %-10s %2d  %s" $region [llength [dict get $regions $region]] [join [dict get $regions $region] " "]]
 }
 puts ""
+
+# tie nets on metal4 and above
+# a change in metal1 to metal3 alone can't free the spares that such a net ties
+set tie_nets 0
+set upper_ties {}
+foreach net [$block getNets] {
+    if {![regexp {^spare_\d+_tie(lo|hi)_net_\d+$} [$net getName]]} continue
+    incr tie_nets
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] >= 4} {
+            lappend upper_ties [$net getName]
+            break
+        }
+    }
+}
+puts "spare tie nets wired on Metal4 or above: [llength $upper_ties] of $tie_nets"
+foreach name $upper_ties {
+    puts "  $name"
+}
+puts ""
 puts "cluster sites"
 dict for {cluster site} $sites {
     puts [format "  %s  %7.1f %7.1f" $cluster {*}$site]
