@@ -65,16 +65,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spi +verilator+rand+reset+2 +then=reset_states",
+      "+test=spi +verilator+rand+reset+2 +then=reset_states,message_zero",
       "+test=reset_core +then=dwell_write",
-      "+test=reset_capture +then=window_modulo",
+      "+test=reset_capture +then=window_modulo,lock_step,uw_write,candidate_window,lock_frame",
       "+test=overrun +then=quarter_offset",
       "+test=fullscale +then=frame_lowered",
       "+test=ordering +then=grid_write",
       "+test=centre +then=timing_sum",
       "+test=message",
       "+test=lock +then=lock_timeout",
-      "+test=writeback +then=message_length",
+      "+test=writeback +then=message_length,message_over",
       "+test=bist +sram_fault_after=5"
     ]
   },

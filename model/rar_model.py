@@ -191,6 +191,7 @@ class Receiver:
         self.lock = (0, 0, 0)
         self.lock_idle = 0
         self.detected_in_dwell = False
+        self.uw_written = None
 
         # soft combiner
         self.buffers = [np.zeros((256, 2), dtype=np.int64), np.zeros((256, 2), dtype=np.int64)]
@@ -328,12 +329,16 @@ class Receiver:
         soft_i, soft_q = turn(symbol_i, symbol_q, previous)
 
         # unique word over d[0] (oldest) to d[15] (current)
-        uw = uw_symbols(self.config["UW"])
+        # a UW write during the block acts from the slot after the one in progress
+        words = np.full(SLOTS, self.config["UW"], dtype=np.int64)
+        if self.uw_written is not None:
+            first, word = self.uw_written
+            words[first:] = word
         re = np.zeros_like(hard)
         im = np.zeros_like(hard)
         for k in range(16):
             symbol = hard if k == 15 else (self.history >> (2 * (14 - k))) & 3
-            term = (symbol - uw[k]) % 4
+            term = (symbol - (words >> (2 * k) & 3)) % 4
             re += np.where(term == 0, 1, np.where(term == 2, -1, 0))
             im += np.where(term == 1, 1, np.where(term == 3, -1, 0))
         high = np.maximum(np.abs(re), np.abs(im))
@@ -501,7 +506,7 @@ class Receiver:
         self.take = [qualifies(kept[lane], self.config["CENTRE_THRESHOLD"]) for lane in range(LANES)]
         self.offer = qualifies(kept[0], self.config["LOCK_THRESHOLD"])
         self.walks.append({"dwell": self.dwell - 1, "changed": changed, "best": kept[0].metric,
-                           "bank": bank.copy(), "grid": grid})
+                           "bank": bank.copy(), "grid": grid, "kept": kept, "windows": window})
 
     def check_list(self, walked, kept):
         # an independent stable sort must give the same list, so ties keep the walk order
@@ -603,7 +608,7 @@ def noise_samples(length, amplitude, seed):
 
 
 class Run:
-    def __init__(self, name, config, samples, blocks, writes):
+    def __init__(self, name, config, samples, blocks, writes, uw_in_block=None):
         self.name = name
         self.config = config
         self.samples = samples
@@ -625,7 +630,9 @@ class Run:
                     receiver.host_write(address, data)
             if block >= 1:
                 start = BLOCK_SAMPLES * (block - 1)
+                receiver.uw_written = (uw_in_block or {}).get(block)
                 receiver.process(block - 1, samples[start:start + BLOCK_SAMPLES])
+                receiver.uw_written = None
             for address, data in writes.get(block, []):
                 if address != ADDRESS["CONTROL"]:
                     receiver.host_write(address, data)
@@ -1156,8 +1163,187 @@ def dwell_write():
     return run
 
 
+def lock_step():
+    # a lock from dwell 3 is kept while FSTEP changes at the start of dwell 6 and TSTEP at that of dwell 9
+    # Each change clears lanes 1 to 3, whose rows of that dwell stay 0, while lane 0 keeps its states and
+    # fills every row. UW_THRESHOLD 63 is out of reach, and LOCK_DWELLS 255 keeps the lock to the end.
+    config = search_config(2, 2048, 4, 0x3A00, 11, 0, BIN_SYMBOLS=2047, UW_THRESHOLD=63, LOCK_THRESHOLD=1,
+                           LOCK_DWELLS=255)
+    config["SEARCH_CENTRE"] = [(0x3A00, 11, 0), (0x91C4, 38, 0), (0x0E57, 2, 0), (0xD218, 51, 0)]
+    blocks = 22
+    writes = {12: [(ADDRESS["FSTEP"], 0x2F6B)], 18: [(ADDRESS["TSTEP"], 23)]}
+    run = Run("lock_step", config, noise_samples(blocks * BLOCK_SAMPLES, 60, 37), blocks, writes)
+    receiver = run.receiver
+    walks = receiver.walks
+    assert receiver.locks == [3] and not receiver.detections and not receiver.timeouts
+    assert walks[2]["changed"] == [0] and walks[5]["changed"] == [1, 2, 3] and walks[8]["changed"] == [1, 2, 3]
+    for dwell in (6, 8, 9):
+        bank = walks[dwell]["bank"].reshape(LANES, SLOTS, 2).sum(axis=2)
+        assert bank[0].all() and (bank[1:].all() if dwell == 8 else not bank[1:].any())
+    locked = run.snapshots[11]["lock"]
+    assert locked >> 31 and all(run.snapshots[block]["lock"] == locked for block in (15, 19, 21))
+
+    rows = lane_rows([5, 36, 58])
+    run.read(11, ADDRESS["LOCK"])
+    run.read_list(11)
+    run.write(12, ADDRESS["FSTEP"], 0x2F6B)
+    run.read(15, ADDRESS["LOCK"])
+    run.read_rows(15, rows)
+    run.write(18, ADDRESS["TSTEP"], 23)
+    run.read(19, ADDRESS["LOCK"])
+    run.read_rows(19, rows)
+    run.read_list(20)
+    run.read(21, ADDRESS["LOCK"])
+    run.read_rows(21, rows)
+    run.marker(21, END_OF_RUN)
+    return run
+
+
+def lock_frame():
+    # a lock from dwell 3 on window 57 is kept while FRAME_SYMBOLS drops from 60 to 10 at the start of dwell 6
+    # Every window start is above the new frame, so lane 0 reads the lock's window as 7 and keeps its states,
+    # while lanes 1 to 3 move to reduced windows and are cleared. BIN_SYMBOLS 30 puts every result in a bin.
+    lowered = 10
+    config = search_config(2, 60, 4, 0x6D00, 44, 0, BIN_SYMBOLS=30, UW_THRESHOLD=63, LOCK_THRESHOLD=1,
+                           LOCK_DWELLS=255)
+    config["SEARCH_CENTRE"] = [(0x6D00, 44, 45), (0x1B93, 7, 13), (0xA470, 29, 52), (0x5E2C, 58, 27)]
+    blocks = 17
+    writes = {12: [(ADDRESS["FRAME_SYMBOLS"], lowered)]}
+    run = Run("lock_frame", config, noise_samples(blocks * BLOCK_SAMPLES, 60, 38), blocks, writes)
+    receiver = run.receiver
+    walks = receiver.walks
+    assert receiver.locks == [3] and not receiver.detections and not receiver.timeouts
+    assert run.snapshots[11]["centres"][1] == 57 and run.snapshots[13]["centres"][1] == 7
+    assert all(window >= lowered for window in run.snapshots[11]["centres"][1::2])
+    assert walks[5]["changed"] == [1, 2, 3] and walks[6]["grid"]["FRAME_SYMBOLS"] == lowered
+    bank = walks[6]["bank"].reshape(LANES, SLOTS, 2).sum(axis=2)
+    assert bank[0].all() and not bank[1:].any()
+    locked = run.snapshots[11]["lock"]
+    assert locked >> 31 and all(run.snapshots[block]["lock"] == locked for block in (13, 15, 16))
+
+    run.read(11, ADDRESS["LOCK"])
+    run.read_list(11)
+    run.write(12, ADDRESS["FRAME_SYMBOLS"], lowered)
+    run.read(13, ADDRESS["LOCK"])
+    run.read_list(13)
+    run.read(15, ADDRESS["LOCK"])
+    run.read_rows(15, lane_rows([9, 36, 50]))
+    run.read_list(16)
+    run.read(16, ADDRESS["LOCK"])
+    run.marker(16, END_OF_RUN)
+    return run
+
+
+def full_message(name, message_symbols):
+    # as in message_length, every result of the locked slot detects UW 0, and the lock is taken at dwell 5
+    # LOCK_THRESHOLD is raised once the lock is held, so that no lock follows the message.
+    timing = 30
+    config = search_config(1, 2048, message_symbols, 0, timing, 0, FSTEP=0, TSTEP=0, BIN_SYMBOLS=2047, UW=0,
+                           UW_THRESHOLD=24, LOCK_THRESHOLD=1)
+    config["SEARCH_CENTRE"] = [(0, timing, 0)] * LANES
+    blocks = 68
+    samples = np.tile([[90, -75]], (blocks * BLOCK_SAMPLES, 1))
+    writes = {7: [(ADDRESS["LOCK_THRESHOLD"], 0xFFFFFFFF)]}
+    run = Run(name, config, samples, blocks, writes)
+    receiver = run.receiver
+    assert receiver.detections == [5] and receiver.messages == [65] and receiver.length == 256
+    assert run.snapshots[65]["lock"] >> 31 and run.snapshots[67]["lock"] == 0
+    assert run.snapshots[67]["message"] == 256 << 16 | 1
+
+    run.read(6, ADDRESS["LOCK"])
+    run.write(7, ADDRESS["LOCK_THRESHOLD"], 0xFFFFFFFF)
+    run.read(65, ADDRESS["LOCK"])
+    run.read(67, ADDRESS["MESSAGE"])
+    run.read(67, ADDRESS["LOCK"])
+    run.marker(67, END_OF_RUN)
+    return run
+
+
+def message_zero():
+    return full_message("message_zero", 0)
+
+
+def message_over():
+    # 257 reads 1 in the low eight bits
+    return full_message("message_over", 257)
+
+
+def uw_write():
+    # UW is written while block 5 is processed, so the results of the slots after the write take the new word
+    # Block 5 completes at sample 0.6 of block 6 and slot h reaches the lanes 23 + 256 h cycles later. The
+    # write lands in slot 30, whose rows are left unread with those of its neighbours, and the rows read
+    # around it must differ both from a write that waits for the next block and from one that takes the
+    # whole block.
+    word = 0x3A5C96E1
+    start = 94
+    cycle = (start + WRITE_EXECUTES - (NEXT_BLOCK - BLOCK_SAMPLES)) * CYCLES_PER_SAMPLE
+    written = int((cycle - 23) // 256)
+    assert written == 30 and 64 <= (cycle - 23) % 256 <= 192
+    config = search_config(1, 2048, 4, 0x4700, 17, 0, BIN_SYMBOLS=2047)
+    config["SEARCH_CENTRE"] = [(0x4700, 17, 0), (0xC2E9, 46, 0), (0x18B5, 3, 0), (0x8E0D, 33, 0)]
+    blocks = 9
+    samples = noise_samples(blocks * BLOCK_SAMPLES, 60, 39)
+    writes = {6: [(ADDRESS["UW"], word)]}
+    run = Run("uw_write", config, samples, blocks, writes, {6: (written + 1, word)})
+    later = Run("uw_write", config, samples, blocks, writes)
+    whole = Run("uw_write", config, samples, blocks, writes, {6: (0, word)})
+    slots = [3, 17, 26, 28, 32, 34, 45, 60]
+    assert all(abs(slot - written) > 1 for slot in slots)
+    rows = lane_rows(slots)
+    expected = run.receiver.walks[5]["bank"][rows, 0]
+    assert (expected > 0).all()
+    before = [row % SLOTS < written for row in rows]
+    differ_later = expected != later.receiver.walks[5]["bank"][rows, 0]
+    differ_whole = expected != whole.receiver.walks[5]["bank"][rows, 0]
+    assert not (differ_later & before).any() and (differ_later & ~np.array(before)).sum() >= 12
+    assert not (differ_whole & ~np.array(before)).any() and (differ_whole & before).sum() >= 12
+
+    run.marker(6, ACTIONS_AT, start)
+    assert run.write(6, ADDRESS["UW"], word) == start + WRITE_EXECUTES
+    for block in (7, 8):
+        for row in rows:
+            run.read(block, ADDRESS["METRIC"] + 2 * row)
+    run.marker(8, END_OF_RUN)
+    return run
+
+
+def candidate_window():
+    # FRAME_SYMBOLS goes from 20 to 45 and BIN_SYMBOLS from 12 to 7 at the start of dwell 7, whose first block
+    # carries the walk of dwell 6, and CENTRE_THRESHOLD 1 moves every lane to its entry at the start of dwell 8
+    # The bin-1 windows of that walk wrap at 20, so a window formed on the new grid reads differently.
+    frame = 20
+    bin_symbols = 12
+    grid = {ADDRESS["FRAME_SYMBOLS"]: 45, ADDRESS["BIN_SYMBOLS"]: 7}
+    config = search_config(1, frame, 4, 0x2200, 25, 0, BIN_SYMBOLS=bin_symbols)
+    config["SEARCH_CENTRE"] = [(0x2200, 25, 14), (0x7F31, 52, 9), (0xB60A, 8, 17), (0x4C9D, 39, 11)]
+    blocks = 11
+    writes = {7: list(grid.items()) + [(ADDRESS["CENTRE_THRESHOLD"], 1)]}
+    run = Run("candidate_window", config, noise_samples(blocks * BLOCK_SAMPLES, 60, 40), blocks, writes)
+    walks = run.receiver.walks
+    walked = walks[6]
+    assert walked["grid"]["FRAME_SYMBOLS"] == frame and walks[7]["grid"]["FRAME_SYMBOLS"] == 45
+    assert walks[7]["changed"] == list(range(LANES)) and walks[7]["bank"].any()
+
+    # windows on the new grid, in frame or bin or both
+    taken = run.snapshots[9]["centres"][1::2]
+    for new_frame, new_bin in ((True, False), (False, True), (True, True)):
+        modulo = 45 if new_frame else frame
+        step = 7 if new_bin else bin_symbols
+        other = [(int(walked["windows"][entry.lane]) + entry.bin * step) % modulo % 45 for entry in walked["kept"][:LANES]]
+        assert other != taken
+    assert all(entry.metric > 0 for entry in walked["kept"][:LANES])
+
+    for address, data in writes[7]:
+        run.write(7, address, data)
+    for block in (8, 9, 10):
+        run.read_list(block)
+    run.marker(10, END_OF_RUN)
+    return run
+
+
 SCENARIOS = [workload, fullscale, ordering, centre, message, lock, window_modulo, frame_lowered, timing_sum,
-             grid_write, quarter_offset, message_length, dwell_write]
+             grid_write, quarter_offset, message_length, dwell_write, lock_step, lock_frame, message_zero,
+             message_over, uw_write, candidate_window]
 
 
 def main():

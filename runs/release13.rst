@@ -68,6 +68,50 @@ fn2 passed lock 3 of 3, design 14 of 14, bench 17 of 17 (86 s of runs), coverage
 98.9% of lines and 98.5% of branches, and mutants with 27 of 30 and 18 of 20
 (``mutants.rst``).
 
+Kept lock, message length, UW and candidate window runs
+-------------------------------------------------------
+
+Six more model runs check rules that the runs above leave out. They are chained after
+existing runs, because the bench allows no more than twelve, and ``+then`` now takes
+several names separated by commas. A failed run ends its chain, so ``lock_frame`` is the
+last of its own. tbrun-1 ran each case alone on the RTL before the mends (commit
+0eedc8a), and tbrun-2 on the RTL of commit 7c918e2.
+
+==================== ====================================== ========================================================
+run                  rule                                   tbrun-1, before the mends
+==================== ====================================== ========================================================
+``lock_step``        an ``FSTEP`` or ``TSTEP`` change in a  block 15 address 1074: expected 00000038, read 0000003b
+                     kept lock clears lanes 1 to 3 alone
+``lock_frame``       ``FRAME_SYMBOLS`` lowered below a kept block 13 address 0040: expected 00000063, read 00000060
+                     lock's window start leaves lane 0's
+                     states and reduces its window
+``message_zero``     ``MSG_SYMBOLS`` 0 gives 256 symbols    passes
+``message_over``     ``MSG_SYMBOLS`` 257 gives 256 symbols  passes
+``uw_write``         a ``UW`` write in mid-block acts from  passes
+                     the next correlation result
+``candidate_window`` an entry's window is formed on the     block 8 address 0040: expected 00000038, read 00000033
+                     walked dwell's grid
+==================== ====================================== ========================================================
+
+The three runs that pass before the mends fail on copies of the RTL with their rule
+broken (tbrun-3). ``message_zero`` and ``message_over`` read ``MESSAGE`` as 01040000 and
+01010001 against 01000001 when a message ends on an equal count alone, and ``uw_write``
+fails at block 7 address 1040 when the lanes take ``UW`` as a block is accepted.
+
+On the mended RTL every new run passes but ``lock_frame``, which fails at block 15
+address 1012 (expected 0000004f, read 00000000, tbrun-2). The scheduler clears lane 0
+when the reduction changes its window start, even while the lock is kept, so lane 0's
+rows of the first dwell on the lower frame read 0. The case follows the rule that keeps
+lane 0's centre and states unchanged during a lock (specification, Search scheduler).
+The rule that a changed window start clears a lane names no exception for lane 0, so the
+specification must settle which of the two applies. With lane 0 exempted from that clear
+during a kept lock, the case passes (tbrun-3).
+
+The bench check took 93 s of runs before these runs (tbrun-4) and 129 s and 114 s with
+them (tbrun-5 and tbrun-6), on a machine shared with other work. Its longest run,
+``writeback`` with ``message_length`` and ``message_over``, took 29 s and 18 s of its
+40 s.
+
 Die limit
 ---------
 

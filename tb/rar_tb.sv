@@ -102,7 +102,7 @@ module rar_tb;
   string test_name = "workload";
   string then_name = "";
 
-  // a first test that passes with +then returns, and the second follows
+  // a test that passes returns while +then still names tests, and the next follows
   task automatic finish_run();
     if (errors == 0 && then_name != "")
       return;
@@ -411,6 +411,7 @@ module rar_tb;
   localparam int UW_IRQ_CYCLES = 7 + 16 + 36 * BLOCK_SAMPLES + 93 + 13;
 
   bit uw_irq_seen = 1'b0;
+  bit uw_write_seen = 1'b0;
 
   task automatic watch_uw_interrupt();
     int block;
@@ -427,9 +428,15 @@ module rar_tb;
                      cycles, block, UW_IRQ_CYCLES, UW_IRQ_BLOCK));
   endtask
 
+  // the watchdog allows 64 blocks, or eight past the last action where a case runs longer
   task automatic run_vectors(input string name);
+    int blocks;
     load_vectors(name);
-    start_watchdog(64.0 * BLOCK_SAMPLES * ADC_PERIOD);
+    blocks = 64;
+    foreach (action_words[k])
+      if (action_words[k] != '1 && int'(action_words[k][63:48]) + 8 > blocks)
+        blocks = int'(action_words[k][63:48]) + 8;
+    start_watchdog(real'(blocks) * BLOCK_SAMPLES * ADC_PERIOD);
     adc_source = SOURCE_VECTORS;
     start_chip(2'b00);
     write_configuration();
@@ -439,9 +446,15 @@ module rar_tb;
         watch_uw_interrupt();
       join_none
     end
+    if (name == "uw_write")
+      fork
+        watch_uw_write();
+      join_none
     play_actions();
     if (name == "message" && !uw_irq_seen)
       fail("no unique-word interrupt in the message run");
+    if (name == "uw_write" && !uw_write_seen)
+      fail("the UW write of the uw_write run was not seen");
     report_figures();
     finish_run();
   endtask
@@ -1116,6 +1129,27 @@ module rar_tb;
       fail({where, ": irq rose, with IRQ_MASK at the lock timeout alone"});
   endtask
 
+  // UW write in mid-block
+  // the uw_write case expects the results of slots 31 to 63 of block 5 to take the new word and those of
+  // slots 0 to 29 the old one, so the request edge must fall well inside slot 30, which reaches the lanes
+  // 23 + 30 x 256 cycles after block 5 completes.
+  localparam int UW_WRITE_BLOCK = 5;
+  localparam int UW_WRITE_SAMPLE = 94;
+  localparam int UW_WRITE_FIRST = 23 + 30 * BLOCK_SAMPLES + 32;
+  localparam int UW_WRITE_LAST = 23 + 30 * BLOCK_SAMPLES + 224;
+
+  task automatic watch_uw_write();
+    int cycles;
+    wait_sample(BLOCK_SAMPLES * (UW_WRITE_BLOCK + 1) + UW_WRITE_SAMPLE);
+    @(posedge spi_cs_n);
+    cycles = sck_rise_cycle - completion_cycle;
+    uw_write_seen = 1'b1;
+    $display("UW write requested %0d cycles after block %0d completed", cycles, completed_blocks - 1);
+    if (completed_blocks != UW_WRITE_BLOCK + 1 || cycles < UW_WRITE_FIRST || cycles > UW_WRITE_LAST)
+      fail($sformatf("UW write requested %0d cycles after block %0d completed, expected %0d to %0d after block %0d",
+                     cycles, completed_blocks - 1, UW_WRITE_FIRST, UW_WRITE_LAST, UW_WRITE_BLOCK));
+  endtask
+
   // lock that runs out, irq enabled
   task automatic first_timeout_pass(output int latency, output int clear_latency);
     int dwell;
@@ -1331,7 +1365,8 @@ module rar_tb;
     $display("test %s, core_clk period %0.3f ns", test_name, core_period);
     case (test_name)
       "workload", "fullscale", "ordering", "centre", "message", "lock", "window_modulo", "frame_lowered",
-      "timing_sum", "grid_write", "quarter_offset", "message_length", "dwell_write":
+      "timing_sum", "grid_write", "quarter_offset", "message_length", "dwell_write", "lock_step", "lock_frame",
+      "message_zero", "message_over", "uw_write", "candidate_window":
         run_vectors(test_name);
       "spi":
         test_spi();
@@ -1356,7 +1391,23 @@ module rar_tb;
     endcase
   endtask
 
-  // the spi run ends on a slowed core clock, so a second test starts again at the command line's period
+  // +then takes one test or several with commas between them, run in order
+  function automatic void next_test();
+    int comma;
+    comma = -1;
+    for (int k = 0; k < then_name.len() && comma < 0; k++)
+      if (then_name[k] == ",")
+        comma = k;
+    if (comma < 0) begin
+      test_name = then_name;
+      then_name = "";
+    end else begin
+      test_name = then_name.substr(0, comma - 1);
+      then_name = then_name.substr(comma + 1, then_name.len() - 1);
+    end
+  endfunction
+
+  // the spi run ends on a slowed core clock, so a following test starts again at the command line's period
   real command_period;
 
   initial begin
@@ -1366,15 +1417,14 @@ module rar_tb;
     command_period = core_period;
     run_test();
 
-    // second test
-    // disable fork ends the first test's watchdog, which would otherwise fire in the second. $finish lets this
-    // process run on to its next wait, so the error count is what keeps a failed first test from going on.
-    if (errors == 0 && then_name != "") begin
+    // following tests
+    // disable fork ends the last test's watchdog, which would otherwise fire in the next. $finish lets this
+    // process run on to its next wait, so the error count is what keeps a failed test from going on.
+    while (errors == 0 && then_name != "") begin
       disable fork;
       rst_n = 1'b0;
       core_period = command_period;
-      test_name = then_name;
-      then_name = "";
+      next_test();
       run_test();
     end
   end
