@@ -224,10 +224,11 @@ thresholds are compared when the walk ends, and a programmed search centre is re
 the dwell start that uses it. Lane ``L`` takes entry ``L`` when its metric is at least
 ``CENTRE_THRESHOLD``, and otherwise its programmed search centre. The best entry becomes
 the lock when its metric is at least ``LOCK_THRESHOLD`` and no lock is held. While a
-lock is held, lane 0 is centred on it and its centre and states are kept unchanged. A
-lane whose centre changes (frequency, timing or reduced window start) has its states
-cleared for its first block. A change of ``FSTEP`` or ``TSTEP`` at a dwell start clears
-the states of every lane in the same way, apart from lane 0 while a lock is kept. The
+lock is held, lane 0 is centred on it and its centre and states are kept unchanged,
+except that its window start is reduced like every other. A lane whose centre changes
+(frequency, timing or reduced window start) has its states cleared for its first block.
+A change of ``FSTEP`` or ``TSTEP`` at a dwell start clears the states of every lane in
+the same way. Neither clear applies to lane 0 while a lock is kept. The
 first dwell after a core reset judges both changes against centres, windows and steps of
 zero. An empty entry reads 0 in both words and never qualifies for a centre or the lock,
 whatever the thresholds. The centres of the first dwell after a core reset are the

@@ -230,8 +230,8 @@ module rar_scheduler #(
     always @* begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             window_changed[lane] = reduced_windows[lane*12 +: 12] != active_centres[lane*34 + 22 +: 12];
-            setup_clear[lane] = setup_changed[lane] | window_changed[lane] |
-                                (setup_step_changed & ~(lane == 0 && setup_lock_kept));
+            setup_clear[lane] = (setup_changed[lane] | window_changed[lane] | setup_step_changed) &
+                                ~(lane == 0 && setup_lock_kept);
         end
     end
 

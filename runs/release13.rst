@@ -98,14 +98,16 @@ broken (tbrun-3). ``message_zero`` and ``message_over`` read ``MESSAGE`` as 0104
 01010001 against 01000001 when a message ends on an equal count alone, and ``uw_write``
 fails at block 7 address 1040 when the lanes take ``UW`` as a block is accepted.
 
-On the mended RTL every new run passes but ``lock_frame``, which fails at block 15
-address 1012 (expected 0000004f, read 00000000, tbrun-2). The scheduler clears lane 0
-when the reduction changes its window start, even while the lock is kept, so lane 0's
-rows of the first dwell on the lower frame read 0. The case follows the rule that keeps
-lane 0's centre and states unchanged during a lock (specification, Search scheduler).
-The rule that a changed window start clears a lane names no exception for lane 0, so the
-specification must settle which of the two applies. With lane 0 exempted from that clear
-during a kept lock, the case passes (tbrun-3).
+On the RTL of commit 7c918e2 every new run passes but ``lock_frame``, which fails at block
+15 address 1012 (expected 0000004f, read 00000000, tbrun-2). The scheduler cleared lane 0
+when the reduction changed its window start, even while the lock was kept, so lane 0's
+rows of the first dwell on the lower frame read 0. The specification kept lane 0's centre
+and states unchanged during a lock, and also cleared a lane whose reduced window start
+changed, with no exception for lane 0. It now states that neither the centre clear nor
+the step clear applies to lane 0 while a lock is kept, since a cleared lane 0 would lose
+the locked slot's symbol history in the middle of a message. The scheduler exempts lane 0
+from both, and the bench check passed 17 of 17 with 97 s of runs (lockfix, ``signoff run
+--only lock,design,bench``).
 
 The bench check took 93 s of runs before these runs (tbrun-4) and 129 s and 114 s with
 them (tbrun-5 and tbrun-6), on a machine shared with other work. Its longest run,
