@@ -340,10 +340,14 @@ Findings
      - Insertion delay and skew were measured only on the clock tree stage's database with
        placement estimates, while the post-route eco and the detailed route change the tree.
      - The clock check also runs on the final routed database, timed on its slow-corner
-       extraction, and fails above 3.5 ns or 0.6 ns.
+       extraction, and fails above 3.5 ns or 0.6 ns. After the eco, the SRAM clock stage
+       puts buffer chains behind the functional SRAM clock pins that lead the latest
+       register by more than 0.5 ns.
      - ``make check-clock-final``, and ``make check-clock-final-bad`` with 2 pF on one leaf
        net. On release-10 it reads 3.050 ns of insertion and 0.821 ns of skew, a miss that
-       comes from the SRAM clock pins' early taps.
+       comes from the SRAM clock pins' early taps. With the chains on release-10's eco
+       database it read 2.966 ns and 0.476 ns (skew-2). No release run has reached the
+       stage yet.
    * - C2
      - medium
      - The lane trees' trunks (the clock gates buffer's net, each lane gate's gated clock

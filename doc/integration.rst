@@ -121,8 +121,8 @@ and its output open, so it is free while it carries dont_touch. A spare flip-flo
 ``sg13g2_sdfrbpq_1`` on the nearest ungated ``core_clk`` leaf, with D tied low and
 RESET_B tied high. It sits on a scan chain, so a change that takes it must keep its SCD,
 SCE and Q links. A tie net wired on Metal4 or above can't be freed by a change in Metal1
-to Metal3 alone, and these nets were not counted on release 1.3's database. ``make
-spares`` checks the clusters on the final database and prints this list. The sites below
+to Metal3 alone. ``make spares`` lists these nets, two on release-10's database
+(``spare_13_tielo_net_2`` and ``spare_07_tielo_net_1``), and it checks the clusters on the final database and prints this list. The sites below
 are the clusters' mean cell positions on release-10's database, and "beside" means
 within 60 um of one of the unit's flip-flops.
 

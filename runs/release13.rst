@@ -25,6 +25,14 @@ release-10 5ede975 the release run again, from an empty build folder
 skew-1     61d8e61 a trial on release-10's eco database: the SRAM clock pins held within
                    0.5 ns of the latest register
 skew-2     78a96ff skew-1's database finished, and sign-off's layout timing checks on it
+fold-1     7c918e2 the SRAM clock stage with skew-1's chains, on release-10's eco database
+tbrun-1    38e9e51 (to tbrun-6) the six runs added below, alone and in the bench check,
+                   on the RTL before the mends, on copies with a rule broken and on the
+                   RTL of 7c918e2
+lockfix    5259373 the bench check with lane 0 exempt from the window clear in a lock
+release-11 7c918e2 the release run, cut in routing once ``lock_frame`` had failed
+release-12 5259373 the release run again, cut in the eco for a short that routing left
+mend-1     5259373 the two nets of that short routed again on release-12's routed database
 ========== ======= ======================================================================
 
 RTL mends
@@ -212,11 +220,12 @@ and the release run compares its figures with it.
 SRAM clock lead after the eco
 -----------------------------
 
-skew-1 is a trial outside the build (``make sram-skew-trial``, ``flow/sram_skew_trial.tcl``)
-on a copy of release-10's eco database, whose figures equal eco-15's. It is the SRAM clock
-stage with one more rule: every func SRAM clock pin more than 0.5 ns ahead of the latest
-``core_clk`` register gets ``sg13g2_buf_8`` beside it, one behind the other, until the chain's
-delay brings it within 0.5 ns, and the holds that this costs are repaired before the
+skew-1 was a trial outside the build (``make sram-skew-trial`` and
+``flow/sram_skew_trial.tcl`` of commit 4f01bf6) on a copy of release-10's eco database,
+whose figures equal eco-15's. It was the SRAM clock stage with one more rule: every func
+SRAM clock pin more than 0.5 ns ahead of the latest ``core_clk`` register gets
+``sg13g2_buf_8`` beside it, one behind the other, until the chain's delay brings it
+within 0.5 ns, and the holds that this costs are repaired before the
 incremental route. The session times func and bist together, so its latest register is a
 BIST collar's (3.107 ns), and the BIST clock pins are left alone::
 
@@ -249,7 +258,7 @@ combiner's address and data registers into the message buffers at the fast corne
 
 skew-2 ran the finish stage on skew-1's database (``FLOW_BUILD=build/skew``), then the
 sign-off command's layout and timing checks on it with ``-D layout=build/skew`` and the
-clock check on the sign-off run's own slow-corner extraction; these steps now end
+clock check on the sign-off run's own slow-corner extraction, the last steps of
 ``make sram-skew-trial``::
 
     PASS  electrical   37 of 37 items passed, 399 s
@@ -264,11 +273,13 @@ clock check on the sign-off run's own slow-corner extraction; these steps now en
 
 Placement, parasitics, routing and antenna passed too. Against release-10, setup is
 +0.307 ns for +0.211 ns and hold +0.057 ns for +0.032 ns, with 1,433 um2 more cells.
-The function, equivalence, power, IR, DRC and LVS checks were not run on it, and the
-build does not run the trial, so release 1.3's database keeps the skew of release-10.
+The function, equivalence, power, IR, DRC and LVS checks were not run on it.
 
-Release run
------------
+Commit 7c918e2 made the trial the SRAM clock stage of the build. fold-1 ran that stage
+on the same eco database, and its ``sram_clock.odb`` equals skew-1's byte for byte.
+
+First release run
+-----------------
 
 release-10 ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
 5ede975 beside the locked limits, from an empty build folder, with no stage run by hand.
@@ -318,15 +329,61 @@ lower priority for parts of the run.
 ``PICTURE_DB`` set to it, and ``place.png`` and ``spares.png`` are place-6's placement
 (``make picture``), which release-10 repeated.
 
+Release runs after the trial
+----------------------------
+
+release-11 ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+7c918e2, and was cut during routing once ``lock_frame`` had failed on its RTL, whose
+database would have carried the fault. release-12 ran the same on commit 5259373 from an
+empty build folder. Its detailed route ended with no overflow, setup +0.244 ns and hold
++0.073 ns at the slow corner and +0.013 ns at the fast one in func, and one marker::
+
+    violation type: Short
+        srcs: net:net12803 net:clock_balance_210_net14886
+        bbox = (773.5600, 1592.6600) - (775.2000, 1643.0200) on Layer TopMetal1
+    router markers: 1
+
+The two nets cross lane 3's state SRAM (380.6 to 1,165.1 um by 1,591.4 to 1,655.7 um)
+from south to north. Lanes 2 and 3's state SRAMs stand back to back, lane 2's with its
+pins on its south edge and lane 3's, mirrored, on its north edge, and both nets join the
+same pin of the two (``A_CLK`` at x = 767.1 um and ``A_BIST_REN`` at 772.2 um):
+``net12803`` is the BIST read enable of both lanes, and ``clock_balance_210_net14886``
+their clock with sample buffer 1's. Metal1 to Metal4 are blocked over the SRAM and
+Metal5 runs east to west between the grid's straps, so the crossing takes TopMetal1,
+and both nets were given the track beside the VDD strap at 767.5 to 771.9 um, which
+lies over the pins. The global route reported no overflow there. The eco's
+first round routed its touched nets again and kept the short, and round 2's router was
+again iterating on it when the run was cut, 3 h 10 min in, since the stages and the
+sign-off run still to come would not have ended within the session.
+
+mend-1 tried the plainest repair on a copy of release-12's routed database: both nets'
+wires were removed and the nets routed again by an incremental global and detailed
+route. The router ended its iterations with one marker over the same SRAM, now a short
+between ``net12530`` and a VDD strap on Metal5::
+
+    violation type: Short
+        srcs: net:net12530 net:VDD
+        bbox = (785.6800, 1629.3800) - (785.8800, 1631.3800) on Layer Metal5
+
+The short is therefore not a leftover of the router's iterations. The nets that join
+the same pins of lanes 2 and 3's state SRAMs must all cross lane 3's near x = 770 um,
+where TopMetal1 has fewer free tracks beside the strap than the global route counts.
+release-10's route found room for them, and release-12's placement of the mended RTL
+did not. The route stage has no step for it yet.
+
 Not checked
 -----------
 
 - The clock skew on the final database misses its limit (0.821 ns in release-10). The
-  mend tried in skew-1 had only the layout timing checks of skew-2, and is not in
-  release 1.3's database.
+  mend tried in skew-1 had only the layout timing checks of skew-2. It is now the SRAM
+  clock stage, which no release run has reached.
+- Release 1.3's database clears lane 0 in a kept lock when a lower ``FRAME_SYMBOLS``
+  moves its window start (``lock_frame``), and the RTL that mends it has no layout.
+- release-12's TopMetal1 short over lane 3's state SRAM has no repair in the flow.
 - Mutants 2 and 90 are argued unobservable from the RTL, and no trace comparison was
   made for them.
-- The bench runs listed as unwritten in the README, and the rules that the mends' runs
-  do not reach, are not checked.
-- The Metal4 tie nets of the spares were not counted on release 1.3's database.
+- No ``CANDIDATE`` word holds a window, so ``candidate_window`` and ``lock_frame`` read
+  windows through ``ACTIVE_CENTRE``.
+- Two of the spares' 200 tie nets are wired on Metal4 on release 1.3's database
+  (``spare_13_tielo_net_2`` and ``spare_07_tielo_net_1``, ``make spares`` on release-10).
 - The kit's extra DRC rules were not run on release 1.3's database.

@@ -82,6 +82,10 @@ release-9  5ede975 synthesis   -         -        -          -        -     cut 
 release-10 5ede975 signoff     +0.211    0.000    +0.032     0        0     SIGNOFF PASS, skew 0.821 ns
 skew-1     61d8e61 sram clock  +0.307    0.000    +0.035     -        0     1,511,210 um2, 60%, skew 0.476 ns
 skew-2     78a96ff signoff     +0.307    0.000    +0.057     -        0     skew-1 finished, 9 checks passed
+fold-1     7c918e2 sram clock  +0.307    0.000    +0.035     -        0     skew-1's database, byte for byte
+release-11 7c918e2 routing     -         -        -          -        -     cut for lock_frame
+release-12 5259373 routing     +0.244    0.000    -0.052     0        1     1,507,240 um2, 59%, cut in the eco
+mend-1     5259373 routing     -         -        -          -        1     release-12's short nets routed again
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -100,7 +104,7 @@ cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
-and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run and the SRAM clock trial). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2

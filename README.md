@@ -28,8 +28,19 @@ the reach of one repair buffer from the spare clusters (379.9 um against 250 um)
 starting utilization (54.9% against 53%). `make` ended with an error for the first two,
 whose checks fail. The other project checks (floorplan, chains, clock tree at its stage,
 scan shift, the reset check on the RTL and the final netlist, supply electromigration)
-passed, and the hand-off reports were built. The commits after 5ede975 change the
-documents and add a trial stage that the build does not run.
+passed, and the hand-off reports were built.
+
+The commits after 5ede975 change the design, and no database has been built from them.
+Commit 7c918e2 makes the SRAM clock stage put buffer chains behind the SRAM clock pins
+that lead the latest register by more than 0.5 ns (the trial skew-1, which read 0.476 ns
+of skew on release-10's eco database), and commit 5259373 keeps lane 0's states during
+a kept lock when the window reduction moves its window start, which the new `lock_frame`
+run found. Two release runs of them were cut: release-11 on 7c918e2 once `lock_frame`
+had failed on its RTL, and release-12 on 5259373 during the eco, because a short on
+TopMetal1 that the detailed route left survived the eco's routes. The bench of the last
+commit passes 17 of 17 items (lockfix), and release 1.3's RTL fails `lock_frame`.
+Release 1.3's database is therefore built by commit 5ede975, and `make` at a later
+commit builds a database that no run has finished.
 
 Release 1.2 was signed off by its release run, release-8, at commit b8ea112
 (`runs/release12.rst`). Release 1.1 is built by commit 67e4784 (`runs/release11.rst`),
@@ -109,7 +120,7 @@ run's commit.
 | antennas, routing | none | none | release-10 |
 | LVS | clean | 28 of 28 | release-10 |
 | DRC | clean, main and density rules | no marker | release-10 |
-| bench | every run passes | 17 of 17 items | release-10 |
+| bench | every run passes | 17 of 17 items with the runs of release-10; with the six runs added since, 17 of 17 on the RTL of commit 5259373, and `lock_frame` failing on release 1.3's | release-10, lockfix, tbrun-6 |
 | gate-level bench | passes on both netlists | 24 of 24 items | release-10 |
 | memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-10, bench `bist` |
 | equivalence and RTL match | proved | pass | release-10 |
@@ -126,12 +137,23 @@ What stays open:
   2.682 ns. The tree stage taps the SRAM clocks early and holds them within 0.55 ns of
   the latest register on placement estimates, and once routed and extracted the earliest
   is 0.82 ns ahead of it. A trial on release-10's eco database (skew-1, commit 4f01bf6's
-  `make sram-skew-trial`, now the SRAM clock stage) gave the early SRAM clock pins chains of
-  `sg13g2_buf_8` and repaired the holds that this cost (23 buffers, 56 delay cells). On
-  its final database (skew-2) the clock check read 2.966 ns and 0.476 ns, and the
-  sign-off command's layout, electrical and timing checks passed with setup +0.307 ns
-  and hold +0.057 ns; its function, power, DRC and LVS checks were not run. Release
-  1.3's database does not contain it.
+  `make sram-skew-trial`) gave the early SRAM clock pins chains of `sg13g2_buf_8` and
+  repaired the holds that this cost (23 buffers, 56 delay cells). On its final database
+  (skew-2) the clock check read 2.966 ns and 0.476 ns, and the sign-off command's
+  layout, electrical and timing checks passed with setup +0.307 ns and hold +0.057 ns;
+  its function, power, DRC and LVS checks were not run. The trial is now the SRAM clock
+  stage (commit 7c918e2), which wrote skew-1's database byte for byte (fold-1), but no
+  release run has reached it.
+- Release 1.3's database clears lane 0's states when a lower `FRAME_SYMBOLS` moves a
+  kept lock's window start, and `lock_frame` fails on its RTL at block 15, address 1012
+  (expected 0000004f, read 00000000). The RTL of commit 5259373 mends it and has no
+  layout yet.
+- release-12's detailed route left one marker, a TopMetal1 short between `net12803` and
+  `clock_balance_210_net14886` over lane 3's state SRAM, and the eco's routes kept it,
+  so the run was cut. Both nets join the same pins of lanes 2 and 3's back-to-back state
+  SRAMs and cross lane 3's on the one TopMetal1 track beside the VDD strap over those
+  pins. Routing the two nets again (mend-1) moved the short to another net over the same
+  SRAM, and the flow has no repair for it yet (`runs/release13.rst`).
 - The starting utilization is 54.9% against the requirement's 53%, because the
   specification's die limit holds release 1.2's outline while release 1.3 has 7.6% more
   cell area. At 53% the die would have been 5,300,574 um2.
@@ -139,12 +161,10 @@ What stays open:
   northeast corner, at 1,909 x 1,835 um) lies 379.9 um from the nearest spare cluster,
   so `make spares` fails on the final database. The clock root and first trunk buffer,
   397 and 330 um away, are reported apart from the reach as before.
-- Bench runs that the mends' rules need but that were not written: the lane-0 lock
-  exemption from a grid change's clear, a kept lock when `FRAME_SYMBOLS` drops below its
-  window, `MSG_SYMBOLS` of 0 or above 256, and a `UW` write in mid-block. No run reads
-  back a candidate's window after a `FRAME_SYMBOLS` change, and `window_modulo`'s lane 1
-  (start 38) gives the same metrics on the RTL before the mend.
-- The bench runs take 79 s in all (release-10), where the sign-off tool notes that over
+- `CANDIDATE` words hold no window, so `candidate_window` and `lock_frame` read a
+  candidate's window through `ACTIVE_CENTRE` once a lane or the lock takes it, and
+  `window_modulo`'s lane 1 (start 38) gives the same metrics on the RTL before the mend.
+- The bench runs take 97 s in all (lockfix), where the sign-off tool notes that over
   40 s slows the gate-level bench and the mutants.
 - Mutants 2, 5, 31, 90 and 98 survive, each with its reason in `runs/mutants.rst`. For 2
   and 90 the reason is an argument from the RTL, without a trace comparison.
@@ -158,10 +178,11 @@ What stays open:
   estimate (integration notes, Corners).
 
 RTL freeze: the RTL of commit 88bfdaf is frozen, and later RTL changes need a reason
-from a report, a review finding or a failing test. Three have been made since: the
+from a report, a review finding or a failing test. Four have been made since: the
 front-end update toggle is cleared by `rst_n` alone (commit 71776c4, the `reset_core`
-run), the lock timeout interrupt (commit 34fd412, the `lock_timeout` run), and the seven
-mends of release 1.3 (commit 7f8749e, Design review F1 to F7).
+run), the lock timeout interrupt (commit 34fd412, the `lock_timeout` run), the seven
+mends of release 1.3 (commit 7f8749e, Design review F1 to F7), and lane 0's exemption
+from the window clear during a kept lock (commit 5259373, the `lock_frame` run).
 
 ## Layout of the repository
 
@@ -201,7 +222,7 @@ in `$PDK_ROOT`.
 | `make` | the hand-off in `build/flow/`: GDS with seal ring and fill, final netlist, pinout table, LEF, Liberty and SPEF per corner, SDC per mode, and the IR, electromigration and BIST reports of the whole sign-off run (integration notes, Hand-off) |
 | `make signoff` | every result from the committed files, the full `signoff` run, the project's own checks and the hand-off reports; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make hold-cells` | the delay cells of the final database by endpoint class and inserting stage |
-| `make spares` | the spare clusters of the final database: contents, ties, clocks, reach, area and the list by cluster |
+| `make spares` | the spare clusters of the final database: contents, ties, clocks, reach, area, the tie nets wired on Metal4 or above and the list by cluster |
 | `make route-correlation`, `make layer-rc` | the nets of the 50 worst routed setup paths from placement to the wires, and the layer values fitted to the slow-corner extraction |
 | `make pinout-doc` | copies the built pinout table over `doc/pinout.rst`, which the sign-off run holds equal to it |
 | `make check-floorplan-bad`, `check-utilization-bad`, `check-scan-bad`, `check-clock-bad`, `check-clock-lane-bad`, `check-clock-final-bad`, `check-clock-spef-bad`, `reset-xcheck-bad`, `supply-em-bad`, `spares-bad`, `pinout-bad`, `ir-report-bad`, `bist-log-bad`, `hold-cells-bad`, `route-correlation-bad`, `layer-rc-bad` | each check refusing its bad input |
