@@ -33,6 +33,7 @@ lockfix    5259373 the bench check with lane 0 exempt from the window clear in a
 release-11 7c918e2 the release run, cut in routing once ``lock_frame`` had failed
 release-12 5259373 the release run again, cut in the eco for a short that routing left
 mend-1     5259373 the two nets of that short routed again on release-12's routed database
+mend-2     5259373 ``net12803`` alone routed again, its global route below TopMetal1
 ========== ======= ======================================================================
 
 RTL mends
@@ -365,7 +366,11 @@ between ``net12530`` and a VDD strap on Metal5::
         srcs: net:net12530 net:VDD
         bbox = (785.6800, 1629.3800) - (785.8800, 1631.3800) on Layer Metal5
 
-The short is therefore not a leftover of the router's iterations. The nets that join
+mend-2 routed ``net12803`` alone again, with the global route of that net held to
+Metal1 to Metal5 and the layer range restored for the detailed route. The detailed
+router put the net back on the same TopMetal1 track and ended with the same short
+(1,592.24 to 1,643.02 um). The short is therefore not a leftover of the router's
+iterations. The nets that join
 the same pins of lanes 2 and 3's state SRAMs must all cross lane 3's near x = 770 um,
 where TopMetal1 has fewer free tracks beside the strap than the global route counts.
 release-10's route found room for them, and release-12's placement of the mended RTL

@@ -86,6 +86,7 @@ fold-1     7c918e2 sram clock  +0.307    0.000    +0.035     -        0     skew
 release-11 7c918e2 routing     -         -        -          -        -     cut for lock_frame
 release-12 5259373 routing     +0.244    0.000    -0.052     0        1     1,507,240 um2, 59%, cut in the eco
 mend-1     5259373 routing     -         -        -          -        1     release-12's short nets routed again
+mend-2     5259373 routing     -         -        -          -        1     net12803 alone routed again
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``

@@ -153,7 +153,8 @@ What stays open:
   so the run was cut. Both nets join the same pins of lanes 2 and 3's back-to-back state
   SRAMs and cross lane 3's on the one TopMetal1 track beside the VDD strap over those
   pins. Routing the two nets again (mend-1) moved the short to another net over the same
-  SRAM, and the flow has no repair for it yet (`runs/release13.rst`).
+  SRAM, routing one of them again off TopMetal1 in the global route (mend-2) left it in
+  place, and the flow has no repair for it yet (`runs/release13.rst`).
 - The starting utilization is 54.9% against the requirement's 53%, because the
   specification's die limit holds release 1.2's outline while release 1.3 has 7.6% more
   cell area. At 53% the die would have been 5,300,574 um2.
