@@ -228,8 +228,9 @@ lock is held, lane 0 is centred on it and its centre and states are kept unchang
 except that its window start is reduced like every other. A lane whose centre changes
 (frequency, timing or reduced window start) has its states cleared for its first block.
 A change of ``FSTEP`` or ``TSTEP`` at a dwell start clears the states of every lane in
-the same way. Neither clear applies to lane 0 while a lock is kept. The
-first dwell after a core reset judges both changes against centres, windows and steps of
+the same way. While a lock is kept, a window change clears none of lane 0's states, and
+a change of ``FSTEP`` or ``TSTEP`` clears all of its slots except slot 36, the slot
+without offset, which keeps its state for the lock. The first dwell after a core reset judges both changes against centres, windows and steps of
 zero. An empty entry reads 0 in both words and never qualifies for a centre or the lock,
 whatever the thresholds. The centres of the first dwell after a core reset are the
 programmed search centres. The finished bank is cleared in one pass of 512 writes in the

@@ -267,6 +267,7 @@ module rar_core #(
     wire [31:0]         uw;
     wire [LANES*34-1:0] active_centres;
     wire [LANES-1:0]    lane_clear;
+    wire                lane_keep_centre;
     wire [LANES-1:0]    result_valid;
     wire [LANES*6-1:0]  result_slot;
     wire [LANES-1:0]    result_bin;
@@ -317,6 +318,7 @@ module rar_core #(
                 .centre_timing      (active_centres[lane*34+16 +: 6]),
                 .centre_window      (active_centres[lane*34+22 +: 12]),
                 .clear_states       (lane_clear[lane]),
+                .clear_keep_centre  (lane == 0 && lane_keep_centre),
                 .fstep              (grid_fstep),
                 .tstep              (grid_tstep),
                 .frame_symbols      (grid_frame),
@@ -516,6 +518,7 @@ module rar_core #(
         .grid_frame        (grid_frame),
         .grid_bin          (grid_bin),
         .lane_clear        (lane_clear),
+        .lane_keep_centre  (lane_keep_centre),
         .locked            (locked),
         .lock_centre       (lock_centre),
         .candidates        (candidates),

@@ -20,6 +20,7 @@ module rar_lane #(
     input       [5:0] centre_timing,
     input      [11:0] centre_window,
     input             clear_states,
+    input             clear_keep_centre,
     input      [15:0] fstep,
     input       [5:0] tstep,
     input      [11:0] frame_symbols,
@@ -54,6 +55,8 @@ module rar_lane #(
     reg   [5:0] dump_position;
     reg         started;
     reg         clear_block;
+    reg         keep_centre;
+    reg   [5:0] start_slot;
     reg   [6:0] init_count;
     reg   [7:1] first_pipe;
     reg   [9:1] last_pipe;
@@ -102,7 +105,9 @@ module rar_lane #(
     wire        sample_dump = sample_valid & (sample_position == slot_dump_position);
     wire        prefetch = sample_valid & (sample_index == 8'd15) & (sample_slot != 6'd63);
 
-    wire [63:0] start_word = clear_block ? 64'd0 : state_rdata;
+    // slot 36 has no offset, and a clear that keeps the centre spares it
+    wire        slot_cleared = clear_block & ~(keep_centre & (start_slot == 6'd36));
+    wire [63:0] start_word = slot_cleared ? 64'd0 : state_rdata;
 
     rar_clock_gate lane_gate (
         .clk        (clk),
@@ -126,8 +131,10 @@ module rar_lane #(
         timing_sum <= {4'd0, centre_timing} + timing_product + 10'd359;
         next_frequency <= centre_frequency + frequency_offset;
         next_dump_position <= (timing_fold >= 7'd60) ? timing_fold[5:0] - 6'd60 : timing_fold[5:0];
-        if (sample_first)
+        if (sample_first) begin
             dump_position <= next_dump_position;
+            start_slot <= sample_slot;
+        end
     end
 
     // block control
@@ -135,12 +142,15 @@ module rar_lane #(
         if (!reset_n) begin
             started <= 1'b0;
             clear_block <= 1'b0;
+            keep_centre <= 1'b0;
             busy <= 1'b0;
             closing <= 1'b0;
         end else begin
             started <= block_start;
-            if (started)
+            if (started) begin
                 clear_block <= clear_states;
+                keep_centre <= clear_keep_centre;
+            end
             closing <= last_pipe[9] & (writeback_slot == 6'd63);
             if (block_start)
                 busy <= 1'b1;

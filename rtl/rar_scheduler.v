@@ -35,6 +35,7 @@ module rar_scheduler #(
     output reg  [11:0]         grid_frame,
     output reg  [10:0]         grid_bin,
     output reg  [LANES-1:0]    lane_clear,
+    output reg                 lane_keep_centre,
     output reg                 locked,
     output wire [21:0]         lock_centre,
     output wire [8*64-1:0]     candidates,
@@ -230,8 +231,10 @@ module rar_scheduler #(
     always @* begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             window_changed[lane] = reduced_windows[lane*12 +: 12] != active_centres[lane*34 + 22 +: 12];
-            setup_clear[lane] = (setup_changed[lane] | window_changed[lane] | setup_step_changed) &
-                                ~(lane == 0 && setup_lock_kept);
+            if (lane == 0 && setup_lock_kept)
+                setup_clear[lane] = setup_step_changed;
+            else
+                setup_clear[lane] = setup_changed[lane] | window_changed[lane] | setup_step_changed;
         end
     end
 
@@ -259,11 +262,13 @@ module rar_scheduler #(
             setup_step_changed <= 1'b0;
             setup_lock_kept <= 1'b0;
             lane_clear <= {LANES{1'b0}};
+            lane_keep_centre <= 1'b0;
         end else if (block_start) begin
             dwell_running <= 1'b1;
             block_count <= block_count_next;
             dwell_ending <= block_count_next >= dwell_length;
             lane_clear <= {LANES{1'b0}};
+            lane_keep_centre <= 1'b0;
             if (new_dwell) begin
                 for (lane = 0; lane < LANES; lane = lane + 1)
                     active_centres[lane*34 +: 22] <= next_centres[lane*34 +: 22];
@@ -291,6 +296,7 @@ module rar_scheduler #(
                     active_centres[lane*34 + 22 +: 12] <= reduced_windows[lane*12 +: 12];
                 active_bin1_windows <= reduced_bin1_windows;
                 lane_clear <= setup_clear;
+                lane_keep_centre <= setup_lock_kept;
             end
         end
     end
