@@ -39,9 +39,7 @@ export CORNERS = slow fast
 
 # floorplan
 export CORE_UTILIZATION = 53
-export UTILIZATION_BAND = 3
 export CORE_ASPECT_LIMIT = 1.2
-export DIE_AREA_LIMIT = 5175300
 export IO_LENGTH = 180
 export IO_BONDPAD_SIZE = 70
 export IO_SEALRING_OFFSET = 70

@@ -12,15 +12,13 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # die and core, at LANES 4
 # srams, um2: 2 x 419.95 x 136.97 + 4 x 784.48 x 64.36 + 2 x 784.48 x 191.34 + 2 x 416.64 x 118.78 = 716,179
-# cells, um2: 594,526 measured after buffer removal (plan 500,000)
+# cells, um2: 594,699 measured after buffer removal (plan 500,000)
 # scan flops, um2: 81,213 to come, with 10 flops left plain
 # core width, um: 2 x 784.48 + 3 x 40 channels = 1,689
-# core height at 53%, um: (716,179 + 594,526 + 81,213) / 0.53 / 1,689 = 1,555
-# core offset, um: 70 seal ring + 70 bond pad + 180 pad + 20 core ring = 340
+# core height at 53%, um: (716,179 + 594,699 + 81,213) / 0.53 / 1,689 = 1,555, or 412 rows
 # core height for 19 west pads, um: 19 x (80 + 1 filler) + 2 x 180 corners + 2 x 140 - 2 x 340 = 1,499
-# core height for the die limit of 5,175,300 um2, um: 5,175,300 / 2,369.12 - 2 x 340 = 1,504
-# core, um: 1,689 x 1,504 in 398 rows; 51.6% before scan, 54.8% after
-# die, um: 2,369 x 2,184, aspect 1.08
+# core offset, um: 70 seal ring + 70 bond pad + 180 pad + 20 core ring = 340, on the site and row grid
+# die, um: 2,370 x 2,238, aspect 1.06
 proc master_area {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -85,15 +83,11 @@ set core_height [expr {max($core_height, [row_span {IO_WEST IO_EAST}])}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-# the die limit caps the core height, and the utilization rises above its starting value instead
-set height_limit [expr {floor(([setting DIE_AREA_LIMIT] / ($core_width + 2 * $core_offset) - 2 * $core_offset) \
-    / $row_height) * $row_height}]
-if {$height_limit < [row_span {IO_WEST IO_EAST}]} {
-    error "the die limit leaves the core $height_limit um high, under the pad rows' span"
-}
-set core_height [expr {min($core_height, $height_limit)}]
-set die_width [expr {$core_width + 2 * $core_offset}]
-set die_height [expr {$core_height + 2 * $core_offset}]
+# the floorplan snaps the core's corner up to the site and row grid, so the offsets start on it
+set core_x [expr {ceil($core_offset / $site_width) * $site_width}]
+set core_y [expr {ceil($core_offset / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 puts [format "srams %.0f um2, cells %.0f um2, scan flops %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, aspect %.3f" \
     $macro_area $cell_area $scan_area $core_width $core_height $die_width $die_height $aspect]
@@ -103,7 +97,7 @@ if {$aspect > [setting CORE_ASPECT_LIMIT]} {
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_offset $core_offset [expr {$core_offset + $core_width}] [expr {$core_offset + $core_height}]]
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -170,8 +164,14 @@ place_io_terminals [get_pins -of_objects $pads -filter "name == pad"]
 remove_io_rows
 global_connect
 
-set core_area [expr {$core_width * $core_height}]
-puts [format "utilization %.1f%% before scan, %.1f%% after" [expr {100.0 * ($macro_area + $cell_area) / $core_area}] \
-    [expr {100.0 * ($macro_area + $cell_area + $scan_area) / $core_area}]]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set starting [expr {100.0 * ($macro_area + $cell_area + $scan_area) / $core_area}]
+puts [format "utilization %.2f%% before scan, %.2f%% after, core %.2f x %.2f um in %d rows" \
+    [expr {100.0 * ($macro_area + $cell_area) / $core_area}] $starting [um [$core dx]] [um [$core dy]] \
+    [llength [$block getRows]]]
+if {abs([um [$core dx]] - $core_width) > 0.001 || abs([um [$core dy]] - $core_height) > 0.001} {
+    error "the core came out [um [$core dx]] x [um [$core dy]] um against $core_width x $core_height um"
+}
 write_db $build_dir/floorplan.odb
 stage_time floorplan $start

@@ -92,7 +92,7 @@ check-floorplan: build/flow/place.odb
 check-floorplan-bad: build/flow/place.odb
 	! FLOORPLAN_CASE=tests/cases/floorplan_rotated_macro.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
-# and a starting utilization outside the band
+# and a starting utilization more than a row off its target
 check-utilization-bad: build/flow/place.odb build/flow/scan.odb
 	! FLOORPLAN_CASE=tests/cases/floorplan_low_target.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/utilization_bad.txt 2>&1
 	grep -q '^MISS utilization' build/utilization_bad.txt

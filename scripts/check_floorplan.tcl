@@ -65,17 +65,22 @@ set starting_database $build_dir/scan.odb
 if {[info exists ::env(STARTING_DB)]} {
     set starting_database $::env(STARTING_DB)
 }
+# the die is sized at the target, rounded up to whole rows, so the start is at most the target and a core
+# one row lower would be above it
 set target [setting CORE_UTILIZATION]
-set band [setting UTILIZATION_BAND]
+set row_height 3.78
 if {![file exists $starting_database]} {
     verdict utilization 0 "$starting_database is missing"
 } else {
     set starting_db [odb::dbDatabase_create]
     odb::read_db $starting_db $starting_database
-    set starting [utilization [[$starting_db getChip] getBlock] 0.0]
-    verdict utilization [expr {abs($starting - $target) <= $band}] \
-        [format "%.1f%% at the start (%s +- %s), %.1f%% placed, scan flops %.0f um2, still to replace %.0f um2" \
-            $starting $target $band $placed $scan_area $pending_area]
+    set starting_block [[$starting_db getChip] getBlock]
+    set starting [utilization $starting_block 0.0]
+    set height [um [[$starting_block getCoreArea] dy]]
+    set row_lower [expr {$starting * $height / ($height - $row_height)}]
+    verdict utilization [expr {$starting <= $target && $row_lower > $target}] \
+        [format "%.2f%% at the start, %.2f%% a row lower (target %s), %.1f%% placed, scan flops %.0f um2, still to replace %.0f um2" \
+            $starting $row_lower $target $placed $scan_area $pending_area]
 }
 
 # srams: count, orientation, inside the core, channels between neighbours

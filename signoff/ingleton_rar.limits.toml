@@ -96,7 +96,5 @@ output_ns = [0.0, 25.0]
 figure = "bench_hypotheses_per_block"
 min = 256
 
-# die outline at the 53% starting utilization: 2,369.12 x 2,184.44 um
-[[goal]]
-figure = "die_area_um2"
-max = 5175300
+# the die is sized at the requirements' 53% starting utilization, which the floorplan check measures on the
+# floorplan after scan replacement; no die area stands in for it, since the area at 53% follows the netlist

@@ -1,2 +1,2 @@
-# a starting target of 48% that the floorplan misses by more than the band
-dict set ::settings CORE_UTILIZATION 48
+# a starting target of 52.7%, which the floorplan sized at 53% misses by more than one row
+dict set ::settings CORE_UTILIZATION 52.7
