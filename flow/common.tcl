@@ -126,16 +126,17 @@ proc plain_flops {} {
 # metal1 carries the rails and nearly every pin, so it is kept almost empty of signal wires. metal2 and
 # metal3 take the pin access and are derated for the detailed router. at 0.65 and 0.5 on them and 0.15 above,
 # global routing detoured nets around the sram strips by up to five times their bounding box, which cost
-# 5 ns of setup. topmetal1's tracks lie 2.28 um apart, under its 1.64 um width plus 1.64 um spacing, so two
-# neighbouring tracks can't both carry a wire; 0.3 leaves the 3.3 um pitch of the rules, and at 0 the
-# detailed router was left with 500 spacing faults and shorts on it.
+# 5 ns of setup. topmetal1's tracks lie 2.28 um apart, under its 1.64 um width plus 1.64 um spacing, so a
+# wire takes two tracks and 0.5 is its real capacity. at 0 the detailed router was left with 500 spacing
+# faults and shorts on it, and at 0.3 the global route still planned two wires in a 7.2 um cell over the
+# state srams, where one short stayed in release-12.
 proc route_layers {} {
     set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
     set_global_routing_layer_adjustment Metal1 0.9
     set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.35
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
-    set_global_routing_layer_adjustment TopMetal1 0.3
+    set_global_routing_layer_adjustment TopMetal1 0.5
 }
 
 # pin locations, centres and halves of a pin group
