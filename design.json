@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=spi +verilator+rand+reset+2 +then=reset_states,message_zero",
-      "+test=reset_core +then=dwell_write",
+      "+test=reset_core +then=dwell_write,lock_regrid",
       "+test=reset_capture +then=window_modulo,lock_step,uw_write,candidate_window,lock_frame",
       "+test=overrun +then=quarter_offset",
       "+test=fullscale +then=frame_lowered",

@@ -231,9 +231,9 @@ class Receiver:
             window[lane] = w % grid["FRAME_SYMBOLS"]
         return frequency, timing, window
 
-    def clear_lane(self, lane):
+    def clear_lane(self, lane, slots=slice(None)):
         for array in (self.sum_i, self.sum_q, self.previous, self.history, self.count):
-            array[lane] = 0
+            array[lane, slots] = 0
 
     # a block is accepted as its capture completes, so a host write made during the capture applies to it
     def accept(self, block):
@@ -467,11 +467,16 @@ class Receiver:
             centres.append((centre[0], centre[1], centre[2] % grid["FRAME_SYMBOLS"]))
         if self.lock_held:
             self.lock = centres[0]
+        # a kept lock spares lane 0 a window change, and a step change clears all of its slots but 36, the
+        # one slot whose hypothesis no step moves
         stepped = self.grid is not None and any(grid[name] != self.grid[name] for name in ("FSTEP", "TSTEP"))
         changed = [lane for lane in range(LANES)
-                   if not (lane == 0 and kept_lock) and (stepped or centres[lane] != self.centres[lane])]
+                   if stepped or (centres[lane] != self.centres[lane] and not (lane == 0 and kept_lock))]
         for lane in changed:
-            self.clear_lane(lane)
+            if lane == 0 and kept_lock:
+                self.clear_lane(lane, np.arange(SLOTS) != 36)
+            else:
+                self.clear_lane(lane)
         self.centres = centres
         self.grid = grid
         self.blocks_in_dwell = 0
@@ -1165,8 +1170,8 @@ def dwell_write():
 
 def lock_step():
     # a lock from dwell 3 is kept while FSTEP changes at the start of dwell 6 and TSTEP at that of dwell 9
-    # Each change clears lanes 1 to 3, whose rows of that dwell stay 0, while lane 0 keeps its states and
-    # fills every row. UW_THRESHOLD 63 is out of reach, and LOCK_DWELLS 255 keeps the lock to the end.
+    # Each change clears lanes 1 to 3 and every slot of lane 0 but 36, so that only the locked slot fills its
+    # row in that dwell. UW_THRESHOLD 63 is out of reach, and LOCK_DWELLS 255 keeps the lock to the end.
     config = search_config(2, 2048, 4, 0x3A00, 11, 0, BIN_SYMBOLS=2047, UW_THRESHOLD=63, LOCK_THRESHOLD=1,
                            LOCK_DWELLS=255)
     config["SEARCH_CENTRE"] = [(0x3A00, 11, 0), (0x91C4, 38, 0), (0x0E57, 2, 0), (0xD218, 51, 0)]
@@ -1176,10 +1181,10 @@ def lock_step():
     receiver = run.receiver
     walks = receiver.walks
     assert receiver.locks == [3] and not receiver.detections and not receiver.timeouts
-    assert walks[2]["changed"] == [0] and walks[5]["changed"] == [1, 2, 3] and walks[8]["changed"] == [1, 2, 3]
-    for dwell in (6, 8, 9):
-        bank = walks[dwell]["bank"].reshape(LANES, SLOTS, 2).sum(axis=2)
-        assert bank[0].all() and (bank[1:].all() if dwell == 8 else not bank[1:].any())
+    assert walks[2]["changed"] == [0] and walks[5]["changed"] == walks[8]["changed"] == list(range(LANES))
+    for dwell in (6, 9):
+        assert list(np.flatnonzero(walks[dwell]["bank"].reshape(LANES, SLOTS, 2).sum(axis=2))) == [36]
+    assert walks[8]["bank"].reshape(LANES, SLOTS, 2).sum(axis=2).all()
     locked = run.snapshots[11]["lock"]
     assert locked >> 31 and all(run.snapshots[block]["lock"] == locked for block in (15, 19, 21))
 
@@ -1231,6 +1236,62 @@ def lock_frame():
     run.read_list(16)
     run.read(16, ADDRESS["LOCK"])
     run.marker(16, END_OF_RUN)
+    return run
+
+
+def lock_regrid():
+    # as in message_length, every result of the locked slot detects UW 0, and a lock from dwell 3 sums a
+    # message of 256 symbols past the end of the run
+    # Lane 1 takes the lock's centre at dwell 6, so that lanes 0 and 1 search the same hypotheses, then FSTEP
+    # changes at the start of dwell 9 and TSTEP at that of dwell 12. Each change clears lane 1 and every slot
+    # of lane 0 but 36, so the two lanes' rows agree in the other 63 slots while slot 36 keeps the lock.
+    timing = 30
+    config = search_config(2, 64, 0, 0, timing, 0, FSTEP=2, TSTEP=1, BIN_SYMBOLS=2047, UW=0, UW_THRESHOLD=20,
+                           LOCK_THRESHOLD=1)
+    config["SEARCH_CENTRE"] = [(0, timing, 0)] * LANES
+    blocks = 32
+    samples = np.tile([[90, -75]], (blocks * BLOCK_SAMPLES, 1))
+    first = Run("lock_regrid", config, samples, 12, {})
+    lock = first.receiver.lock
+    writes = {12: [(ADDRESS["SEARCH_CENTRE"] + 2, lock[0] | lock[1] << 16), (ADDRESS["SEARCH_CENTRE"] + 3, lock[2])],
+              18: [(ADDRESS["FSTEP"], 0x7E6)], 24: [(ADDRESS["TSTEP"], 3)]}
+    run = Run("lock_regrid", config, samples, blocks, writes)
+    receiver = run.receiver
+    walks = receiver.walks
+    assert receiver.locks == [3] and receiver.detections == [9] and not receiver.messages and receiver.summing
+    assert run.snapshots[12]["summing"] and walks[5]["changed"] == [1]
+    assert walks[8]["changed"] == walks[11]["changed"] == list(range(LANES))
+    assert walks[8]["grid"]["FSTEP"] == 2 and walks[9]["grid"]["FSTEP"] == 0x7E6 and walks[12]["grid"]["TSTEP"] == 3
+
+    # lanes 0 and 1 agree before each change and from the third dwell after it, and in the two dwells
+    # after it everywhere but slot 36
+    banks = {dwell: walks[dwell]["bank"].reshape(LANES, SLOTS, 2)[:2, :, 0] for dwell in range(8, 15)}
+    for dwell, bank in banks.items():
+        differ = list(np.flatnonzero(bank[0] != bank[1]))
+        assert differ == ([36] if dwell in (9, 10, 12, 13) else []) and bank[0, 36] > 0
+    for dwell in (9, 12):
+        assert list(np.flatnonzero(banks[dwell][0])) == [36] and not banks[dwell][1].any()
+    for dwell in (10, 13):
+        assert banks[dwell][0, 36] > banks[dwell][1, 36] > 0 and banks[dwell].all()
+    locked = run.snapshots[12]["lock"]
+    assert locked == lock[0] | lock[1] << 16 | 1 << 31
+    assert all(run.snapshots[block]["lock"] == locked for block in range(12, blocks))
+
+    # every frequency and timing step count on the diagonals, slot 36 among them
+    slots = sorted({9 * k for k in range(8)} | {7 * k + 7 for k in range(8)})
+    rows = [lane * SLOTS + slot for lane in range(2) for slot in slots]
+    assert len(slots) == 16 and 36 in slots
+    for address, data in writes[12]:
+        run.write(12, address, data)
+    for block in (18, 24):
+        run.marker(block, ACTIONS_AT, 128)
+        for address, data in writes[block]:
+            run.write(block, address, data)
+    for block in range(19, blocks, 2):
+        run.read(block, ADDRESS["LOCK"])
+        for row in rows:
+            run.read(block, ADDRESS["METRIC"] + 2 * row)
+    run.marker(blocks - 1, END_OF_RUN)
     return run
 
 
@@ -1342,8 +1403,8 @@ def candidate_window():
 
 
 SCENARIOS = [workload, fullscale, ordering, centre, message, lock, window_modulo, frame_lowered, timing_sum,
-             grid_write, quarter_offset, message_length, dwell_write, lock_step, lock_frame, message_zero,
-             message_over, uw_write, candidate_window]
+             grid_write, quarter_offset, message_length, dwell_write, lock_step, lock_frame, lock_regrid,
+             message_zero, message_over, uw_write, candidate_window]
 
 
 def main():
