@@ -368,24 +368,32 @@ Floorplan and clocking
 
 The die is sized from the synthesized cell area at 53% core utilization, counted as
 standard-cell and SRAM area over core area after scan replacement, with the pad ring
-around the core. ``flow/floorplan.tcl`` recomputes these figures from the netlist.
+around the core. The core height is rounded up to whole rows, so the starting
+utilization is at most 53% and a core one row lower would exceed it. The core's corner
+sits on the site and row grid. ``flow/floorplan.tcl`` recomputes these figures from the
+netlist.
 
 ================== ================= ==============================================================
 quantity           value             derivation
 ================== ================= ==============================================================
 SRAM area          716,179 um2       2 x 419.95 x 136.97 (sample) + 4 x 784.48 x 64.36 (state) +
                                      2 x 784.48 x 191.34 (metric) + 2 x 416.64 x 118.78 (message)
-standard cells     550,801 um2       synthesized netlist at four lanes, ABC buffers removed
-scan replacement   75,015 um2        5,168 flip-flops x (16.80 - 12.96) x 3.78
-core width         1,689 um          two 784.48 um SRAMs side by side and three 40 um channels
-core height        1,501 um          (716,179 + 550,801 + 75,015) / 0.53 / 1,689, rounded up to
-                                     397 rows of 3.78 um
-pad ring depth     340 um            70 seal ring offset, 70 bond pad, 180 pad cell, 20 core ring
-die                2,369 x 2,181 um  aspect 1.09, 5.17 mm2
+standard cells     590,790 um2       synthesized netlist at four lanes, ABC buffers removed
+scan replacement   81,329 um2        5,603 flip-flops x (16.80 - 12.96) x 3.78
+core width         1,689.12 um       two 784.48 um SRAMs side by side and three 40 um channels,
+                                     rounded up to whole sites
+core height        1,553.58 um       (716,179 + 590,790 + 81,329) / 0.53 / 1,689.12 = 1,550.8,
+                                     rounded up to 411 rows of 3.78 um
+utilization        52.90%            1,388,298 / (1,689.12 x 1,553.58), at the start; 53.03% with
+                                     one row less
+pad ring depth     340.32, 340.20 um 70 seal ring offset, 70 bond pad, 180 pad cell, 20 core ring,
+                                     rounded up to the site width and the row height
+die                2,369.76 x        aspect 1.06, 5.29 mm2
+                   2,233.98 um
 ================== ================= ==============================================================
 
-The 19 west pads need 19 x 81 um of pad row, which the same core height just holds, so
-the west side and the utilization set the die height together. The SRAMs stand in two
+The 19 west pads need 19 x 81 um of pad row, or a core 1,499 um high, so the utilization
+sets the die height. The SRAMs stand in two
 columns. The west column holds the lane state SRAMs in back-to-back pairs (R0 below,
 MX above), each lane's logic on its own pin edge, and the two sample buffers facing each
 other across the sample writer and reader beside the ADC pads. The east column holds
