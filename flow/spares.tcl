@@ -162,31 +162,10 @@ foreach {unit count} {regfile 3 scheduler 2} {
 }
 set fixed [llength $centres]
 
-# spread and reach
-# the placed density leaves the sparse edges furthest from a cluster, so a cluster is added at the furthest
-# cell until every cell lies within 240 um, which leaves 10 um of the 250 um reach for legalization
-set reach 240.0
-set centres [kmeans $points [seed $points $centres [expr {$clusters - $fixed}]] $fixed 30]
-while 1 {
-    set furthest ""
-    set furthest_distance 0.0
-    foreach cell $cell_points {
-        lassign $cell x y
-        set distance [lindex [nearest $x $y $centres] 1]
-        if {$distance > $furthest_distance} {
-            set furthest [list $x $y]
-            set furthest_distance $distance
-        }
-    }
-    puts [format "%d clusters, furthest cell %.0f um from its cluster" [llength $centres] $furthest_distance]
-    if {$furthest_distance <= $reach} break
-    lappend centres $furthest
-    set centres [kmeans $points $centres $fixed 30]
-}
-
 # sites
 # a centre can fall between the cells it serves, in an sram keep-out or a channel blockage. each moves to the
-# nearest bin that is at least a third full of cells and clear of macro halos and blockages, one cluster a bin
+# nearest bin that is at least a sixth full of cells and clear of macro halos and blockages, one cluster a bin.
+# the bands at the core edges are sparse, and with a third the nearest such bin lay 242 um from a cell there
 set keep_out {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -214,30 +193,60 @@ proc clear_of {x y width height keep_out} {
     return 1
 }
 
-set taken [dict create]
-set sites {}
-foreach centre $centres {
-    lassign $centre cx cy
-    set best ""
-    set best_distance 1e30
-    dict for {key value} $bins {
-        if {[dict exists $taken $key]} continue
-        lassign $value sum sum_x sum_y
-        if {$sum < $bin_size * $bin_size / 3.0} continue
-        set x [expr {$sum_x / $sum}]
-        set y [expr {$sum_y / $sum}]
-        if {![clear_of $x $y 20.0 10.0 $keep_out]} continue
-        set distance [expr {hypot($x - $cx, $y - $cy)}]
-        if {$distance < $best_distance} {
-            set best [list $key $x $y]
-            set best_distance $distance
+# spread and reach
+# the placed density leaves the sparse edges furthest from a cluster, so a cluster is added at the furthest
+# cell until every cell lies within 240 um of a cluster's site, which leaves 10 um of the 250 um reach for
+# legalization. the reach is measured from the sites, because a site can lie tens of um from its centre.
+proc place_sites {centres} {
+    set taken [dict create]
+    set sites {}
+    foreach centre $centres {
+        lassign $centre cx cy
+        set best ""
+        set best_distance 1e30
+        dict for {key value} $::bins {
+            if {[dict exists $taken $key]} continue
+            lassign $value sum sum_x sum_y
+            if {$sum < $::bin_size * $::bin_size / 6.0} continue
+            set x [expr {$sum_x / $sum}]
+            set y [expr {$sum_y / $sum}]
+            if {![clear_of $x $y 20.0 10.0 $::keep_out]} continue
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $best_distance} {
+                set best [list $key $x $y]
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error [format "no site for the cluster at (%.0f %.0f)" $cx $cy]
+        }
+        dict set taken [lindex $best 0] 1
+        lappend sites [lrange $best 1 2]
+    }
+    return $sites
+}
+
+set reach 240.0
+set centres [kmeans $points [seed $points $centres [expr {$clusters - $fixed}]] $fixed 30]
+while 1 {
+    set sites [place_sites $centres]
+    set furthest ""
+    set furthest_distance 0.0
+    foreach cell $cell_points {
+        lassign $cell x y
+        set distance [lindex [nearest $x $y $sites] 1]
+        if {$distance > $furthest_distance} {
+            set furthest [list $x $y]
+            set furthest_distance $distance
         }
     }
-    if {$best eq ""} {
-        error [format "no site for the cluster at (%.0f %.0f)" $cx $cy]
+    puts [format "%d clusters, furthest cell %.0f um from its site" [llength $centres] $furthest_distance]
+    if {$furthest_distance <= $reach} break
+    if {[llength $centres] >= $clusters + 20} {
+        error [format "the cell at (%.0f %.0f) is still %.0f um from a site" {*}$furthest $furthest_distance]
     }
-    dict set taken [lindex $best 0] 1
-    lappend sites [lrange $best 1 2]
+    lappend centres $furthest
+    set centres [kmeans $points $centres $fixed 30]
 }
 
 # cells
