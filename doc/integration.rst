@@ -92,8 +92,8 @@ Memory BIST runs as follows:
 
 Registers other than ``METRIC`` and ``MESSAGE_BUFFER`` stay readable during the BIST.
 
-Scan test uses ``test_mode`` 01. The chains are two, with 2,620 flip-flops each (40 of
-them spare flip-flops in each), from
+Scan test uses ``test_mode`` 01. The chains are two, with 2,841 and 2,840 flip-flops
+(the 80 spare flip-flops among them), from
 ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. Shift
 runs with ``scan_en`` at 1 and capture with ``scan_en`` at 0, both at 25 MHz on
 ``core_clk``, with inputs driven 16 ns after the rising edge and held at least 4 ns after
