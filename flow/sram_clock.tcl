@@ -3,9 +3,10 @@ set start [clock seconds]
 
 # sessions
 # the buffers and their route, then the antennas that the route made, in a session of their own on the routed
-# database as in the eco, since repair_antennas after an incremental global route leaves its diodes unrouted
+# database as in the eco, since repair_antennas after an incremental global route leaves its diodes unrouted.
+# a hold repair on that session's extraction, when needed, is followed by one more antenna session.
 set step [expr {[info exists ::env(SRAM_CLOCK_STEP)] ? $::env(SRAM_CLOCK_STEP) : "buffers"}]
-read_db $build_dir/[dict get {buffers eco antennas sram_clock_routed} $step].odb
+read_db $build_dir/[dict get {buffers eco antennas sram_clock_routed hold_antennas sram_clock_holds} $step].odb
 read_corners
 set ::SIGNOFF_MODE flow
 set ::clock_tree_built 1
@@ -106,7 +107,8 @@ proc count_markers {report} {
 }
 
 # antennas, as in the eco
-if {$step eq "antennas"} {
+proc antenna_passes {} {
+    set block [ord::get_db_block]
     set antennas [check_antennas]
     for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
         repair_antennas_kept sg13g2_antennanp -iterations 1 -ratio_margin 10
@@ -119,13 +121,53 @@ if {$step eq "antennas"} {
             }
         }
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $build_dir/reports/sram_clock_drc.rpt -droute_end_iter 64 -verbose 1
-        puts "router markers after antenna pass $pass: [count_markers $build_dir/reports/sram_clock_drc.rpt]"
-        set antennas [check_antennas -report_file $build_dir/reports/sram_clock_antenna.rpt]
+        detailed_route -output_drc $::build_dir/reports/sram_clock_drc.rpt -droute_end_iter 64 -verbose 1
+        puts "router markers after antenna pass $pass: [count_markers $::build_dir/reports/sram_clock_drc.rpt]"
+        set antennas [check_antennas -report_file $::build_dir/reports/sram_clock_antenna.rpt]
         puts "antenna nets after pass $pass: $antennas"
     }
     puts "antenna nets: $antennas"
+}
+
+if {$step in {antennas hold_antennas}} {
+    antenna_passes
     stage_time antennas $start
+
+    # hold on the extraction of the route
+    # the chains' routed wires are longer than the estimate that the first hold repair reads, and in release-14
+    # lane 3's state sram then missed hold by 0.09 ns at the fast corner. the holds are repaired once more on
+    # the extraction, the nets that this changes are routed again, and their antennas get a session of their own.
+    if {$step eq "antennas"} {
+        extract sram_clock_routed
+        report_stage "sram clock routed"
+        set worst_hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+        if {$worst_hold < 0.0} {
+            global_route -start_incremental
+            set before [net_pins]
+            repair_timing -hold -hold_margin 0.05
+            detailed_placement
+            check_placement
+            set touched 0
+            dict for {name terms} [net_pins] {
+                set net [$block findNet $name]
+                if {[dict exists $before $name] && [dict get $before $name] eq $terms && [$net getNonDefaultRule] eq "NULL"} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                incr touched
+            }
+            puts "nets routed again for hold: $touched"
+            global_route -end_incremental -allow_congestion
+            global_connect
+            detailed_route -output_drc $build_dir/reports/sram_clock_drc.rpt -droute_end_iter 64 -verbose 1
+            puts "router markers after the hold route: [count_markers $build_dir/reports/sram_clock_drc.rpt]"
+            stage_time hold $start
+            write_db $build_dir/sram_clock_holds.odb
+            exec env SRAM_CLOCK_STEP=hold_antennas openroad -no_init -threads [ord::thread_count] -exit flow/sram_clock.tcl \
+                >@ stdout 2>@ stderr
+            exit
+        }
+    }
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
