@@ -223,9 +223,39 @@ foreach iterm [sram_clock_pins] {
     }
 }
 
+# sram input pins with slow edges
+# the srams' inputs are characterized to 0.595 ns at the slow corner, and in release-14 a bist address net that
+# joins both metric banks over 0.5 mm reached 0.616 ns at metric bank 0. an input pin slower than 0.5 ns gets
+# sg13g2_buf_4 beside it.
+set slow_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match {*_CLK} [[$iterm getMTerm] getName]]} continue
+        set pin [get_pins -quiet [pin_name $iterm]]
+        if {$pin eq ""} continue
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {$rise eq "" || $fall eq ""} continue
+        if {max($rise, $fall) > 0.5} {
+            puts [format "sram input pin %s: slew %.3f ns" [pin_name $iterm] [expr {max($rise, $fall)}]]
+            lappend slow_inputs $iterm
+        }
+    }
+}
+
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
+set input_buffers 0
+foreach iterm $slow_inputs {
+    lassign [pin_location $iterm] x y
+    set name sram_input_$input_buffers
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [list [pin_name $iterm]] -buffer_cell sg13g2_buf_4 \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr input_buffers
+}
+puts "sram input buffers: $input_buffers"
 set buffers 0
 foreach entry $early_pins {
     lassign $entry iterm arrival
