@@ -94,43 +94,6 @@ proc latest_register_arrival {} {
     return $latest
 }
 
-# sram input pins with slow edges
-# the srams' inputs are characterized to 0.595 ns at the slow corner, and in release-14 a bist address net that
-# joins both metric banks over 0.5 mm reached 0.616 ns at metric bank 0 after this stage's hold repair, where
-# the eco's extraction gave it 0.457 ns. an input pin slower than 0.5 ns gets sg13g2_buf_4 beside it, on the
-# eco's extraction and again on the extraction of this stage's route.
-proc slow_sram_inputs {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match {*_CLK} [[$iterm getMTerm] getName]]} continue
-            set pin [get_pins -quiet [pin_name $iterm]]
-            if {$pin eq ""} continue
-            set rise [get_property $pin slew_max_rise]
-            set fall [get_property $pin slew_max_fall]
-            if {$rise eq "" || $fall eq ""} continue
-            if {max($rise, $fall) > 0.5} {
-                puts [format "sram input pin %s: slew %.3f ns" [pin_name $iterm] [expr {max($rise, $fall)}]]
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
-proc buffer_sram_inputs {iterms prefix} {
-    set index 0
-    foreach iterm $iterms {
-        lassign [pin_location $iterm] x y
-        set name ${prefix}_$index
-        insert_buffer -net [[$iterm getNet] getName] -load_pins [list [pin_name $iterm]] -buffer_cell sg13g2_buf_4 \
-            -location [list $x $y] -buffer_name $name -net_name ${name}_net
-        incr index
-    }
-    puts "sram input buffers: $index"
-}
-
 proc count_markers {report} {
     set markers 0
     set file [open $report]
@@ -170,20 +133,17 @@ if {$step in {antennas hold_antennas}} {
     antenna_passes
     stage_time antennas $start
 
-    # hold and input slews on the extraction of the route
+    # hold on the extraction of the route
     # the chains' routed wires are longer than the estimate that the first hold repair reads, and in release-14
-    # lane 3's state sram then missed hold by 0.09 ns at the fast corner. the slow sram inputs are buffered and
-    # the holds repaired once more on the extraction, the nets that this changes are routed again, and their
-    # antennas get a session of their own.
+    # lane 3's state sram then missed hold by 0.09 ns at the fast corner. the holds are repaired once more on
+    # the extraction, the nets that this changes are routed again, and their antennas get a session of their own.
     if {$step eq "antennas"} {
         extract sram_clock_routed
         report_stage "sram clock routed"
         set worst_hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-        set slow_inputs [slow_sram_inputs]
-        if {$worst_hold < 0.0 || [llength $slow_inputs] > 0} {
+        if {$worst_hold < 0.0} {
             global_route -start_incremental
             set before [net_pins]
-            buffer_sram_inputs $slow_inputs sram_input_routed
             repair_timing -hold -hold_margin 0.05
             detailed_placement
             check_placement
@@ -217,7 +177,6 @@ if {$step in {antennas hold_antennas}} {
     # timing on the new extraction, and the pins again
     extract sram_clock
     report_stage "sram clock"
-    puts "sram input pins slower than 0.5 ns after: [llength [slow_sram_inputs]]"
     set latest [latest_register_arrival]
     puts [format "latest core_clk register after: %.3f ns at %s" {*}$latest]
     foreach iterm [sram_clock_pins] {
@@ -264,12 +223,9 @@ foreach iterm [sram_clock_pins] {
     }
 }
 
-set slow_inputs [slow_sram_inputs]
-
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
-buffer_sram_inputs $slow_inputs sram_input
 set buffers 0
 foreach entry $early_pins {
     lassign $entry iterm arrival
