@@ -121,8 +121,9 @@ report_stage "start"
 set slow_inputs [slow_sram_inputs]
 
 # buffers
-# only the nets that the buffers change are routed again, with the trunk nets as in the eco, so that the holds
-# that the sram clock stage repaired on its own extraction stay as they were
+# only the nets that the buffers change are routed again, so that the holds that the sram clock stage repaired on
+# its own extraction stay as they were. routing the trunk nets again as well moved lane 3's state sram clock
+# 0.07 ns later and missed hold on its A_WEN by 0.047 ns at the fast corner in release-14 (inputs-1).
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
@@ -142,7 +143,7 @@ report_stage "sram inputs before the route"
 set touched 0
 dict for {name terms} [net_pins] {
     set net [$block findNet $name]
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms && [$net getNonDefaultRule] eq "NULL"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
