@@ -1,7 +1,7 @@
 source flow/common.tcl
 set start [clock seconds]
 
-read_db $build_dir/sram_inputs.odb
+read_db $build_dir/sram_clock.odb
 
 # port pins
 # Each signal port's pin covers its bond pad on TopMetal2, above the top signal layer of the specification.

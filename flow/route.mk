@@ -11,7 +11,7 @@ OPENROAD_VIEW = $(OPENROAD_STAGE) flow/views.tcl
 STREAM_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD_DIR)) NUM_CORES=4
 
 .DEFAULT_GOAL := handoff
-.PHONY: route eco sram-clock sram-inputs final gds lef liberty netlist spef sdc views handoff
+.PHONY: route eco sram-clock final gds lef liberty netlist spef sdc views handoff
 
 route: $(FLOW_BUILD_DIR)/route.odb
 
@@ -52,15 +52,9 @@ sram-clock: $(FLOW_BUILD_DIR)/sram_clock.odb
 $(FLOW_BUILD_DIR)/sram_clock.odb: $(FLOW_BUILD_DIR)/eco.odb $(call stamp,flow/sram_clock.tcl)
 	$(OPENROAD_ROUTE) flow/sram_clock.tcl > $(ROUTE_LOG)/sram_clock.log 2>&1 || (tail -40 $(ROUTE_LOG)/sram_clock.log; exit 1)
 
-# sram inputs over 0.5 ns of slew after that stage get a buffer beside them, routed on its database
-sram-inputs: $(FLOW_BUILD_DIR)/sram_inputs.odb
-
-$(FLOW_BUILD_DIR)/sram_inputs.odb: $(FLOW_BUILD_DIR)/sram_clock.odb $(call stamp,flow/sram_inputs.tcl)
-	$(OPENROAD_ROUTE) flow/sram_inputs.tcl > $(ROUTE_LOG)/sram_inputs.log 2>&1 || (tail -40 $(ROUTE_LOG)/sram_inputs.log; exit 1)
-
 final: $(FLOW_BUILD_DIR)/6_final.odb
 
-$(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/sram_inputs.odb $(call stamp,flow/finish.tcl)
+$(FLOW_BUILD_DIR)/6_final.odb $(FLOW_BUILD_DIR)/6_final.v $(FLOW_RESULTS)/6_final.def &: $(FLOW_BUILD_DIR)/sram_clock.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD_STAGE) flow/finish.tcl > $(ROUTE_LOG)/finish.log 2>&1 || (tail -40 $(ROUTE_LOG)/finish.log; exit 1)
 
 # stream with the kit's cells, pads, bond pads and srams, then pins, seal ring, front-end fill and metal fill

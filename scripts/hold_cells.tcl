@@ -5,7 +5,7 @@ if {[info exists ::env(HOLD_CELLS_DB)]} {
     set database $::env(HOLD_CELLS_DB)
 }
 set stage_dir [file dirname $database]
-set stages {cts route eco_round1 eco_round2 eco_antennas eco_scanhold eco_capturehold eco sram_clock sram_inputs}
+set stages {cts route eco_round1 eco_round2 eco_antennas eco_scanhold eco_capturehold eco sram_clock}
 
 # every input must be there before any figure is printed
 foreach path [concat [list $database] [lmap stage $stages {string cat $stage_dir/$stage.odb}]] {
