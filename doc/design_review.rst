@@ -344,10 +344,8 @@ Findings
        puts buffer chains behind the functional SRAM clock pins that lead the latest
        register by more than 0.5 ns.
      - ``make check-clock-final``, and ``make check-clock-final-bad`` with 2 pF on one leaf
-       net. On release-10 it reads 3.050 ns of insertion and 0.821 ns of skew, a miss that
-       comes from the SRAM clock pins' early taps. With the chains on release-10's eco
-       database it read 2.966 ns and 0.476 ns (skew-2). No release run has reached the
-       stage yet.
+       net. On release-14 it reads 3.108 ns of insertion and 0.566 ns of skew. Release
+       1.3's database, without the chains, read 0.821 ns of skew (release-10).
    * - C2
      - medium
      - The lane trees' trunks (the clock gates buffer's net, each lane gate's gated clock

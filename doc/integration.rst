@@ -93,7 +93,7 @@ Memory BIST runs as follows:
 Registers other than ``METRIC`` and ``MESSAGE_BUFFER`` stay readable during the BIST.
 
 Scan test uses ``test_mode`` 01. The chains are two, with 2,841 and 2,840 flip-flops
-(the 80 spare flip-flops among them), from
+(the 78 spare flip-flops among them), from
 ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. Shift
 runs with ``scan_en`` at 1 and capture with ``scan_en`` at 0, both at 25 MHz on
 ``core_clk``, with inputs driven 16 ns after the rising edge and held at least 4 ns after
@@ -105,7 +105,7 @@ mode, so it must be held high during shift and capture, and changed only while
 Spare cells
 -----------
 
-The base layers hold 40 spare clusters for changes made in metal alone.
+The base layers hold 39 spare clusters for changes made in metal alone.
 Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
 one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
 ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``,
@@ -121,55 +121,56 @@ and its output open, so it is free while it carries dont_touch. A spare flip-flo
 ``sg13g2_sdfrbpq_1`` on the nearest ungated ``core_clk`` leaf, with D tied low and
 RESET_B tied high. It sits on a scan chain, so a change that takes it must keep its SCD,
 SCE and Q links. A tie net wired on Metal4 or above can't be freed by a change in Metal1
-to Metal3 alone. ``make spares`` lists these nets, two on release-10's database
-(``spare_13_tielo_net_2`` and ``spare_07_tielo_net_1``), and it checks the clusters on the final database and prints this list. The sites below
-are the clusters' mean cell positions on release-10's database, and "beside" means
-within 60 um of one of the unit's flip-flops.
+to Metal3 alone. ``make spares`` lists these nets, seven of 195 on release-14's
+database (``spare_22_tielo_net_3``, ``spare_01_tielo_net_3``, ``spare_01_tielo_net_2``,
+``spare_02_tielo_net_1``, ``spare_07_tielo_net_1``, ``spare_16_tielo_net_2`` and
+``spare_14_tielo_net_1``), and it checks the clusters on the final database and prints
+this list. The sites below are the clusters' mean cell positions on release-14's
+database, and "beside" means within 60 um of one of the unit's flip-flops.
 
-========== ======== ======== ========== ========================
+========== ======== ======== ========== ===========================
 cluster    x (um)   y (um)   region     beside
-========== ======== ======== ========== ========================
-spare_00   1723.0   949.5    southeast  register file and scheduler
-spare_01   1204.5   691.9    southeast  register file
-spare_02   1683.9   608.6    southeast  register file and scheduler
-spare_03   1548.6   1284.9   northeast  scheduler
-spare_04   1883.6   733.7    southeast  scheduler
-spare_05   459.6    1708.9   northwest
-spare_06   424.6    809.6    southwest
-spare_07   1064.5   1751.0   northwest
-spare_08   905.4    1087.6   southwest
-spare_09   685.3    431.4    southwest
-spare_10   1804.2   1469.9   northeast  scheduler
-spare_11   819.5    827.5    southwest
-spare_12   624.5    1387.4   northwest
-spare_13   1080.1   1211.0   northwest
-spare_14   1324.8   990.0    southeast  scheduler
-spare_15   1403.3   1410.1   northeast  scheduler
-spare_16   983.2    1372.0   northwest
-spare_17   862.4    447.2    southwest
-spare_18   1942.1   528.2    southeast  scheduler
-spare_19   685.8    1728.0   northwest
-spare_20   1204.1   449.3    southeast  register file
-spare_21   1927.0   950.5    southeast  register file and scheduler
-spare_22   685.1    1092.9   northwest
-spare_23   505.3    448.8    southwest
-spare_24   1584.7   1476.3   northeast  scheduler
-spare_25   1102.9   994.1    southwest  scheduler
-spare_26   623.6    808.2    southwest
-spare_27   1446.6   711.8    southeast  scheduler
-spare_28   465.8    1087.8   southwest
-spare_29   1285.1   1811.1   northeast
-spare_30   1046.1   450.0    southwest
-spare_31   424.7    1387.4   northwest
-spare_32   983.7    850.5    southwest
-spare_33   806.2    1353.4   northwest
-spare_34   885.0    1746.7   northwest
-spare_35   1222.9   1410.5   northeast
-spare_36   1726.5   1348.8   northeast  scheduler
-spare_37   1527.5   971.5    southeast  register file and scheduler
-spare_38   1743.0   490.5    southeast  register file and scheduler
-spare_39   1904.0   1333.8   northeast  scheduler
-========== ======== ======== ========== ========================
+========== ======== ======== ========== ===========================
+spare_00   1727.2   731.4    southeast  register file and scheduler
+spare_01   1152.5   761.5    southwest  register file and scheduler
+spare_02   1585.1   1009.9   southeast  register file
+spare_03   1605.9   1452.9   northeast  scheduler
+spare_04   1664.1   868.4    southeast  register file and scheduler
+spare_05   461.6    1753.2   northwest
+spare_06   540.4    450.3    southwest
+spare_07   1066.0   1788.1   northwest
+spare_08   705.2    1126.4   northwest
+spare_09   1082.4   1205.1   northwest
+spare_10   923.7    452.6    southwest
+spare_11   983.9    1413.9   northwest
+spare_12   702.5    825.4    southwest
+spare_13   458.5    1103.6   southwest
+spare_14   1948.4   967.5    southeast  scheduler
+spare_15   1365.2   1531.1   northeast  scheduler
+spare_16   903.7    1013.2   southwest
+spare_17   444.0    832.5    southwest
+spare_18   1143.3   450.2    southwest  register file
+spare_19   1824.4   1372.0   northeast  scheduler
+spare_20   1945.2   609.1    southeast  scheduler
+spare_21   1343.6   1010.5   southeast  register file and scheduler
+spare_22   1422.6   709.4    southeast  register file
+spare_23   666.2    1750.7   northwest
+spare_24   1204.4   1413.2   northeast
+spare_25   1784.3   1527.1   northeast  scheduler
+spare_26   1420.6   1372.5   northeast  scheduler
+spare_27   901.5    1232.3   northwest
+spare_28   585.0    1414.2   northwest
+spare_29   745.4    430.2    southwest
+spare_30   1923.5   790.2    southeast  scheduler
+spare_31   944.8    833.7    southwest
+spare_32   1122.0   989.2    southwest  register file and scheduler
+spare_33   1786.8   971.6    southeast  register file and scheduler
+spare_34   784.0    1411.3   northwest
+spare_35   1763.0   588.6    southeast  register file and scheduler
+spare_36   403.1    1425.6   northwest
+spare_37   901.8    1767.0   northwest
+spare_38   1661.8   510.3    southeast  register file
+========== ======== ======== ========== ===========================
 
 Peak load
 ---------
@@ -186,6 +187,6 @@ Status
 
 The README states the release, the verdict of its sign-off run and what stays open, each
 item with its figure, and ``runs/runs.rst`` names the run that gave each figure.
-``signoff/pending`` lists the sign-off checks left open, and is empty for release 1.3:
-its open items are misses of the project's own checks (clock skew on the final database,
-the spare clusters' reach) and of the utilization target.
+``signoff/pending`` lists the sign-off checks left open, and is empty for release 1.4:
+its open items are a miss of the project's own spare cell check (the clusters' reach on
+the final database) and the delay cells over their budget.

@@ -126,8 +126,8 @@ address name                 type fields                                       r
                                   31:16 I sum, 15:0 Q sum
 ======= ==================== ==== ============================================ ===========
 
-``ID`` reads 0x52415202 in release 1.3, which adds the lock timeout interrupt to release
-1.2. Release 1.2 reads 0x52415201, and bit 5 of its
+``ID`` reads 0x52415202 in releases 1.3 and 1.4. Release 1.3 adds the lock timeout
+interrupt to release 1.2, and release 1.4 changes no register. Release 1.2 reads 0x52415201, and bit 5 of its
 ``IRQ_STATUS`` and ``IRQ_MASK`` reads 0 and ignores writes.
 
 ``FSTEP``, ``TSTEP``, ``FRAME_SYMBOLS`` and ``BIN_SYMBOLS`` take effect at the next dwell

@@ -422,7 +422,8 @@ register, which shortens the read paths and eases the SRAM input hold times (0.8
 addresses and 1.0 ns on data at the slow corner). Routing moves them further ahead, so
 after the post-route eco every functional SRAM clock pin more than 0.5 ns ahead of the
 latest register on the eco's extraction gets a chain of ``sg13g2_buf_8`` beside it, and
-the SRAM inputs' hold is repaired again. ``adc_clk`` and ``spi_sck`` have small
+the SRAM inputs' hold is repaired again, before the route and once more on its
+extraction. ``adc_clk`` and ``spi_sck`` have small
 trees near their pads. The registers that take the ADC pins, and the sample buffers'
 write clocks, hang on buffers of their own behind one ``sg13g2_buf_16`` at the
 ``adc_clk`` test clock mux, so that they see a short clock path from the pad while the

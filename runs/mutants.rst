@@ -157,3 +157,23 @@ not observable at the ports.
 The reasons for 5, 31 and 98 are those given above for 4, 31 and 98. For mutants 2 and
 90 the argument above was made from the RTL, and the port traces with and without them
 were not compared.
+
+Release 1.4
+-----------
+
+Lane 0's keep-centre clear changes the RTL, so the draw is numbered anew again. fn3
+(``signoff run signoff/ingleton_rar.toml --only mutants,coverage`` with the RTL of
+commit 885e370 and the bench of commit 404eb37) caught 28 of 30 over all modules and 19
+of 20 in control logic. The three survivors are earlier ones under new numbers, with the
+reasons given above, and mutants 2, 29 and 90 of release 1.3 were not drawn.
+
+=== ======== ==================================================================== ==============
+no. draw     change                                                               release 1.3
+=== ======== ==================================================================== ==============
+5   all      ``u_sample_reader.sample_frame_symbol`` never reset                  5
+30  all      lane 1 ``dump_pipe`` never reset                                     31
+97  control  ``detect_seen`` stuck at 0 in the ``idle_dwells`` update             98
+=== ======== ==================================================================== ==============
+
+No mutant of this draw fell in the mended lines (``keep_centre``, ``start_slot`` and
+lane 0's clear in the scheduler).
