@@ -116,7 +116,7 @@ logic (bar 14). Four survivors were the earlier ones under new numbers, and two 
 === ======== ==================================================================== ==============
 no. draw     change                                                               earlier number
 === ======== ==================================================================== ==============
-2   all      ``u_block_monitor.measuring`` stuck at 1 in the ``update_count`` logic new
+2   all      ``u_block_monitor.measuring`` stuck at 1 in ``update_count``'s logic   new
 5   all      ``u_sample_reader.sample_frame_symbol`` never reset                  4
 29  all      ``!init_count[6]`` inverted in lane 3's initialization pass          108
 31  all      lane 1 ``dump_pipe`` never reset                                     31

@@ -87,6 +87,24 @@ release-11 7c918e2 routing     -         -        -          -        -     cut 
 release-12 5259373 routing     +0.244    0.000    -0.052     0        1     1,507,240 um2, 59%, cut in the eco
 mend-1     5259373 routing     -         -        -          -        1     release-12's short nets routed again
 mend-2     5259373 routing     -         -        -          -        1     net12803 alone routed again
+grt-1      5259373 global rt.  -         -        -          0        -     TopMetal1 at 0.5, 4,159,663 um
+place-7    a0bc757 placement   -         -        -          -        -     die 2,369.8 x 2,234.0 um, 52.90%
+ci-7       6e7b1b3 placement   -         -        -          -        -     spare reach 267.3 um, CI failed
+release-13 c7d369c routing     -         -        -          -        -     cut for ci-7
+place-8    b15f5ef placement   +0.464    0.000    -0.721     -        -     1,431,860 um2, 55%, reach 232.1
+cts-14     b15f5ef clock tree  +0.645    0.000    +0.097     -        -     481 hold cells, skew 0.537 ns
+route-13   b15f5ef routing     +0.029    0.000    +0.026     0        0     1,500,465 um2, 57%
+eco-16     b15f5ef eco         +0.228    0.000    +0.054     0        0     1,502,161 um2, 57%
+sram-1     b15f5ef sram clock  +0.189    0.000    -0.093     -        0     60 chain buffers, hold missed
+sram-2     c1dc1d5 sram clock  +0.179    0.000    +0.022     -        0     1,509,439 um2, 58%, skew 0.566
+record-4   c1dc1d5 signoff     +0.179    0.000    +0.032     -        -     record renewed, 53.72 mW
+check-1    5ced0eb signoff     +0.179    0.000    +0.032     -        -     electrical failed, stopped
+sram-3     881a14f sram clock  -         -        -          -        -     stopped
+sram-4     da16c83 sram clock  +0.195    0.000    -0.197     -        0     hold missed
+sram-5     532a693 sram clock  +0.179    0.000    +0.022     -        0     sram-2 again
+inputs-1   e49443d sram inputs +0.196    0.000    -0.047     -        0     hold missed
+inputs-2   804997b sram inputs +0.466    0.000    -0.014     -        0     hold missed
+release-14 f73cae9 signoff     +0.179    0.000    +0.032     0        2     SIGNOFF FAIL: equiv, drc, electrical
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -105,7 +123,7 @@ cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
-and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it), and ``release14.rst`` (tbrun-7 onwards: lane 0's step clear, the die at 53%, TopMetal1's capacity in the global route, the spare clusters' reach, the SRAM clock stage's second hold repair and the release run). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
