@@ -76,12 +76,14 @@ dict for {key value} $bins {
 }
 
 # count
+# the spread starts at 1.25% of the cell area, and the reach below adds the clusters for the empty strips at the
+# core's edges, eight on release-14's placement, which ends near the 1.5% that the spare area aims at
 set spare_area 0.0
 foreach {role master} $roles {
     set spare_area [expr {$spare_area + [master_area $master]}]
 }
-set clusters [expr {int(round(0.015 * $cell_area / $spare_area))}]
-puts [format "standard cells %.0f um2, spare cluster %.1f um2 before ties, %d clusters for 1.5%%" \
+set clusters [expr {int(round(0.0125 * $cell_area / $spare_area))}]
+puts [format "standard cells %.0f um2, spare cluster %.1f um2 before ties, %d clusters to start with" \
     $cell_area $spare_area $clusters]
 
 # weighted k-means
@@ -193,10 +195,42 @@ proc clear_of {x y width height keep_out} {
     return 1
 }
 
+# the rows themselves
+# the repairs after placement add cells anywhere in the rows, also in strips that the global placement left
+# empty: on release-14 a delay cell of the post-route repairs stood at the core's south edge, 291 um from its
+# cluster. so the reach covers a point every 20 um or less over the rows, clear of macro halos and blockages,
+# from 1 um inside the core's edges, besides the cells.
+set core [$block getCoreArea]
+proc grid_steps {low high} {
+    set count [expr {int(ceil(($high - $low - 2.0) / 20.0))}]
+    set steps {}
+    for {set index 0} {$index <= $count} {incr index} {
+        lappend steps [expr {$low + 1.0 + $index * ($high - $low - 2.0) / $count}]
+    }
+    return $steps
+}
+set row_points {}
+foreach x [grid_steps [um [$core xMin]] [um [$core xMax]]] {
+    foreach y [grid_steps [um [$core yMin]] [um [$core yMax]]] {
+        if {[clear_of $x $y 0.0 0.0 $keep_out]} {
+            lappend row_points [list $x $y]
+        }
+    }
+}
+# a cluster laid out around a row site stays in the core and clear of the keep-outs
+set row_sites {}
+foreach point $row_points {
+    lassign $point x y
+    if {$x < [um [$core xMin]] + 15.0 || $x > [um [$core xMax]] - 15.0 || $y < [um [$core yMin]] + 10.0 ||
+        $y > [um [$core yMax]] - 20.0 || ![clear_of $x $y 20.0 10.0 $keep_out]} continue
+    lappend row_sites $point
+}
+puts "[llength $row_points] row points, [llength $row_sites] row sites"
+
 # spread and reach
 # the placed density leaves the sparse edges furthest from a cluster, so a cluster is added at the furthest
-# cell until every cell lies within 240 um of a cluster's site, which leaves 10 um of the 250 um reach for
-# legalization. the reach is measured from the sites, because a site can lie tens of um from its centre.
+# cell or row point until every one lies within 240 um of a cluster's site, which leaves 10 um of the 250 um
+# reach for legalization. the reach is measured from the sites, because a site can lie tens of um from its centre.
 proc place_sites {centres} {
     set taken [dict create]
     set sites {}
@@ -217,6 +251,20 @@ proc place_sites {centres} {
                 set best_distance $distance
             }
         }
+        # a centre put in a strip without cells, to reach it, takes the nearest row site when no such bin lies
+        # within two bins of it
+        if {$best eq "" || $best_distance > 2.0 * $::bin_size} {
+            foreach site $::row_sites {
+                lassign $site x y
+                set key [list [expr {int($x / $::bin_size)}] [expr {int($y / $::bin_size)}]]
+                if {[dict exists $taken $key]} continue
+                set distance [expr {hypot($x - $cx, $y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best [list $key $x $y]
+                    set best_distance $distance
+                }
+            }
+        }
         if {$best eq ""} {
             error [format "no site for the cluster at (%.0f %.0f)" $cx $cy]
         }
@@ -232,20 +280,30 @@ while 1 {
     set sites [place_sites $centres]
     set furthest ""
     set furthest_distance 0.0
-    foreach cell $cell_points {
-        lassign $cell x y
-        set distance [lindex [nearest $x $y $sites] 1]
-        if {$distance > $furthest_distance} {
-            set furthest [list $x $y]
-            set furthest_distance $distance
+    foreach kind {cell row} list [list $cell_points $row_points] {
+        foreach point $list {
+            lassign $point x y
+            set distance [lindex [nearest $x $y $sites] 1]
+            if {$distance > $furthest_distance} {
+                set furthest [list $x $y]
+                set furthest_kind $kind
+                set furthest_distance $distance
+            }
         }
     }
-    puts [format "%d clusters, furthest cell %.0f um from its site" [llength $centres] $furthest_distance]
+    puts [format "%d clusters, furthest %s at (%.0f %.0f), %.0f um from its site" [llength $centres] \
+        [dict get {cell cell row {row point}} $furthest_kind] {*}$furthest $furthest_distance]
     if {$furthest_distance <= $reach} break
     if {[llength $centres] >= $clusters + 20} {
-        error [format "the cell at (%.0f %.0f) is still %.0f um from a site" {*}$furthest $furthest_distance]
+        error [format "the point at (%.0f %.0f) is still %.0f um from a site" {*}$furthest $furthest_distance]
     }
-    lappend centres $furthest
+    # a centre among cells follows them, and one for an empty strip of the rows stays where it is put
+    if {$furthest_kind eq "cell"} {
+        lappend centres $furthest
+    } else {
+        set centres [linsert $centres $fixed $furthest]
+        incr fixed
+    }
     set centres [kmeans $points $centres $fixed 30]
 }
 
