@@ -177,12 +177,14 @@ if {$step in {antennas hold_antennas}} {
     # timing on the new extraction, and the pins again
     extract sram_clock
     report_stage "sram clock"
+    set_case_analysis 0 [get_ports {test_mode[1]}]
     set latest [latest_register_arrival]
-    puts [format "latest core_clk register after: %.3f ns at %s" {*}$latest]
+    puts [format "latest core_clk register after, func: %.3f ns at %s" {*}$latest]
     foreach iterm [sram_clock_pins] {
         puts [format "sram clock pin %s after: slew %.3f ns, arrival %.3f ns, %.3f ns ahead of the latest register" \
             [pin_name $iterm] [slow_slew $iterm] [sink_arrival $iterm] [expr {[lindex $latest 0] - [sink_arrival $iterm]}]]
     }
+    unset_case_analysis [get_ports {test_mode[1]}]
     report_design_area
     stage_time sram_clock $start
     foreach mode {func scan capture bist} {
@@ -202,12 +204,16 @@ report_stage "start"
 # took its clock at 0.667 ns against the 0.595 ns limit at the slow corner. the tree stage holds the sram clock
 # pins within 0.55 ns of the latest register on placement estimates, and extracted after the eco they were up
 # to 0.832 ns ahead of it on eco-15, against the skew limit of 0.6 ns. a pin slower than 0.5 ns, or a func
-# clock pin more than 0.5 ns ahead of the latest core_clk register, gets sg13g2_buf_8 beside it, one behind the
-# other, until its arrival with the chain's delay is within 0.5 ns. this session times func and bist together,
-# and the latest register here is a bist collar's, about 0.06 ns after func's latest, which leaves a margin for
-# the route of the new nets. the bist clock pins are left alone. the sram's inputs then hold less, and the hold
-# repair below gives them delay cells.
-set sram_lead 0.5
+# clock pin more than 0.4 ns ahead of the latest core_clk register, gets sg13g2_buf_8 beside it, one behind the
+# other, until its arrival with the chain's delay is within 0.4 ns. the registers alone spread 0.566 ns on
+# release-14's final database, so pins 0.4 ns ahead of the latest one lie inside that spread, with a margin for
+# the route of the new nets. the pins and registers are timed in func mode, with test_mode[1] held at 0: with it
+# free, as in the rest of this session, the latest register was a bist collar's through the bist clock mux, at
+# 3.471 ns on release-14 against 3.108 ns for func's latest on the final database, and the chains aimed at it
+# were longer than the skew limit needs, and so was the hold repair of the sram inputs behind them. the bist
+# clock pins are left alone. the sram's inputs then hold less, and the hold repair below gives them delay cells.
+set sram_lead 0.4
+set_case_analysis 0 [get_ports {test_mode[1]}]
 set latest [latest_register_arrival]
 set target [expr {[lindex $latest 0] - $sram_lead}]
 puts [format "latest core_clk register %.3f ns at %s, sram clock target %.3f ns" {*}$latest $target]
@@ -244,6 +250,7 @@ foreach entry $early_pins {
         [llength $chain] $delay [expr {$arrival + $delay}]]
 }
 puts "sram clock buffers: $buffers"
+unset_case_analysis [get_ports {test_mode[1]}]
 
 # hold
 # the later sram clocks leave the sram inputs less hold, which the eco's last round repaired with the same margin
