@@ -262,6 +262,34 @@ dict for {name loads} $late_loads {
 }
 puts "nets over a slew or capacitance limit given a buffer: $electrical_buffers"
 
+# sram inputs
+# the srams' inputs are characterized to 0.595 ns edges at the slow corner, and a net that a later stage routes
+# again can come out slower than on the extraction here: on release-14 metric bank 0's A_BIST_ADDR[4], on a bist
+# address net from one sg13g2_buf_4 across both metric banks, read 0.457 ns on the eco's extraction and 0.616 ns
+# on the final database. buffered after the sram clock stage, such pins moved the sram clocks and missed hold
+# (inputs-1, inputs-2). so here, ahead of the eco's and the sram clock stage's hold repairs, every sram input
+# pin slower than 0.4 ns at the slow corner gets sg13g2_buf_4 beside it.
+set sram_buffers 0
+foreach inst [find_srams] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match {*_CLK} [[$iterm getMTerm] getName]]} continue
+        if {[$net isDoNotTouch]} continue
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {$rise eq "" || $fall eq "" || max($rise, $fall) <= 0.4} continue
+        puts [format "sram input pin %s: slew %.3f ns" $name [expr {max($rise, $fall)}]]
+        lassign [pin_location $iterm] x y
+        insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+            -buffer_name eco_sram_input_${step}_$sram_buffers
+        incr sram_buffers
+    }
+}
+puts "sram input pins slower than 0.4 ns given a buffer: $sram_buffers"
+
 if {$step ne "round3"} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
 }
