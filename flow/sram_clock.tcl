@@ -137,7 +137,10 @@ if {$step in {antennas hold_antennas}} {
     # the chains' routed wires are longer than the estimate that the first hold repair reads, and in release-14
     # lane 3's state sram then missed hold by 0.09 ns at the fast corner. the holds are repaired once more on
     # the extraction, the nets that this changes are routed again, and their antennas get a session of their own.
-    if {$step eq "antennas"} {
+    # that route moves the trunk nets and the repaired nets once more, and on release-14's eco database it left
+    # lane 2's state sram data at -0.002 ns (sram-6), so the check and repair are made up to three times.
+    set hold_round [expr {[info exists ::env(SRAM_CLOCK_HOLD_ROUND)] ? $::env(SRAM_CLOCK_HOLD_ROUND) : 0}]
+    if {$hold_round < 3} {
         extract sram_clock_routed
         report_stage "sram clock routed"
         set worst_hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
@@ -156,15 +159,15 @@ if {$step in {antennas hold_antennas}} {
                 }
                 incr touched
             }
-            puts "nets routed again for hold: $touched"
+            puts "nets routed again for hold, round [expr {$hold_round + 1}]: $touched"
             global_route -end_incremental -allow_congestion
             global_connect
             detailed_route -output_drc $build_dir/reports/sram_clock_drc.rpt -droute_end_iter 64 -verbose 1
             puts "router markers after the hold route: [count_markers $build_dir/reports/sram_clock_drc.rpt]"
             stage_time hold $start
             write_db $build_dir/sram_clock_holds.odb
-            exec env SRAM_CLOCK_STEP=hold_antennas openroad -no_init -threads [ord::thread_count] -exit flow/sram_clock.tcl \
-                >@ stdout 2>@ stderr
+            exec env SRAM_CLOCK_STEP=hold_antennas SRAM_CLOCK_HOLD_ROUND=[expr {$hold_round + 1}] \
+                openroad -no_init -threads [ord::thread_count] -exit flow/sram_clock.tcl >@ stdout 2>@ stderr
             exit
         }
     }
