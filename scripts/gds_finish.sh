@@ -30,7 +30,8 @@ klayout -n sg13g2 -zz -r scripts/gds_fill.py -rd input="$work/sealed.gds" -rd ou
 # metal fill
 # the kit's metal fill keeps 1.5 to 2 um between its 1 um squares, which leaves the routed core below 25% on
 # Metal2 to Metal4. a run-time copy of its macro packs them 0.45 um apart on Metal2 and Metal3, above the 0.42 um
-# of the rules, and 1.5 um apart on Metal4, whose straps would otherwise take the die over its 60% maximum
+# of the rules, and 1.5 um apart on Metal4, whose straps would otherwise take the die over its 60% maximum.
+# gds_metal_fill.py then fills the gaps that grid leaves on Metal2 to Metal5 in windows still under 30%
 kit_macros=$KLAYOUT_PATH/tech/macros
 sed -e "s/'distance_m2' => 1.5/'distance_m2' => 0.45/" -e "s/'distance_m3' => 2.0/'distance_m3' => 0.45/" \
     -e "s/'distance_m4' => 2.0/'distance_m4' => 1.5/" "$kit_macros/sg13g2_filler_Metal.lym" > "$work/filler_metal.lym"
