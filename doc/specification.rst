@@ -420,10 +420,14 @@ slow-corner extraction. The SRAM clock pins are tapped early and held about 0.5 
 of the registers that write them, but never more than 0.55 ns ahead of the latest
 register, which shortens the read paths and eases the SRAM input hold times (0.85 ns on
 addresses and 1.0 ns on data at the slow corner). Routing moves them further ahead, so
-after the post-route eco every functional SRAM clock pin more than 0.5 ns ahead of the
-latest register on the eco's extraction gets a chain of ``sg13g2_buf_8`` beside it, and
-the SRAM inputs' hold is repaired again, before the route and once more on its
-extraction. ``adc_clk`` and ``spi_sck`` have small
+after the post-route eco every functional SRAM clock pin more than 0.4 ns ahead of the
+latest functional register on the eco's extraction gets a chain of ``sg13g2_buf_8``
+beside it, and the SRAM inputs' hold is repaired again, before the route and once more on
+its extraction. The registers alone spread by more than 0.5 ns, so the chains place the
+SRAM clock pins inside that spread. The eco itself gives every SRAM input pin with an
+edge slower than 0.4 ns at the slow corner an ``sg13g2_buf_4`` beside it, which keeps
+the pin under the 0.595 ns to which the SRAMs are characterized when a later stage
+routes its net again. ``adc_clk`` and ``spi_sck`` have small
 trees near their pads. The registers that take the ADC pins, and the sample buffers'
 write clocks, hang on buffers of their own behind one ``sg13g2_buf_16`` at the
 ``adc_clk`` test clock mux, so that they see a short clock path from the pad while the
@@ -452,11 +456,13 @@ and their reset high, and scan stitching puts them on the chains like every othe
 flip-flop, so a flip-flop that a change takes into use is already scan-tested. Instances
 are named ``spare_NN_ROLE`` (``spare_07_nand2_1``, ``spare_07_flop_0``). The clusters
 are spread by a k-means over the placed cell area, with three seeded among the register
-file's flip-flops and two among the scheduler's, where host-visible changes fall. There
-are as many clusters as take 1.5% of the standard-cell area, and more are added at the
-furthest cell until every cell lies within 240 um of a cluster, which leaves 10 um of
-the 250 um reach for legalization. The spares count in the utilization, and the die
-keeps its outline.
+file's flip-flops and two among the scheduler's, where host-visible changes fall. The
+spread starts with as many clusters as take 1.25% of the standard-cell area. More are
+then added until every cell, and every point of the rows clear of the SRAMs' keep-outs,
+lies within 240 um of a cluster, which leaves 10 um of the 250 um reach for
+legalization. The points of the rows count because the repairs after placement can put
+cells in strips that global placement left empty, such as the rows along the core's
+edges. The spares count in the utilization, and the die keeps its outline.
 
 The core ring is on TopMetal1 and TopMetal2 and joins the six VDD and six VSS core pads.
 TopMetal1 straps run north-south and TopMetal2 straps east-west, Metal1 rails follow the
