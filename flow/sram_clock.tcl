@@ -4,9 +4,15 @@ set start [clock seconds]
 # sessions
 # the buffers and their route, then the antennas that the route made, in a session of their own on the routed
 # database as in the eco, since repair_antennas after an incremental global route leaves its diodes unrouted.
-# a hold repair on that session's extraction, when needed, is followed by one more antenna session.
+# a hold repair on that session's extraction, when needed, is followed by one more antenna session, and the
+# fillers and the last extraction take a session of their own.
+# extract_parasitics rewrites the wires it reads: written out after it, release-15's first database had 8,884
+# Metal2 min-area faults (record-5), and a detailed route started after it stopped with DRT-1010 (sram-7). so
+# no session writes or routes after an extraction, and the next one reads the database written before it.
 set step [expr {[info exists ::env(SRAM_CLOCK_STEP)] ? $::env(SRAM_CLOCK_STEP) : "buffers"}]
-read_db $build_dir/[dict get {buffers eco antennas sram_clock_routed hold_antennas sram_clock_holds} $step].odb
+set inputs {buffers eco antennas sram_clock_routed hold sram_clock_antennas hold_antennas sram_clock_holds
+    final sram_clock_antennas}
+read_db $build_dir/[dict get $inputs $step].odb
 read_corners
 set ::SIGNOFF_MODE flow
 set ::clock_tree_built 1
@@ -129,49 +135,64 @@ proc antenna_passes {} {
     puts "antenna nets: $antennas"
 }
 
+set hold_round [expr {[info exists ::env(SRAM_CLOCK_HOLD_ROUND)] ? $::env(SRAM_CLOCK_HOLD_ROUND) : 0}]
+
+proc next_session {step round} {
+    exec env SRAM_CLOCK_STEP=$step SRAM_CLOCK_HOLD_ROUND=$round openroad -no_init -threads [ord::thread_count] -exit \
+        flow/sram_clock.tcl >@ stdout 2>@ stderr
+    exit
+}
+
+# hold on the extraction of the route
+# the chains' routed wires are longer than the estimate that the first hold repair reads, and in release-14
+# lane 3's state sram then missed hold by 0.09 ns at the fast corner. the holds are repaired once more on
+# the extraction, the nets that this changes are routed again, and their antennas get a session of their own.
+# that route moves the trunk nets and the repaired nets once more, and on release-14's eco database it left
+# lane 2's state sram data at -0.002 ns (sram-6), so the check and repair are made up to three times.
 if {$step in {antennas hold_antennas}} {
     antenna_passes
     stage_time antennas $start
-
-    # hold on the extraction of the route
-    # the chains' routed wires are longer than the estimate that the first hold repair reads, and in release-14
-    # lane 3's state sram then missed hold by 0.09 ns at the fast corner. the holds are repaired once more on
-    # the extraction, the nets that this changes are routed again, and their antennas get a session of their own.
-    # that route moves the trunk nets and the repaired nets once more, and on release-14's eco database it left
-    # lane 2's state sram data at -0.002 ns (sram-6), so the check and repair are made up to three times.
-    set hold_round [expr {[info exists ::env(SRAM_CLOCK_HOLD_ROUND)] ? $::env(SRAM_CLOCK_HOLD_ROUND) : 0}]
+    write_db $build_dir/sram_clock_antennas.odb
     if {$hold_round < 3} {
         extract sram_clock_routed
         report_stage "sram clock routed"
         set worst_hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
         if {$worst_hold < 0.0} {
-            global_route -start_incremental
-            set before [net_pins]
-            repair_timing -hold -hold_margin 0.05
-            detailed_placement
-            check_placement
-            set touched 0
-            dict for {name terms} [net_pins] {
-                set net [$block findNet $name]
-                if {[dict exists $before $name] && [dict get $before $name] eq $terms && [$net getNonDefaultRule] eq "NULL"} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                incr touched
-            }
-            puts "nets routed again for hold, round [expr {$hold_round + 1}]: $touched"
-            global_route -end_incremental -allow_congestion
-            global_connect
-            detailed_route -output_drc $build_dir/reports/sram_clock_drc.rpt -droute_end_iter 64 -verbose 1
-            puts "router markers after the hold route: [count_markers $build_dir/reports/sram_clock_drc.rpt]"
-            stage_time hold $start
-            write_db $build_dir/sram_clock_holds.odb
-            exec env SRAM_CLOCK_STEP=hold_antennas SRAM_CLOCK_HOLD_ROUND=[expr {$hold_round + 1}] \
-                openroad -no_init -threads [ord::thread_count] -exit flow/sram_clock.tcl >@ stdout 2>@ stderr
-            exit
+            next_session hold $hold_round
         }
     }
+    next_session final $hold_round
+}
 
+if {$step eq "hold"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/sram_clock_routed_$corner.spef
+    }
+    global_route -start_incremental
+    set before [net_pins]
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    check_placement
+    set touched 0
+    dict for {name terms} [net_pins] {
+        set net [$block findNet $name]
+        if {[dict exists $before $name] && [dict get $before $name] eq $terms && [$net getNonDefaultRule] eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "nets routed again for hold, round [expr {$hold_round + 1}]: $touched"
+    global_route -end_incremental -allow_congestion
+    global_connect
+    detailed_route -output_drc $build_dir/reports/sram_clock_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "router markers after the hold route: [count_markers $build_dir/reports/sram_clock_drc.rpt]"
+    stage_time hold $start
+    write_db $build_dir/sram_clock_holds.odb
+    next_session hold_antennas [expr {$hold_round + 1}]
+}
+
+if {$step eq "final"} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
@@ -281,4 +302,4 @@ detailed_route -output_drc $build_dir/reports/sram_clock_drc.rpt -droute_end_ite
 puts "router markers: [count_markers $build_dir/reports/sram_clock_drc.rpt]"
 stage_time route $start
 write_db $build_dir/sram_clock_routed.odb
-exec env SRAM_CLOCK_STEP=antennas openroad -no_init -threads [ord::thread_count] -exit flow/sram_clock.tcl >@ stdout 2>@ stderr
+next_session antennas 0
