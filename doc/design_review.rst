@@ -342,9 +342,9 @@ Findings
      - The clock check also runs on the final routed database, timed on its slow-corner
        extraction, and fails above 3.5 ns or 0.6 ns. After the eco, the SRAM clock stage
        puts buffer chains behind the functional SRAM clock pins that lead the latest
-       register by more than 0.5 ns.
+       functional register by more than 0.4 ns.
      - ``make check-clock-final``, and ``make check-clock-final-bad`` with 2 pF on one leaf
-       net. On release-14 it reads 3.108 ns of insertion and 0.566 ns of skew. Release
+       net. On release-15 it reads 3.090 ns of insertion and 0.533 ns of skew. Release
        1.3's database, without the chains, read 0.821 ns of skew (release-10).
    * - C2
      - medium

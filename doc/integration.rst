@@ -92,8 +92,8 @@ Memory BIST runs as follows:
 
 Registers other than ``METRIC`` and ``MESSAGE_BUFFER`` stay readable during the BIST.
 
-Scan test uses ``test_mode`` 01. The chains are two, with 2,841 and 2,840 flip-flops
-(the 78 spare flip-flops among them), from
+Scan test uses ``test_mode`` 01. The chains are two, with 2,842 and 2,841 flip-flops
+(the 80 spare flip-flops among them), from
 ``scan_in[0]`` to ``scan_out[0]`` and from ``scan_in[1]`` to ``scan_out[1]``. Shift
 runs with ``scan_en`` at 1 and capture with ``scan_en`` at 0, both at 25 MHz on
 ``core_clk``, with inputs driven 16 ns after the rising edge and held at least 4 ns after
@@ -105,7 +105,7 @@ mode, so it must be held high during shift and capture, and changed only while
 Spare cells
 -----------
 
-The base layers hold 39 spare clusters for changes made in metal alone.
+The base layers hold 40 spare clusters for changes made in metal alone.
 Each cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
 one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
 ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``,
@@ -119,57 +119,57 @@ two scan flip-flops and two ``sg13g2_antennanp``, with four ``sg13g2_tielo`` and
 A spare gate is kept from every repair, with its inputs on the cluster's ``tielo`` nets
 and its output open, so it is free while it carries dont_touch. A spare flip-flop is a
 ``sg13g2_sdfrbpq_1`` on the nearest ungated ``core_clk`` leaf, with D tied low and
-RESET_B tied high. It sits on a scan chain, so a change that takes it must keep its SCD,
-SCE and Q links. A tie net wired on Metal4 or above can't be freed by a change in Metal1
-to Metal3 alone. ``make spares`` lists these nets, seven of 195 on release-14's
-database (``spare_22_tielo_net_3``, ``spare_01_tielo_net_3``, ``spare_01_tielo_net_2``,
-``spare_02_tielo_net_1``, ``spare_07_tielo_net_1``, ``spare_16_tielo_net_2`` and
-``spare_14_tielo_net_1``), and it checks the clusters on the final database and prints
-this list. The sites below are the clusters' mean cell positions on release-14's
-database, and "beside" means within 60 um of one of the unit's flip-flops.
+RESET_B tied high. The post-route repairs resized one of them,
+``spare_37_flop_1``, to ``sg13g2_sdfrbpq_2`` on release-15's database. A spare flip-flop
+sits on a scan chain, so a change that takes it must keep its SCD, SCE and Q links. A tie net wired on Metal4 or above can't be freed by a change in Metal1
+to Metal3 alone. ``make spares`` lists these nets, two of 200 on release-15's
+database (``spare_01_tielo_net_3`` and ``spare_01_tielo_net_2``), and it checks the
+clusters on the final database and prints this list. The sites below are the clusters'
+mean cell positions on release-15's database, and "beside" means within 60 um of one of the unit's flip-flops.
 
 ========== ======== ======== ========== ===========================
 cluster    x (um)   y (um)   region     beside
 ========== ======== ======== ========== ===========================
-spare_00   1727.2   731.4    southeast  register file and scheduler
-spare_01   1152.5   761.5    southwest  register file and scheduler
-spare_02   1585.1   1009.9   southeast  register file
+spare_00   1727.0   731.3    southeast  register file and scheduler
+spare_01   1152.8   761.3    southwest  register file and scheduler
+spare_02   1585.3   1009.8   southeast  register file
 spare_03   1605.9   1452.9   northeast  scheduler
-spare_04   1664.1   868.4    southeast  register file and scheduler
-spare_05   461.6    1753.2   northwest
-spare_06   540.4    450.3    southwest
-spare_07   1066.0   1788.1   northwest
-spare_08   705.2    1126.4   northwest
-spare_09   1082.4   1205.1   northwest
-spare_10   923.7    452.6    southwest
-spare_11   983.9    1413.9   northwest
-spare_12   702.5    825.4    southwest
-spare_13   458.5    1103.6   southwest
-spare_14   1948.4   967.5    southeast  scheduler
-spare_15   1365.2   1531.1   northeast  scheduler
-spare_16   903.7    1013.2   southwest
-spare_17   444.0    832.5    southwest
-spare_18   1143.3   450.2    southwest  register file
-spare_19   1824.4   1372.0   northeast  scheduler
-spare_20   1945.2   609.1    southeast  scheduler
-spare_21   1343.6   1010.5   southeast  register file and scheduler
-spare_22   1422.6   709.4    southeast  register file
-spare_23   666.2    1750.7   northwest
-spare_24   1204.4   1413.2   northeast
-spare_25   1784.3   1527.1   northeast  scheduler
-spare_26   1420.6   1372.5   northeast  scheduler
-spare_27   901.5    1232.3   northwest
-spare_28   585.0    1414.2   northwest
-spare_29   745.4    430.2    southwest
-spare_30   1923.5   790.2    southeast  scheduler
-spare_31   944.8    833.7    southwest
-spare_32   1122.0   989.2    southwest  register file and scheduler
-spare_33   1786.8   971.6    southeast  register file and scheduler
-spare_34   784.0    1411.3   northwest
-spare_35   1763.0   588.6    southeast  register file and scheduler
-spare_36   403.1    1425.6   northwest
-spare_37   901.8    1767.0   northwest
-spare_38   1661.8   510.3    southeast  register file
+spare_04   1664.0   868.5    southeast  register file and scheduler
+spare_05   1508.3   1872.6   northeast
+spare_06   2003.9   1872.0   northeast
+spare_07   1567.8   364.4    southeast
+spare_08   2003.7   363.7    southeast
+spare_09   2004.2   1595.3   northeast
+spare_10   356.8    523.2    southwest
+spare_11   2003.7   1316.3   northeast  scheduler
+spare_12   1250.1   1872.6   northeast
+spare_13   485.0    1757.5   northwest
+spare_14   540.4    450.3    southwest
+spare_15   1005.3   1769.9   northwest
+spare_16   541.3    1124.0   northwest
+spare_17   1082.3   1206.5   northwest
+spare_18   923.7    452.6    southwest
+spare_19   845.1    1391.2   northwest
+spare_20   680.2    833.7    southwest
+spare_21   426.2    1410.3   northwest
+spare_22   1887.3   990.4    southeast  scheduler
+spare_23   1244.5   1447.2   northeast
+spare_24   1084.9   991.7    southwest  register file and scheduler
+spare_25   444.0    832.5    southwest
+spare_26   1143.3   450.2    southwest  register file
+spare_27   1824.4   1372.0   northeast  scheduler
+spare_28   1886.3   591.2    southeast  scheduler
+spare_29   1326.7   1008.7   southeast  register file and scheduler
+spare_30   1420.0   709.8    southeast  register file
+spare_31   743.8    1751.9   northwest
+spare_32   1045.6   1387.8   northwest
+spare_33   1764.4   1530.4   northeast  scheduler
+spare_34   1424.4   1451.5   northeast  scheduler
+spare_35   883.9    1131.1   northwest
+spare_36   623.7    1408.9   northwest
+spare_37   745.4    430.2    southwest
+spare_38   1923.5   790.2    southeast  scheduler
+spare_39   901.5    867.7    southwest
 ========== ======== ======== ========== ===========================
 
 Peak load
@@ -187,6 +187,5 @@ Status
 
 The README states the release, the verdict of its sign-off run and what stays open, each
 item with its figure, and ``runs/runs.rst`` names the run that gave each figure.
-``signoff/pending`` lists the sign-off checks left open, and is empty for release 1.4:
-its open items are a miss of the project's own spare cell check (the clusters' reach on
-the final database) and the delay cells over their budget.
+``signoff/pending`` lists the sign-off checks left open, and is empty for release 1.4,
+whose sign-off run passes (release-15).

@@ -177,3 +177,6 @@ no. draw     change                                                             
 
 No mutant of this draw fell in the mended lines (``keep_centre``, ``start_slot`` and
 lane 0's clear in the scheduler).
+
+release-15, the second release run of release 1.4, drew the same mutants from the same
+RTL and bench and left the same three survivors.
