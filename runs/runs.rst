@@ -105,6 +105,27 @@ sram-5     532a693 sram clock  +0.179    0.000    +0.022     -        0     sram
 inputs-1   e49443d sram inputs +0.196    0.000    -0.047     -        0     hold missed
 inputs-2   804997b sram inputs +0.466    0.000    -0.014     -        0     hold missed
 release-14 f73cae9 signoff     +0.179    0.000    +0.032     0        2     SIGNOFF FAIL: equiv, drc, electrical
+equiv-2    08f5987 signoff     -         -        -          -        -     equiv alone on release-14: passed
+equiv-3    08f5987 signoff     -         -        -          -        -     the same, scan_in rewired: passed
+spares-1   08f5987 spares      -         -        -          -        -     47 clusters from 1.5%
+spares-2   a3a0f4a spares      -         -        -          -        -     40 clusters from 1.25%, reach 239
+eco-17     60976cd eco         +0.450    0.000    +0.062     -        0     113 SRAM input buffers
+sram-6     0bc0b99 sram clock  +0.231    0.000    -0.002     -        0     36 chain buffers, hold missed
+sram-7     c25f4fc sram clock  -         -        -          -        -     third hold round: DRT-1010
+fill-1     594117b gds         -         -        -          -        -     no density marker
+ci-11      594117b ci          -         -        -          -        -     passed, reach 216.0
+place-9    60976cd placement   +0.464    0.000    -0.721     -        -     1,432,171 um2, 55%, reach 216.0
+cts-15     60976cd clock tree  +0.643    0.000    +0.097     -        -     490 hold cells
+route-14   60976cd routing     +0.186    0.000    -0.061     0        0     1,504,237 um2, 57%
+eco-18     60976cd eco         +0.294    0.000    +0.055     0        0     1,506,975 um2, 57%
+sram-9     c25f4fc sram clock  +0.248    0.000    +0.044     -        0     written after an extraction
+record-5   594117b signoff     +0.248    0.000    -          -        9668  routing failed, not kept
+sta-1      594117b extraction  +0.248    0.000    +0.044     -        -     sram-9 in a session of its own
+sram-8     7ccc0bc sram clock  +0.248    0.000    +0.048     -        -     last session on sram-9's holds
+routing-1  7ccc0bc signoff     -         -        -          -        0     routing alone on sram-8
+sram-10    7ccc0bc sram clock  +0.248    0.000    +0.041     -        0     1,509,646 um2, 58%, 29 buffers
+record-6   7ccc0bc signoff     +0.248    0.000    +0.037     -        0     record renewed, 53.89 mW
+release-15 fc1229c signoff     +0.248    0.000    +0.037     0        0     SIGNOFF PASS
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -123,7 +144,7 @@ cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
-and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it), and ``release14.rst`` (tbrun-7 onwards: lane 0's step clear, the die at 53%, TopMetal1's capacity in the global route, the spare clusters' reach, the SRAM clock stage's second hold repair and the release run). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it), and ``release14.rst`` (tbrun-7 onwards: lane 0's step clear, the die at 53%, TopMetal1's capacity in the global route, the spare clusters' reach, the SRAM clock stage's second hold repair and the release run), and ``release15.rst`` (equiv-2 onwards: the equivalence check alone, the SRAM input buffers, the SRAM clock chains' target and sessions, the spare reach over the rows, the gap fill and release 1.4's second release run). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
