@@ -15,26 +15,22 @@ instead of six.
 
 Release 1.4 is release 1.3 with two mends of lane 0's clears during a kept lock, SRAM
 clock chains after the eco, a die sized at the 53% starting utilization, and spare
-clusters placed by their reach, laid out anew from synthesis. Its release run,
-release-14, was `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the
-locked limits, from an empty build folder. The clone started at commit b15f5ef, and it
-was moved on while it ran, each time before make reached the step that reads the
-change: to the pinout table of the new die, to the SRAM clock stage's second hold
-repair, and to the record renewed on the routed database (record-4). A stage that
-buffered slow SRAM inputs was tried after a sign-off run had failed on one of them,
-and taken out again because it broke hold, and once make was asked for the SRAM clock
-stage alone (`runs/release14.rst`). The flow of commit f73cae9 builds release 1.4's
-database, the same as that of commit c1dc1d5. The sign-off run ends:
+clusters placed by their reach, laid out anew from synthesis. Its first release run,
+release-14, failed three sign-off checks (`runs/release14.rst`), and the flow was
+mended for each of them and for the spare reach. The second release run, release-15,
+was `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits,
+from an empty build folder. The clone started at commit 60976cd and was moved on while
+it ran, each time before make reached the step that reads the change: to the SRAM clock
+stage's hold rounds and the gap fill, to the SRAM clock stage's own sessions after a
+record run had found the first stage's database damaged (make rebuilt that stage and
+everything after it), and to the record renewed on the final database (record-6)
+(`runs/release15.rst`). The flow of commit 7ccc0bc builds release 1.4's database. The
+sign-off run ends:
 
-    SIGNOFF FAIL ingleton_rar (not signed off): 28 passed; failed: equiv, drc, electrical; not applicable: frozen, levels, faults
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.4 is therefore not signed off, and release 1.3's database (release-10,
-commit 5ede975) stays the last one that is. The three failures are under What stays
-open: one SRAM input's slew, the two `scan_out` stage registers in the equivalence
-check, and two fill density rules in one window. Of the project's own checks the spare
-clusters' reach fails on the final database, and the floorplan, chains, clock tree at
-its stage and on the final database, scan shift, reset and supply electromigration
-checks pass.
+The project's own checks pass too: floorplan, chains, clock tree at its stage and on the
+final database, spare clusters, scan shift, reset and supply electromigration.
 
 Release 1.3 is built by commit 5ede975 (`runs/release13.rst`), with SIGNOFF PASS, and
 its RTL fails `lock_frame` and `lock_regrid`. Release 1.2 is built by commit
@@ -55,40 +51,47 @@ Each RTL mend has a bench run that fails before it and passes after it:
 
 The flow changes:
 
-- After the eco, every func SRAM clock pin more than 0.5 ns ahead of the latest
-  `core_clk` register gets a chain of `sg13g2_buf_8` beside it, and the stage repairs
-  hold before its route and again on the route's extraction.
+- After the eco, every func SRAM clock pin more than 0.4 ns ahead of the latest func
+  `core_clk` register gets a chain of `sg13g2_buf_8` beside it. The stage repairs hold
+  before its route and then on the extraction of each route, up to three rounds, and
+  none of its sessions writes or routes after an extraction.
+- The eco gives every SRAM input pin slower than 0.4 ns at the slow corner an
+  `sg13g2_buf_4` beside it.
 - The die is sized at 53% from the netlist, rounded up to whole rows, with the core's
   corner on the site and row grid. The floorplan check fails when the start is above
   53% or a core one row lower would still be under it.
 - The global route counts half of TopMetal1's tracks, which is what a wire and its
   spacing take.
-- The spare clusters reach every cell from their sites, not their centres.
+- The spare clusters reach every cell and every point of the rows from their sites,
+  starting from 1.25% of the cell area.
+- The metal fill also fills the gaps that the kit's grid leaves on Metal2 to Metal5, in
+  every 800 um window still under 30% after the kit's fill.
 
-| figure | release 1.3 (release-10) | release 1.4 (release-14) |
+| figure | release 1.3 (release-10) | release 1.4 (release-15) |
 |---|---|---|
 | synthesized cells | 47,667 | 46,766 |
 | die | 2,369.12 x 2,184.44 um | 2,369.76 x 2,233.98 um |
 | starting utilization, after scan replacement | 54.9% | 52.90% |
-| routed setup before the eco, slow corner | +0.154 ns | +0.029 ns |
-| setup, every mode and corner | +0.211 ns | +0.179 ns |
-| hold, every mode and corner | +0.032 ns | +0.032 ns |
-| delay cells (`make hold-cells`) | 708 (11,534 um2) | 1,071 (17,458 um2) |
-| SRAM clock buffers after the eco | 1 | 60 |
-| insertion delay and skew, tree stage | 2.841 ns, 0.516 ns | 2.879 ns, 0.537 ns |
-| insertion delay and skew, final database | 3.050 ns, 0.821 ns | 3.108 ns, 0.566 ns |
-| port skew in `scan` and `capture` | 0.624 ns | 0.557 ns |
-| standard-cell area | 793,597 um2 | 793,259 um2 |
-| routed wire | 3,267,180 um | 3,094,920 um |
-| peak-load power | 53.58 mW | 53.72 mW |
-| IR drop | 0.271% (3.254 mV) | 0.260% (3.122 mV) |
-| supply EM, worst | 22.6% (VDD Metal1 rails) | 24.4% (VSS Metal1 rails) |
+| routed setup before the eco, slow corner | +0.154 ns | +0.186 ns |
+| setup, every mode and corner | +0.211 ns | +0.248 ns |
+| hold, every mode and corner | +0.032 ns | +0.037 ns |
+| delay cells (`make hold-cells`) | 708 (11,534 um2) | 843 (13,751 um2) |
+| SRAM clock buffers after the eco | 1 | 29 |
+| SRAM input buffers of the eco | 0 | 114 |
+| insertion delay and skew, tree stage | 2.841 ns, 0.516 ns | 2.926 ns, 0.582 ns |
+| insertion delay and skew, final database | 3.050 ns, 0.821 ns | 3.090 ns, 0.533 ns |
+| port skew in `scan` and `capture` | 0.624 ns | 0.586 ns |
+| standard-cell area | 793,597 um2 | 793,466 um2 |
+| routed wire | 3,267,180 um | 3,148,062 um |
+| peak-load power | 53.58 mW | 53.89 mW |
+| IR drop | 0.271% (3.254 mV) | 0.263% (3.161 mV) |
+| supply EM, worst | 22.6% (VDD Metal1 rails) | 22.8% (VDD Metal1) |
 
-The worst setup path runs from the register file's `uw[4]` into lane 3's correlator
-(`plus_im_8[3]`), and the worst hold path from lane 0's `state_address[5]` into its
-state SRAM at the fast corner, alike in every mode. The SRAM clock chains cost 354 of
-the delay cells, which the SRAM inputs' hold needs once their clocks come 0.6 ns
-later.
+The worst setup path runs from metric bank 0's read register (`rdata[0]`) into the
+metric combiner's `write_sum[6]`, and the worst hold path from lane 1's state read
+register `rdata[12]` into the scan input of lane 0's `rdata[10]` at the fast corner,
+alike in every mode. The SRAM clock chains cost 116 of the delay cells, which the SRAM
+inputs' hold needs once their clocks come up to 0.45 ns later.
 
 ## Targets and results
 
@@ -97,73 +100,66 @@ run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (an estimate) | 37,084 at four lanes, buffers and ties aside | release-14 (`logic_cells`) |
-| synthesized cells | at most 64,000 | 46,766, every cell counted | release-14 (`synth_cells`) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release-14, bench `workload` |
-| block span | 20,480 cycles | 16,414 cycles | release-14, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.179 ns, hold +0.032 ns, over every mode and corner | release-14 |
-| electrical | slews and loads within the cells' and SRAMs' tables | one SRAM input at 0.616 ns against 0.595 ns (missed), 33 of 37 items | release-14 |
-| scan capture | 25 MHz, setup and hold met | setup +13.389 ns, hold +0.054 and +0.032 ns (slow, fast) | release-14 |
-| die | aspect at most 1.2 | 1.061, 2,369.76 x 2,233.98 um, 5,293,996 um2 | release-14 |
-| core utilization | 53% at the start, after scan replacement | 52.90% at the start (53.03% a row lower), 57.5% on the final database | release-14, `make check-floorplan` |
-| insertion delay | under 3.5 ns | 3.108 ns on the final database, 2.879 ns at the tree stage | release-14, `make check-clock-final` and `make check-clock` |
-| clock skew | under 0.6 ns, SRAM clock pins included | 0.566 ns on the final database, 0.537 ns at the tree stage | release-14, `make check-clock-final` and `make check-clock` |
-| trunk rule | double width and spacing to the branch buffers | 21 of 21 trunk nets, lane trunks included | release-14, both clock checks |
-| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.557 ns | release-14 |
-| delay cells | 1,000 budgeted (about 16,000 um2) | 1,071 (17,458 um2, missed), the 39 spare delay cells aside | release-14, `make hold-cells` |
-| scan chains | two, balanced | 2,841 and 2,840 flops with the 78 spare flops, shift passes on the final netlist | release-14, `make check-chains` and `make scan-shift-final` |
-| peak-load power | from the workload run | 53.72 mW | release-14 |
-| IR drop | 1.6% at the peak load | 0.260% (3.122 mV) | release-14 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 24.4% at worst (VSS Metal1 rails) | release-14, `make supply-em` |
-| antennas, routing | none | none | release-14 |
-| LVS | clean | 28 of 28 | release-14 |
-| DRC | clean, main and density rules | M2Fil.h and M4Fil.h missed in one window, no other marker (missed) | release-14 |
-| bench | every run passes | 17 of 17 items, with `lock_regrid` | release-14 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release-14 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-14, bench `bist` |
-| equivalence and RTL match | proved | RTL match proved; equivalence to the synthesized netlist fails on the two `scan_out` stage registers (missed) | release-14 |
-| clock-domain crossings | every one listed | 18 of 18 items | release-14 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-14 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | release-14 |
-| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 39 clusters, 12,100 um2 (1.53%); 291.0 um on the final database (missed), 232.1 um on the placed one | release-14 and place-8, `make spares` |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release-14 |
+| logic cells | about 32,000 (an estimate) | 37,084 at four lanes, buffers and ties aside | release-15 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 46,766, every cell counted | release-15 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-15, bench `workload` |
+| block span | 20,480 cycles | 16,414 cycles | release-15, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.248 ns, hold +0.037 ns, over every mode and corner | release-15 |
+| electrical | slews and loads within the cells' and SRAMs' tables | 37 of 37 items | release-15 |
+| scan capture | 25 MHz, setup and hold met | setup +13.360 ns, hold +0.155 and +0.037 ns (slow, fast) | release-15 |
+| die | aspect at most 1.2 | 1.061, 2,369.76 x 2,233.98 um, 5,293,996 um2 | release-15 |
+| core utilization | 53% at the start, after scan replacement | 52.90% at the start (53.03% a row lower), 57.5% on the final database | release-15, `make check-floorplan` |
+| insertion delay | under 3.5 ns | 3.090 ns on the final database, 2.926 ns at the tree stage | release-15, `make check-clock-final` and `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.533 ns on the final database, 0.582 ns at the tree stage | release-15, `make check-clock-final` and `make check-clock` |
+| trunk rule | double width and spacing to the branch buffers | 21 of 21 trunk nets, lane trunks included | release-15, both clock checks |
+| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.586 ns | release-15 |
+| delay cells | 1,000 budgeted (about 16,000 um2) | 843 (13,751 um2), the 40 spare delay cells aside | release-15, `make hold-cells` |
+| scan chains | two, balanced | 2,842 and 2,841 flops with the 80 spare flops, shift passes on the final netlist | release-15, `make check-chains` and `make scan-shift-final` |
+| peak-load power | from the workload run | 53.89 mW | release-15 |
+| IR drop | 1.6% at the peak load | 0.263% (3.161 mV) | release-15 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 22.8% at worst (VDD Metal1) | release-15, `make supply-em` |
+| antennas, routing | none | none | release-15 |
+| LVS | clean | 28 of 28 | release-15 |
+| DRC | clean, main and density rules | no marker | release-15 |
+| bench | every run passes | 17 of 17 items, with `lock_regrid` | release-15 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-15 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-15, bench `bist` |
+| equivalence and RTL match | proved | both proved | release-15 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-15 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-15 |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | release-15 |
+| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.56%); 237.9 um on the final database, 216.0 um on the placed one | release-15 and place-9, `make spares` |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-15 |
 
 What stays open:
 
-- The sign-off run fails one electrical item in every mode: metric bank 0's
-  `A_BIST_ADDR[4]` takes a 0.616 ns edge at the slow corner against the 0.595 ns to
-  which the SRAM is characterized. The eco's extraction gave it 0.457 ns, and the SRAM
-  clock stage's route took it over. Buffering the slow SRAM inputs after that stage
-  moved the clock arrivals and missed hold by 0.047 and 0.014 ns (inputs-1 and
-  inputs-2), so release 1.4 keeps this miss, and the flow has no mend for it yet.
-- The equivalence check fails on the two `scan_out` stage registers, whose next states
-  differ from the synthesized netlist's with `scan_en` at 0 (release-14). record-2 and
-  whole-2 failed the same way on loaded machines, release-14 ran alone, and release-10
-  passed it. The cause was not found.
-- The DRC check fails two density rules in one 800 um window at (1,200, 1,200) um: the
-  Metal2 and Metal4 coverage with fill is under 25% (M2Fil.h and M4Fil.h). Release
-  1.3's smaller die passed them. The metal fill was not changed.
-- The spare clusters miss their reach on the final database. A delay cell of the
-  post-route repairs (`hold14990`, at 1,419 x 350 um on the core's south edge) lies
-  291.0 um from the nearest cluster, in a strip where the global placement left no cell
-  for the spares stage to reach; on the placed database every cell is within 232.1 um.
-  The clock root and first trunk buffer, 404 and 323 um away, are reported apart from
-  the reach as before.
-- The delay cells are 1,071 (17,458 um2) against the budget of 1,000. The SRAM clock
-  chains bring the SRAM clocks up to 0.66 ns later, and the SRAM inputs' hold then needs
-  354 delay cells of the SRAM clock stage, 228 of them on the lane state SRAMs' data.
-- The SRAM clock stage aims the chains at 0.5 ns before the latest register of its
-  func and bist session, a BIST collar's at 3.471 ns before the chains. The clock check's
-  latest register is at 3.108 ns, and the SRAM clock pins now lead it by 0.02 to
-  0.30 ns, so the chains are longer than the skew limit needs, and so is the hold repair
-  behind them.
+- The equivalence check passed in release-15's sign-off run, but it failed in
+  release-14's on the two `scan_out` stage registers, and equiv-2 proved the same files
+  equal when the check ran alone. The check's ABC step ran with a conflict limit of 100
+  in release-14's whole run and of 1,000 alone, and its miters differed, so the verdict
+  has depended on the run (`runs/release15.rst`).
+- The SRAM clock stage's third hold round, a hold session started with no antenna to
+  route, has not run since the sessions were split (commit 7ccc0bc). Before the split
+  such a session stopped with DRT-1010 (sram-7). release-15 met hold in its second
+  round.
+- Clock skew at the tree stage is 0.582 ns, 18 ps under the limit, on placement
+  estimates. On the final database it is 0.533 ns.
+- The gap fill takes the lowest 800 um windows of Metal4 and Metal5 to 40% and 47%
+  (fill-1), more than the rules ask, and the timing and IR figures come from the
+  routed wires without the fill.
+- The eco buffers the SRAM inputs slower than 0.4 ns on its own extraction. The SRAM
+  clock stage routes some of those nets again, and only the sign-off run's electrical
+  check judges them after it (37 of 37 items on release-15).
+- The repeated net loop of the SRAM clock stage's two routes (13 lines) stays, since
+  a change would rebuild release 1.4's database.
 - The eco's capture hold and third repair sessions read the antenna session's
-  extraction, which lacks the seven delay cells of the scan hold session, so 56 nets
-  were timed without their parasitics there (STA-1651). The final timing comes from the
-  sign-off run's own extraction.
+  extraction, which lacks the delay cells of the scan hold session. In release-14 that
+  left 56 nets timed without their parasitics there (STA-1651). In release-15 the scan
+  hold session added no cell, and no net went without them. The final timing comes
+  from the sign-off run's own extraction.
 - The detailed route has no repair for a short that it leaves. release-12 left one over
-  lane 3's state SRAM, and release-14, with the global route counting half of
-  TopMetal1's tracks, left none.
+  lane 3's state SRAM, and release-14 and release-15, with the global route counting
+  half of TopMetal1's tracks, left none.
 - `ID` reads 0x52415202 in both releases 1.3 and 1.4, so a host can't tell them apart.
 - `CANDIDATE` words hold no window, so `candidate_window` and `lock_frame` read a
   candidate's window through `ACTIVE_CENTRE` once a lane or the lock takes it, and
@@ -171,11 +167,13 @@ What stays open:
 - `lock_regrid` reads 16 of the 63 offset slots of lanes 0 and 1 in each dwell, and the
   model alone compares all of them. Its message outlasts the run, so the message buffer
   is not read there.
-- The bench runs take 142 s in all, where the sign-off tool notes that over 40 s
-  slows the gate-level bench and the mutants.
+- The bench runs take 111 s in all (release-15), where the sign-off tool notes that
+  over 40 s slows the gate-level bench and the mutants.
 - Mutants 5, 30 and 97 survive, each with its reason in `runs/mutants.rst`.
 - The kit's extra DRC rules were not run: the sign-off tool leaves them out of a release
   run of over 10,000 cells, and no whole run was made on release 1.4's database.
+- The spare flop `spare_37_flop_1` was resized to `sg13g2_sdfrbpq_2` by the post-route
+  repairs, which the spare check reports and allows.
 - The slow and fast parasitics scale the kit's nominal extraction, and the fitted wire
   values rest on one routed database, so every slow and fast timing figure is an
   estimate (integration notes, Corners).
