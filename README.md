@@ -16,8 +16,10 @@ instead of six.
 Release 1.4 is release 1.3 with two mends of lane 0's clears during a kept lock, SRAM
 clock chains after the eco, a die sized at the 53% starting utilization, and spare
 clusters placed by their reach, laid out anew from synthesis. Its first release run,
-release-14, failed three sign-off checks (`runs/release14.rst`), and the flow was
-mended for each of them and for the spare reach. The second release run, release-15,
+release-14, failed three sign-off checks (`runs/release14.rst`). The flow was mended
+for two of them, an SRAM input's slew and the metal fill, and for the spare reach and
+the delay cells. The third, the equivalence check, passed when it ran alone on the same
+files (equiv-2). The second release run, release-15,
 was `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits,
 from an empty build folder. The clone started at commit 60976cd and was moved on while
 it ran, each time before make reached the step that reads the change: to the SRAM clock
