@@ -70,7 +70,7 @@
       "+test=reset_capture +then=window_modulo,lock_step,uw_write,candidate_window,lock_frame",
       "+test=overrun +then=quarter_offset",
       "+test=fullscale +then=frame_lowered",
-      "+test=ordering +then=grid_write",
+      "+test=ordering +then=grid_write,queued_result",
       "+test=centre +then=timing_sum",
       "+test=message",
       "+test=lock +then=lock_timeout",

@@ -1402,9 +1402,26 @@ def candidate_window():
     return run
 
 
+def queued_result():
+    # TSTEP 45 and lane 1 three timing units after lane 0, so that in block 5 a lane 1 slot ends a symbol on
+    # sample 255 and the next slot on sample 0, while lane 0's write-back holds the bank port
+    timing = 3
+    config = search_config(2, 24, 4, 0x6C00, timing, 0, TSTEP=45, BIN_SYMBOLS=2047)
+    config["SEARCH_CENTRE"] = [(0x6C00, timing, 5), (0x9D21, timing + 3, 9), (0x2B70, timing + 30, 14),
+                               (0xE412, timing + 41, 20)]
+    blocks = 12
+    run = Run("queued_result", config, noise_samples(blocks * BLOCK_SAMPLES, 60, 41), blocks, {})
+    assert any((BLOCK_SAMPLES * 6 - 1 - (timing + 3 + 45 * step)) % SYMBOL_SAMPLES == 59 for step in range(4))
+
+    # rows of lanes 0 and 1, an eighth of them in each block
+    for block in range(3, blocks):
+        run.read_rows(block, range(block % 8, 2 * SLOTS, 8))
+    run.marker(blocks - 1, END_OF_RUN)
+    return run
+
 SCENARIOS = [workload, fullscale, ordering, centre, message, lock, window_modulo, frame_lowered, timing_sum,
              grid_write, quarter_offset, message_length, dwell_write, lock_step, lock_frame, lock_regrid,
-             message_zero, message_over, uw_write, candidate_window]
+             message_zero, message_over, uw_write, candidate_window, queued_result]
 
 
 def main():

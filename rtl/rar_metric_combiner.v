@@ -175,6 +175,7 @@ module rar_metric_combiner #(
 
     // write-back latency check
     // these registers feed only the assertion, so synthesis drops them once it ignores assertions.
+    // a result that waits behind its own lane's queued one is contended, so the check skips it too.
     reg [3:0]  probe_valid;
     reg [35:0] probe_row;
     reg [8:0]  loaded_row;
@@ -185,7 +186,7 @@ module rar_metric_combiner #(
         loaded_alone = 1'b0;
         loaded_row = 9'd0;
         for (index = 0; index < LANES; index = index + 1) begin
-            if (result_valid[index] && (result_valid | head_valid) == ({{(LANES-1){1'b0}}, 1'b1} << index)) begin
+            if (result_valid == ({{(LANES-1){1'b0}}, 1'b1} << index) && head_valid == {LANES{1'b0}}) begin
                 loaded_alone = 1'b1;
                 loaded_row = {index[2:0], result_slot[index*6 +: 6]};
             end

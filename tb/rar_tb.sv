@@ -1366,7 +1366,7 @@ module rar_tb;
     case (test_name)
       "workload", "fullscale", "ordering", "centre", "message", "lock", "window_modulo", "frame_lowered",
       "timing_sum", "grid_write", "quarter_offset", "message_length", "dwell_write", "lock_step", "lock_frame",
-      "lock_regrid", "message_zero", "message_over", "uw_write", "candidate_window":
+      "lock_regrid", "message_zero", "message_over", "uw_write", "candidate_window", "queued_result":
         run_vectors(test_name);
       "spi":
         test_spi();
