@@ -197,8 +197,11 @@ cycle action
 
 Each lane has a two-entry queue, and the arbiter is round robin over the lanes. A grant
 is never given in a cycle in which an earlier grant writes, so the single port serves
-both. One slot's results are at least 60 cycles apart and different slots own
-different entries, so two requests for one entry are never in flight together.
+both. The sequence above holds for a result that finds every queue empty, no other
+result loaded in the same cycle and no write in its grant cycle. A result queued behind
+an earlier one, of its own lane or of another, waits for it. One slot's results are at
+least 60 cycles apart and different slots own different entries, so two requests for one
+entry are never in flight together.
 
 Search scheduler
 ----------------
