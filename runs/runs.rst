@@ -126,6 +126,8 @@ routing-1  7ccc0bc signoff     -         -        -          -        0     rout
 sram-10    7ccc0bc sram clock  +0.248    0.000    +0.041     -        0     1,509,646 um2, 58%, 29 buffers
 record-6   7ccc0bc signoff     +0.248    0.000    +0.037     -        0     record renewed, 53.89 mW
 release-15 fc1229c signoff     +0.248    0.000    +0.037     0        0     SIGNOFF PASS
+ci-13      1f432a1 ci          -         -        -          -        -     passed
+release-16 1f432a1 signoff     +0.248    0.000    +0.037     0        0     SIGNOFF PASS, release-15's database
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
@@ -144,7 +146,7 @@ cts-5, route-5 and eco-8) and ``release10.rst`` (release-3, stopped, and release
 the release run), and ``release11.rst`` (cts-6 to cts-9, route-6 to route-8, eco-9 to eco-11,
 release-4 to release-6 and whole-1: the routing correlation, the fitted wire values and the delay
 cells by cause), ``release12.rst`` (place-3 to release-8: the spare clusters, their supply pins
-and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it), and ``release14.rst`` (tbrun-7 onwards: lane 0's step clear, the die at 53%, TopMetal1's capacity in the global route, the spare clusters' reach, the SRAM clock stage's second hold repair and the release run), and ``release15.rst`` (equiv-2 onwards: the equivalence check alone, the SRAM input buffers, the SRAM clock chains' target and sessions, the spare reach over the rows, the gap fill and release 1.4's second release run). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
+and the record) and ``eco1.rst`` (ECO 1: eco1-a to eco1-c and eco1-f ran on working states of the scripts, each described there), and ``release13.rst`` (bench-1, fn1, fn2 and synth-7 onwards: the RTL mends, the die limit, the clock figures of the final database, the release run, the SRAM clock trial, the runs added to the bench and the release runs cut after it), and ``release14.rst`` (tbrun-7 onwards: lane 0's step clear, the die at 53%, TopMetal1's capacity in the global route, the spare clusters' reach, the SRAM clock stage's second hold repair and the release run), and ``release15.rst`` (equiv-2 onwards: the equivalence check alone, the SRAM input buffers, the SRAM clock chains' target and sessions, the spare reach over the rows, the gap fill and release 1.4's second release run), and ``release16.rst`` (bench-2 onwards: the write-back assertion's mend, its bench run and release 1.4's third release run). The clock tree rows from cts-6 on give the flow mode's own figures, and the eco
 rows the worst of the four modes' eco sessions, at either corner for hold. The hold figures of eco-3 to eco-7 are sign-off's, over every mode
 and corner. route-1's hold figure is scan mode's in
 sign-off; route-2's is the worst of func, scan and bist at the slow corner. route-2
