@@ -188,4 +188,4 @@ Status
 The README states the release, the verdict of its sign-off run and what stays open, each
 item with its figure, and ``runs/runs.rst`` names the run that gave each figure.
 ``signoff/pending`` lists the sign-off checks left open, and is empty for release 1.4,
-whose sign-off run passes (release-15).
+whose sign-off runs pass (release-15 and release-16).

@@ -26,10 +26,19 @@ it ran, each time before make reached the step that reads the change: to the SRA
 stage's hold rounds and the gap fill, to the SRAM clock stage's own sessions after a
 record run had found the first stage's database damaged (make rebuilt that stage and
 everything after it), and to the record renewed on the final database (record-6)
-(`runs/release15.rst`). The flow of commit 7ccc0bc builds release 1.4's database. The
-sign-off run ends:
+(`runs/release15.rst`). The sign-off run ended:
 
     SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.4's RTL then took a mend of the metric combiner's write-back assertion, which
+feeds no logic. The third release run, release-16, was `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit 1f432a1 from an empty build folder
+(`runs/release16.rst`). It gave the same synthesized netlist, final netlist and GDS as
+release-15, dates and source paths aside, and its sign-off run ends:
+
+    SIGNOFF PASS ingleton_rar: 31 passed; not applicable: frozen, levels, faults
+
+Commit 1f432a1 builds release 1.4's database.
 
 The project's own checks pass too: floorplan, chains, clock tree at its stage and on the
 final database, spare clusters, scan shift, reset and supply electromigration.
@@ -50,6 +59,9 @@ Each RTL mend has a bench run that fails before it and passes after it:
   start (`lock_frame`).
 - An `FSTEP` or `TSTEP` change during a kept lock clears every slot of lane 0 but slot
   36, as it clears every other lane (`lock_regrid`).
+- The metric combiner's write-back latency assertion skips a result queued behind an
+  earlier one of its own lane (`queued_result`). Synthesis drops the assertion and its
+  probe registers, so the netlist is unchanged.
 
 The flow changes:
 
@@ -69,7 +81,7 @@ The flow changes:
 - The metal fill also fills the gaps that the kit's grid leaves on Metal2 to Metal5, in
   every 800 um window still under 30% after the kit's fill.
 
-| figure | release 1.3 (release-10) | release 1.4 (release-15) |
+| figure | release 1.3 (release-10) | release 1.4 (release-15 and release-16) |
 |---|---|---|
 | synthesized cells | 47,667 | 46,766 |
 | die | 2,369.12 x 2,184.44 um | 2,369.76 x 2,233.98 um |
@@ -102,48 +114,48 @@ run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| logic cells | about 32,000 (an estimate) | 37,084 at four lanes, buffers and ties aside | release-15 (`logic_cells`) |
-| synthesized cells | at most 64,000 | 46,766, every cell counted | release-15 (`synth_cells`) |
-| throughput | 256 hypotheses per block at four lanes | 256 | release-15, bench `workload` |
-| block span | 20,480 cycles | 16,414 cycles | release-15, bench `workload` |
-| core clock | 120 MHz at the slow corner | setup +0.248 ns, hold +0.037 ns, over every mode and corner | release-15 |
-| electrical | slews and loads within the cells' and SRAMs' tables | 37 of 37 items | release-15 |
-| scan capture | 25 MHz, setup and hold met | setup +13.360 ns, hold +0.155 and +0.037 ns (slow, fast) | release-15 |
-| die | aspect at most 1.2 | 1.061, 2,369.76 x 2,233.98 um, 5,293,996 um2 | release-15 |
-| core utilization | 53% at the start, after scan replacement | 52.90% at the start (53.03% a row lower), 57.5% on the final database | release-15, `make check-floorplan` |
-| insertion delay | under 3.5 ns | 3.090 ns on the final database, 2.926 ns at the tree stage | release-15, `make check-clock-final` and `make check-clock` |
-| clock skew | under 0.6 ns, SRAM clock pins included | 0.533 ns on the final database, 0.582 ns at the tree stage | release-15, `make check-clock-final` and `make check-clock` |
-| trunk rule | double width and spacing to the branch buffers | 21 of 21 trunk nets, lane trunks included | release-15, both clock checks |
-| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.586 ns | release-15 |
-| delay cells | 1,000 budgeted (about 16,000 um2) | 843 (13,751 um2), the 40 spare delay cells aside | release-15, `make hold-cells` |
-| scan chains | two, balanced | 2,842 and 2,841 flops with the 80 spare flops, shift passes on the final netlist | release-15, `make check-chains` and `make scan-shift-final` |
-| peak-load power | from the workload run | 53.89 mW | release-15 |
-| IR drop | 1.6% at the peak load | 0.263% (3.161 mV) | release-15 |
-| electromigration | 42% of the LEF DC limit at 1.25 times the load | 22.8% at worst (VDD Metal1) | release-15, `make supply-em` |
-| antennas, routing | none | none | release-15 |
-| LVS | clean | 28 of 28 | release-15 |
-| DRC | clean, main and density rules | no marker | release-15 |
-| bench | every run passes | 17 of 17 items, with `lock_regrid` | release-15 |
-| gate-level bench | passes on both netlists | 24 of 24 items | release-15 |
-| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-15, bench `bist` |
-| equivalence and RTL match | proved | both proved | release-15 |
-| clock-domain crossings | every one listed | 18 of 18 items | release-15 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-15 |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.5% of branches | release-15 |
-| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.56%); 237.9 um on the final database, 216.0 um on the placed one | release-15 and place-9, `make spares` |
-| reset check | no control output unknown | none, on the RTL and the final netlist | release-15 |
+| logic cells | about 32,000 (an estimate) | 37,084 at four lanes, buffers and ties aside | release-16 (`logic_cells`) |
+| synthesized cells | at most 64,000 | 46,766, every cell counted | release-16 (`synth_cells`) |
+| throughput | 256 hypotheses per block at four lanes | 256 | release-16, bench `workload` |
+| block span | 20,480 cycles | 16,414 cycles | release-16, bench `workload` |
+| core clock | 120 MHz at the slow corner | setup +0.248 ns, hold +0.037 ns, over every mode and corner | release-16 |
+| electrical | slews and loads within the cells' and SRAMs' tables | 37 of 37 items | release-16 |
+| scan capture | 25 MHz, setup and hold met | setup +13.360 ns, hold +0.155 and +0.037 ns (slow, fast) | release-16 |
+| die | aspect at most 1.2 | 1.061, 2,369.76 x 2,233.98 um, 5,293,996 um2 | release-16 |
+| core utilization | 53% at the start, after scan replacement | 52.90% at the start (53.03% a row lower), 57.5% on the final database | release-16, `make check-floorplan` |
+| insertion delay | under 3.5 ns | 3.090 ns on the final database, 2.926 ns at the tree stage | release-16, `make check-clock-final` and `make check-clock` |
+| clock skew | under 0.6 ns, SRAM clock pins included | 0.533 ns on the final database, 0.582 ns at the tree stage | release-16, `make check-clock-final` and `make check-clock` |
+| trunk rule | double width and spacing to the branch buffers | 21 of 21 trunk nets, lane trunks included | release-16, both clock checks |
+| port skew | at most 1.2 ns at the port registers in `scan` and `capture` | 0.586 ns | release-16 |
+| delay cells | 1,000 budgeted (about 16,000 um2) | 843 (13,751 um2), the 40 spare delay cells aside | release-16, `make hold-cells` |
+| scan chains | two, balanced | 2,842 and 2,841 flops with the 80 spare flops, shift passes on the final netlist | release-16, `make check-chains` and `make scan-shift-final` |
+| peak-load power | from the workload run | 53.89 mW | release-16 |
+| IR drop | 1.6% at the peak load | 0.263% (3.161 mV) | release-16 |
+| electromigration | 42% of the LEF DC limit at 1.25 times the load | 22.8% at worst (VDD Metal1) | release-16, `make supply-em` |
+| antennas, routing | none | none | release-16 |
+| LVS | clean | 28 of 28 | release-16 |
+| DRC | clean, main and density rules | no marker | release-16 |
+| bench | every run passes | 17 of 17 items, with `lock_regrid` and `queued_result` | release-16 |
+| gate-level bench | passes on both netlists | 24 of 24 items | release-16 |
+| memory BIST | passes on the final netlist, finds planted faults | 0x80000000 after 5,127 cycles, 0x80000152 with four stuck cells | release-16, bench `bist` |
+| equivalence and RTL match | proved | both proved | release-16 |
+| clock-domain crossings | every one listed | 18 of 18 items | release-16 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-16 |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | release-16 |
+| spare cells | about 1.5% of the standard-cell area, every cell within 250 um of a cluster | 40 clusters, 12,412 um2 (1.56%); 237.9 um on the final database, 216.0 um on the placed one | release-16 and place-9, `make spares` |
+| reset check | no control output unknown | none, on the RTL and the final netlist | release-16 |
 
 What stays open:
 
-- The equivalence check passed in release-15's sign-off run, but it failed in
-  release-14's on the two `scan_out` stage registers, and equiv-2 proved the same files
-  equal when the check ran alone. The check's ABC step ran with a conflict limit of 100
-  in release-14's whole run and of 1,000 alone, and its miters differed, so the verdict
-  has depended on the run (`runs/release15.rst`).
+- The equivalence check passed in release-15's and release-16's sign-off runs, but it
+  failed in release-14's on the two `scan_out` stage registers, and equiv-2 proved the
+  same files equal when the check ran alone. The check's ABC step ran with a conflict
+  limit of 100 in release-14's whole run and of 1,000 alone, and its miters differed, so
+  the verdict has depended on the run (`runs/release15.rst`).
 - The SRAM clock stage's third hold round, a hold session started with no antenna to
   route, has not run since the sessions were split (commit 7ccc0bc). Before the split
-  such a session stopped with DRT-1010 (sram-7). release-15 met hold in its second
-  round.
+  such a session stopped with DRT-1010 (sram-7). release-15 and release-16 met hold in
+  their second round.
 - Clock skew at the tree stage is 0.582 ns, 18 ps under the limit, on placement
   estimates. On the final database it is 0.533 ns.
 - The gap fill takes the lowest 800 um windows of Metal4 and Metal5 to 40% and 47%
@@ -151,7 +163,7 @@ What stays open:
   routed wires without the fill.
 - The eco buffers the SRAM inputs slower than 0.4 ns on its own extraction. The SRAM
   clock stage routes some of those nets again, and only the sign-off run's electrical
-  check judges them after it (37 of 37 items on release-15).
+  check judges them after it (37 of 37 items on release-15 and release-16).
 - The repeated net loop of the SRAM clock stage's two routes (13 lines) stays, since
   a change would rebuild release 1.4's database.
 - The eco's capture hold and third repair sessions read the antenna session's
@@ -169,7 +181,7 @@ What stays open:
 - `lock_regrid` reads 16 of the 63 offset slots of lanes 0 and 1 in each dwell, and the
   model alone compares all of them. Its message outlasts the run, so the message buffer
   is not read there.
-- The bench runs take 111 s in all (release-15), where the sign-off tool notes that
+- The bench runs take 137 s in all (release-16), where the sign-off tool notes that
   over 40 s slows the gate-level bench and the mutants.
 - Mutants 5, 30 and 97 survive, each with its reason in `runs/mutants.rst`.
 - The kit's extra DRC rules were not run: the sign-off tool leaves them out of a release
@@ -185,9 +197,10 @@ from a report, a review finding or a failing test. Six have been made since: the
 front-end update toggle is cleared by `rst_n` alone (commit 71776c4, the `reset_core`
 run), the lock timeout interrupt (commit 34fd412, the `lock_timeout` run), the seven
 mends of release 1.3 (commit 7f8749e, Design review F1 to F7), lane 0's exemption from
-the window clear during a kept lock (commit 5259373, the `lock_frame` run) and lane 0's
+the window clear during a kept lock (commit 5259373, the `lock_frame` run), lane 0's
 step clear of its offset slots during a kept lock (commit 885e370, the `lock_regrid`
-run).
+run) and the write-back assertion's own-lane queue (commit d520496, the
+`queued_result` run).
 
 
 ## Layout of the repository
