@@ -18,6 +18,7 @@ bench-3    d520496 the same with the mended assertion
 bench-4    d520496 ``queued_result`` at 12 blocks and timing 3, alone, on bench-2's build
 function-1 d520496 lock, design, bench, mutants and coverage
 ci-13      1f432a1 ``.ci/run`` on a fresh clone: passed
+ci-14      7066573 the same after the run record and README: passed
 release-16 1f432a1 the release run from an empty build folder
 ========== ======= ======================================================================
 

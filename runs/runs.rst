@@ -128,6 +128,7 @@ record-6   7ccc0bc signoff     +0.248    0.000    +0.037     -        0     reco
 release-15 fc1229c signoff     +0.248    0.000    +0.037     0        0     SIGNOFF PASS
 ci-13      1f432a1 ci          -         -        -          -        -     passed
 release-16 1f432a1 signoff     +0.248    0.000    +0.037     0        0     SIGNOFF PASS, release-15's database
+ci-14      7066573 ci          -         -        -          -        -     passed
 ========== ======= =========== ========= ======== ========== ======== ===== =====================
 
 Records: ``sizing.rst`` (synth-6 and synth-4, the lane count), ``placement.rst``
